@@ -10,6 +10,7 @@ NETLIST      ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 SDC_FUNC     := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/gadag_rdm.toml
 PYTHON       ?= python3
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 export DESIGN_TOP PLATFORM_DIR SYNTH_DIR FLOW_DIR MACRO_LIST VTS RTL_FILES NETLIST SDC_FUNC
 
@@ -18,7 +19,7 @@ include tools/tools.mk
 SETTINGS := flow/settings.tcl flow/read_kit.tcl $(MACRO_LIST)
 TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 
-.PHONY: all test model-test bench reset-check mutants check-slack early setup synth check-netlist floorplan grid scan global chains place reports picture check-floorplan clean
+.PHONY: all test model-test bench reset-check mutants check-slack early setup synth check-netlist floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan reports
@@ -80,6 +81,10 @@ scan:      $(FLOW_DIR)/3_scan.odb
 global:    $(FLOW_DIR)/4_global.odb
 chains:    $(FLOW_DIR)/5_chains.odb
 place:     $(FLOW_DIR)/6_placed.odb
+cts:       $(FLOW_DIR)/7_cts.odb
+groute:    $(FLOW_DIR)/8_groute.odb
+route:     $(FLOW_DIR)/9_routed.odb
+gds:       $(FLOW_DIR)/gadag_rdm.gds
 
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(TIMING)
 	@mkdir -p $(FLOW_DIR)
@@ -99,6 +104,26 @@ $(FLOW_DIR)/5_chains.odb: $(FLOW_DIR)/4_global.odb flow/scan_stitch.tcl $(SETTIN
 
 $(FLOW_DIR)/6_placed.odb: $(FLOW_DIR)/5_chains.odb flow/detail_place.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/detail_place.tcl,$(FLOW_DIR)/6_placed.log)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_placed.odb flow/cts.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
+	$(call layout_stage,flow/cts.tcl,$(FLOW_DIR)/7_cts.log)
+
+$(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
+	$(call layout_stage,flow/global_route.tcl,$(FLOW_DIR)/8_groute.log)
+
+$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
+	$(call layout_stage,flow/detail_route.tcl,$(FLOW_DIR)/9_routed.log)
+
+# GDS
+# Standard cells come from the kit's layouts; the macro has no layout in the kit and stays an abstract.
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(vt))))_220121a.gds)
+CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(vt))))_1x_220121a.lef)
+
+$(FLOW_DIR)/gadag_rdm.gds: $(FLOW_DIR)/9_routed.odb flow/gds_merge.py
+	$(PYTHON_KLAYOUT) flow/gds_merge.py --def $(FLOW_DIR)/9_routed.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS)) \
+	    --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(addprefix --gds ,$(CELL_GDS)) \
+	    --abstract fakeregfile_64x64 --top $(DESIGN_TOP) --out $@
 
 # REPORTS
 # Cells by unit after synthesis, and setup slack by unit after placement.

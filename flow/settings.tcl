@@ -83,3 +83,18 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 D
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# LVT buffers and M5 wire values for the tree, which runs over the macro rows on M5 and above.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L   ;# one a macro, for its two clock pins of 25 fF each
+set hold_margin 5           ;# ps over the SDC's hold uncertainty
+
+# ROUTING
+# Less capacity on the lower layers, which carry the cell pins and the follow-pins.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_threads $threads
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,0 +1,37 @@
+source flow/settings.tcl
+source flow/read_kit.tcl
+read_db $flow_dir/7_cts.odb
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $flow_dir/8_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON THE GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/8_groute.congestion.rpt
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas -iterations 3
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+set reports $flow_dir/8_groute
+source flow/reports.tcl
+report_clock_skew -digits 1 > $reports.skew.rpt
+
+write_db $flow_dir/8_groute.odb
