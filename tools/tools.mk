@@ -15,3 +15,7 @@ picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -exit $(1) > $(2) 2>&1
 # $(call simulate,TOP,SOURCES,CELL_MODELS,LOG): four-state run from unknown state on two threads
 simulate = $(SIMULATOR) sim --top $(1) --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify \
     $(addprefix -v ,$(3)) $(2) > $(4) 2>&1
+
+# $(call simulate_netlist,TOP,SOURCES,CELL_MODELS,PLUSARGS,LOG): gate-level run from unknown state on three threads
+simulate_netlist = $(SIMULATOR) sim --top $(1) --threads 3 --build-threads 3 --timescale 1ns/1ps -nospecify \
+    $(addprefix -v ,$(3)) $(2) $(addprefix +,$(4)) > $(5) 2>&1
