@@ -150,3 +150,4 @@ check-floorplan: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(MACRO_LIST) $(BUILD)/macros.mk
+include checks.mk

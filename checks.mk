@@ -1,0 +1,61 @@
+.PHONY: scan-check check-vt latency-check
+
+CHECK_DIR ?= $(BUILD)/checks
+
+# SCAN SHIFT
+# The netlist and the chain table are written from the stitched database in a layout session of
+# their own, and the chains are shifted in the simulator with the kit's models of every Vt.
+SCAN_DB     ?= $(FLOW_DIR)/6_placed.odb
+CHAINS_RPT  ?= $(FLOW_DIR)/chains.rpt
+SCAN_DIR    := $(CHECK_DIR)/scan
+SCAN_TABLE  := $(SCAN_DIR)/chains.txt
+SCAN_NET    := $(SCAN_DIR)/gadag_rdm_scan.v
+KIT_MODELS  := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+# The kit has models for RVT only. The LVT and SLVT cells behave the same, so copies are made
+# at run time with the cell names changed. The primitives are left out of the copies, because the
+# RVT files already define them.
+VT_COPIES   := $(foreach tag,L SL,$(patsubst %.v,$(CHECK_DIR)/cells/%_$(tag).v,$(notdir $(KIT_MODELS))))
+NETLIST_MODELS = $(KIT_MODELS) $(VT_COPIES) models/fakeregfile_64x64.sv
+
+$(VT_COPIES) &: $(KIT_MODELS)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/cells
+	for model in $(KIT_MODELS); do \
+	    for tag in L SL; do \
+	        sed -e '/^`ifdef _udp_def_/,/^`endif/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g" $$model \
+	            > $(CHECK_DIR)/cells/$$(basename $$model .v)_$$tag.v || exit 1; \
+	    done; \
+	done
+
+$(SCAN_TABLE): $(SCAN_DB) $(CHAINS_RPT) scripts/scan_netlist.tcl $(SETTINGS)
+	@mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_TABLE) $(SCAN_NET)
+	CHECK_DB=$(SCAN_DB) CHAINS_RPT=$(CHAINS_RPT) CHECK_OUT=$(SCAN_DIR) CHECK_THREADS=3 \
+	    $(call layout_stage,scripts/scan_netlist.tcl,$(SCAN_DIR)/netlist.log); \
+	    status=$$?; grep -E '^(chain|FAIL|scan_netlist)' $(SCAN_DIR)/netlist.log; \
+	    test $$status -eq 0 || { rm -f $(SCAN_TABLE); exit 1; }
+
+scan-check: $(SCAN_TABLE) $(VT_COPIES) tests/scan_shift_tb.sv
+	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	timeout 1800 $(call simulate_netlist,scan_shift_tb,$(SCAN_NET) tests/scan_shift_tb.sv,$(NETLIST_MODELS),chains=$(SCAN_TABLE),$(SCAN_DIR)/scan_check.log); \
+	    status=$$?; grep -E '^(chain|shifts|scan check)|rror' $(SCAN_DIR)/scan_check.log | head -80; \
+	    test $$status -eq 0 && grep -q '^scan check PASS' $(SCAN_DIR)/scan_check.log
+
+# SLVT SHARE
+VT_INPUT ?= $(FLOW_DIR)/6_placed.def
+
+check-vt: scripts/check_vt.py
+	$(PYTHON) scripts/check_vt.py --limit 28 $(VT_INPUT)
+
+# WRITE LATENCY
+# The monitor is bound into every bank of the RTL, under a testbench that runs the sustained
+# workload.
+LATENCY_DIR     := $(CHECK_DIR)/latency
+LATENCY_SOURCES := $(RTL_FILES) models/fakeregfile_64x64.sv tb/gadag_rdm_ref_pkg.sv tests/write_latency_tb.sv
+
+latency-check: $(LATENCY_SOURCES)
+	@mkdir -p $(LATENCY_DIR)
+	timeout 900 $(call simulate,write_latency_tb,$(LATENCY_SOURCES),$(CELL_MODELS),$(LATENCY_DIR)/latency_check.log); \
+	    status=$$?; grep -E '^(FIGURE|latency|value|block)|rror' $(LATENCY_DIR)/latency_check.log | head -60; \
+	    test $$status -eq 0 && grep -q '^latency check PASS' $(LATENCY_DIR)/latency_check.log
