@@ -167,7 +167,7 @@ module gadag_rdm #(
   logic [GROUPS-1:0]       bank_activity;   // registered enable terms of each group
   logic [BANKS-1:0]        rcap_valid;
   logic [BANKS-1:0][63:0]  rcap_data;
-  logic                    clr_active;
+  logic [GROUPS-1:0]       clr_active;      // a copy for each group
   logic                    clr_busy;
   logic [1:0]              clr_buf;
   logic [127:0]            clr_rows;
@@ -433,7 +433,7 @@ module gadag_rdm #(
       .rq_addr       (rq_addr),
       .rcap_valid    (rcap_valid[bank]),
       .rcap_data     (rcap_data[bank]),
-      .clr_active    (clr_active),
+      .clr_active    (clr_active[bank/8]),
       .clr_buf       (clr_buf),
       .clr_rows      (clr_rows),
       .clr_rot       (clr_rot),

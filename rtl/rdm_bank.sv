@@ -70,6 +70,8 @@ module rdm_bank #(
 
   logic          write_commit;
   logic          add_start;
+  logic          write_valid_next;
+  logic          write_add_next;
   logic          clear_write;
   logic          init_write;
 
@@ -89,7 +91,6 @@ module rdm_bank #(
   assign clear_write  = clr_active & clear_loaded & (|clear_pending) & ~add_valid & ~write_commit & ~init_active;
   assign init_write   = init_active & ~init_done & ~add_valid & ~write_commit;
 
-  assign wr_ready      = ~write_valid | write_commit | add_start;
   assign bank_add_wait = write_valid & write_add & read_valid;
 
   // WRITE REGISTER
@@ -101,14 +102,29 @@ module rdm_bank #(
     end
   end
 
-  // wr_valid is raised only while wr_ready is high, so it alone loads the
-  // word, which keeps the bank's own ready out of this late enable.
+  // The word loads whenever the register is free, with or without wr_valid,
+  // because its fields are read only while write_valid is set. The enable is
+  // then a flop of the bank instead of the grant from the middle of the die.
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
+    if (wr_ready) begin
       write_addr    <= wr_addr;
       write_byte_en <= wr_byte_en;
       write_data    <= wr_data;
       write_add     <= wr_rmw;
+    end
+  end
+
+  // READY
+  // wr_ready is ~write_valid | write_commit | add_start, registered from the
+  // next values of those terms, so that it leaves the bank from a flop.
+  assign write_valid_next = wr_ready ? wr_valid : write_valid;
+  assign write_add_next   = wr_ready ? wr_rmw : write_add;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wr_ready <= 1'b1;
+    end else begin
+      wr_ready <= ~write_valid_next | (~write_add_next & ~add_start) | (write_add_next & ~rq_select);
     end
   end
 
@@ -316,6 +332,7 @@ module rdm_bank #(
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(wr_valid && !wr_ready));
+      assert (wr_ready == (~write_valid | write_commit | add_start));
     end
   end
 

@@ -29,7 +29,7 @@ module rdm_buffer_ctrl #(
   input  logic [3:0]              bank_hold,            // an add of buffer b waited a cycle ago
   input  logic                    bank_add_recent,      // an add was in a bank two cycles ago
   input  logic [3:0][4:0]         rot,
-  output logic                    clr_active,
+  output logic [3:0]              clr_active,           // a copy for each group of eight banks
   output logic                    clr_busy,             // a clear is loading or active
   output logic [1:0]              clr_buf,
   output logic [127:0]            clr_rows,
@@ -63,7 +63,9 @@ module rdm_buffer_ctrl #(
     CLEARING = 3'd4
   } buffer_state_t;
 
-  buffer_state_t [3:0] state;
+  buffer_state_t [3:0] state;               // without the last move to FULL, see full_taken
+  buffer_state_t [3:0] state_now;
+  logic [3:0]          full_taken;          // the buffer became full at this edge
   logic [3:0]          last_seen;           // the block's last beat has passed edge 4
   logic [3:0][7:0]     buf_tag;
   logic [3:0][3:0]     buf_index;
@@ -86,23 +88,35 @@ module rdm_buffer_ctrl #(
   logic [3:0]          is_clean;
   logic [3:0]          ws_pending_last;     // ws_pending a cycle ago
   logic [3:0]          hold_clear;          // no bank holds a word of the buffer past the next edge
+  logic [3:0]          full_ready;          // full unless ws_pending
   logic [3:0]          full_now;
   logic [3:0]          to_clear;
+  logic [3:0]          clear_first;         // lowest buffer to clear
+  logic [3:0]          clear_wraps_each;
 
   logic [3:0][1:0]     order;               // buffers in block order, not yet announced
+  logic [1:0]          order_head_base;
   logic [1:0]          order_head;
   logic [1:0]          order_tail;
+  logic [2:0]          order_count_base;
   logic [2:0]          order_count;
   logic [1:0]          head_buf;
-  logic                head_ready;
-  logic                announce;
+  logic [3:0]          head_select;         // one-hot head_buf, while the order is not empty
+  logic                head_full;
+  logic                announce_open;       // no announcement waits past this edge
+  logic [3:0]          announce_taken;      // the head was announced as it became full, a cycle ago
+  logic                announce_held;       // the head was announced when already full, a cycle ago
+  logic                announced;
   logic                handover;
+  logic                cb_waiting;          // an announcement stays from the last cycle
+  logic [7:0]          seq_base;
   logic [7:0]          seq_count;
 
   logic                flushed;
   logic                free_valid_q;
-  logic [1:0]          free_buf_q;
+  logic [3:0]          free_select;         // one-hot dec_free_buf, registered
   logic [7:0]          free_seq_q;
+  logic [3:0]          free_match;
   logic                free_accept;
   logic                free_ignore;
   logic [7:0]          ignored_count;
@@ -110,6 +124,7 @@ module rdm_buffer_ctrl #(
 
   logic                clear_start;
   logic                clear_loading;       // clr_buf chosen, clr_rows loads next
+  logic                clear_active;        // clr_active, read here
   logic [1:0]          clear_next_buf;
   logic                clear_finish;
 
@@ -171,12 +186,27 @@ module rdm_buffer_ctrl #(
     end
   end
 
+  // The wrap compare runs for every buffer beside the choice of buffer.
+  always_comb begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      clear_wraps_each[buffer] = last_pos[buffer] < first_pos[buffer];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear_start) begin
-      clear_first_row <= first_pos[clear_next_buf][11:5];
-      clear_last_row  <= last_pos[clear_next_buf][11:5];
-      clear_all       <= all_rows[clear_next_buf];
-      clear_wraps     <= last_pos[clear_next_buf] < first_pos[clear_next_buf];
+      clear_first_row <= '0;
+      clear_last_row  <= '0;
+      clear_all       <= 1'b0;
+      clear_wraps     <= 1'b0;
+      for (int buffer = 0; buffer < 4; buffer++) begin
+        if (clear_first[buffer]) begin
+          clear_first_row <= first_pos[buffer][11:5];
+          clear_last_row  <= last_pos[buffer][11:5];
+          clear_all       <= all_rows[buffer];
+          clear_wraps     <= clear_wraps_each[buffer];
+        end
+      end
     end
   end
 
@@ -212,8 +242,8 @@ module rdm_buffer_ctrl #(
     for (int buffer = 0; buffer < 4; buffer++) begin
       hold_clear[buffer] = (~all_rows[buffer] & ~bank_add_recent)
                          | (~ws_pending_last[buffer] & ~bank_hold[buffer]);
-      full_now[buffer]   = (state[buffer] == WRITING) & last_seen[buffer]
-                         & ~ws_pending[buffer] & hold_clear[buffer];
+      full_ready[buffer] = (state_now[buffer] == WRITING) & last_seen[buffer] & hold_clear[buffer];
+      full_now[buffer]   = full_ready[buffer] & ~ws_pending[buffer];
     end
   end
 
@@ -234,52 +264,83 @@ module rdm_buffer_ctrl #(
   end
 
   // ANNOUNCEMENT ORDER
-  assign head_buf   = order[order_head];
-  assign head_ready = (order_count != 3'd0) & ((state[head_buf] == FULL) | full_now[head_buf]);
-  assign handover   = dec_cb_valid & dec_cb_ready;
-  assign announce   = head_ready & (~dec_cb_valid | dec_cb_ready);
+  // ws_pending arrives late from across the die, so an announcement is taken
+  // by one gate into five flops, one for each buffer that can become full and
+  // one for a head that is full already. The order head and count, the
+  // sequence number and dec_cb_valid add it in the next cycle to registers of
+  // their own.
+  assign announced    = announce_held | (|announce_taken);
+  assign order_head   = order_head_base + 2'(announced);
+  assign order_count  = order_count_base - 3'(announced);
+  assign seq_count    = seq_base + 8'(announced);
+  assign dec_cb_valid = announced | cb_waiting;
+
+  assign head_buf = order[order_head];
+
+  always_comb begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      head_select[buffer] = (order_count != 3'd0) & (head_buf == 2'(buffer));
+    end
+  end
+
+  always_comb begin
+    head_full = 1'b0;
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      head_full = head_full | (head_select[buffer] & (state_now[buffer] == FULL));
+    end
+  end
+
+  assign handover      = dec_cb_valid & dec_cb_ready;
+  assign announce_open = ~dec_cb_valid | dec_cb_ready;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      order_head  <= 2'd0;
-      order_tail  <= 2'd0;
-      order_count <= 3'd0;
+      announce_taken <= 4'b0000;
+      announce_held  <= 1'b0;
+      cb_waiting     <= 1'b0;
+    end else begin
+      announce_taken <= head_select & full_ready & ~ws_pending & {4{announce_open}};
+      announce_held  <= head_full & announce_open;
+      cb_waiting     <= dec_cb_valid & ~dec_cb_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      order_head_base  <= 2'd0;
+      order_tail       <= 2'd0;
+      order_count_base <= 3'd0;
+      seq_base         <= 8'd0;
     end else begin
       if (alloc) begin
         order[order_tail] <= clean_buf;
         order_tail        <= order_tail + 2'd1;
       end
-      if (announce) begin
-        order_head <= order_head + 2'd1;
-      end
-      order_count <= order_count + 3'(alloc) - 3'(announce);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      dec_cb_valid <= 1'b0;
-      seq_count    <= 8'd0;
-    end else begin
-      if (announce) begin
-        dec_cb_valid <= 1'b1;
-        seq_count    <= seq_count + 8'd1;
-      end else if (handover) begin
-        dec_cb_valid <= 1'b0;
-      end
+      order_head_base  <= order_head;
+      order_count_base <= order_count + 3'(alloc);
+      seq_base         <= seq_count;
     end
   end
 
   // The fields follow the head of the order whenever no announcement is
   // waiting, so that they do not wait for the late completion terms. They
-  // reset as well, so that no port is unknown after reset.
+  // reset as well, so that no port is unknown after reset. dec_cb_ready comes
+  // late from its pin and only chooses between two load conditions.
+  logic fields_take_ready;
+  logic fields_take_idle;
+  logic fields_take;
+
+  assign fields_take_ready = order_count != 3'd0;
+  assign fields_take_idle  = ~dec_cb_valid & (order_count != 3'd0);
+  assign fields_take       = dec_cb_ready ? fields_take_ready : fields_take_idle;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       dec_cb_buf   <= 2'd0;
       dec_cb_tag   <= 8'd0;
       dec_cb_index <= 4'd0;
       dec_cb_seq   <= 8'd0;
-    end else if ((!dec_cb_valid || dec_cb_ready) && order_count != 3'd0) begin
+    end else if (fields_take) begin
       dec_cb_buf   <= head_buf;
       dec_cb_tag   <= buf_tag[head_buf];
       dec_cb_index <= buf_index[head_buf];
@@ -322,14 +383,22 @@ module rdm_buffer_ctrl #(
     end else begin
       free_valid_q <= dec_free_valid;
     end
-    free_buf_q <= dec_free_buf;
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      free_select[buffer] <= dec_free_buf == 2'(buffer);
+    end
     free_seq_q <= dec_free_seq;
   end
 
   // A free before the flush transfer finds no buffer in reading, because no
   // block is taken before it, so it is ignored without a test of its own.
-  assign free_accept = free_valid_q & (state[free_buf_q] == READING)
-                     & (buf_seq[free_buf_q] == free_seq_q);
+  always_comb begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      free_match[buffer] = free_select[buffer] & (state_now[buffer] == READING)
+                         & (buf_seq[buffer] == free_seq_q);
+    end
+  end
+
+  assign free_accept = free_valid_q & (|free_match);
   assign free_ignore = free_valid_q & ~free_accept;
 
   assign ignored_next = ignored_count + 8'd1;
@@ -347,36 +416,48 @@ module rdm_buffer_ctrl #(
   // CLEARS
   always_comb begin
     for (int buffer = 0; buffer < 4; buffer++) begin
-      to_clear[buffer] = state[buffer] == CLEARING;
+      to_clear[buffer] = state_now[buffer] == CLEARING;
     end
   end
 
+  assign clear_first    = to_clear & ~{to_clear[2] | to_clear[1] | to_clear[0], to_clear[1] | to_clear[0], to_clear[0], 1'b0};
   assign clear_next_buf = to_clear[0] ? 2'd0 : to_clear[1] ? 2'd1 : to_clear[2] ? 2'd2 : 2'd3;
-  assign clear_start    = ~clr_active & ~clear_loading & (|to_clear);
-  assign clear_finish   = clr_active & (&clr_done);
-  assign clr_busy       = clr_active | clear_loading;
+  assign clear_start    = ~clear_active & ~clear_loading & (|to_clear);
+  assign clear_finish   = clear_active & (&clr_done);
+  assign clr_busy       = clear_active | clear_loading;
 
   // The buffer and its row range are chosen a cycle before the rows load, to
   // keep the state decode and the wrap compare out of the row mask path.
+  // Each group of eight banks takes a copy of clr_active of its own, placed
+  // near it, so that clr_done does not wait for one tree across the die.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       clear_loading <= 1'b0;
-      clr_active    <= 1'b0;
+      clear_active  <= 1'b0;
+      clr_active    <= 4'b0000;
     end else begin
       clear_loading <= clear_start;
       if (clear_loading) begin
-        clr_active <= 1'b1;
+        clear_active <= 1'b1;
+        clr_active   <= 4'b1111;
       end else if (clear_finish) begin
-        clr_active <= 1'b0;
+        clear_active <= 1'b0;
+        clr_active   <= 4'b0000;
       end
     end
   end
 
+  // clr_rot is taken with clr_buf. It equals rot[clr_buf] while the clear
+  // runs, because a buffer keeps its rotation until a new block takes it,
+  // and the banks read it only then. The register keeps the rotation mux out
+  // of the path across the die.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       clr_buf <= 2'd0;
+      clr_rot <= 5'd0;
     end else if (clear_start) begin
       clr_buf <= clear_next_buf;
+      clr_rot <= rot[clear_next_buf];
     end
   end
 
@@ -385,8 +466,6 @@ module rdm_buffer_ctrl #(
       clr_rows <= clear_rows_next;
     end
   end
-
-  assign clr_rot = rot[clr_buf];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -397,22 +476,53 @@ module rdm_buffer_ctrl #(
   end
 
   // BUFFER STATES
+  // The move to FULL waits a cycle in full_taken and joins state in the next,
+  // so that the late full_now loads four flops instead of the states. A
+  // writing buffer is not taken, announced, freed or cleared, so no other
+  // move competes with it.
+  always_comb begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      state_now[buffer] = full_taken[buffer] ? FULL : state[buffer];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 4; buffer++) begin
       if (core_reset) begin
-        state[buffer]    <= CLEAN;
+        full_taken[buffer] <= 1'b0;
+      end else begin
+        full_taken[buffer] <= full_now[buffer] & ~(alloc && clean_buf == 2'(buffer));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      if (core_reset) begin
+        state[buffer] <= CLEAN;
+      end else if (alloc && clean_buf == 2'(buffer)) begin
+        state[buffer] <= WRITING;
+      end else if (handover && dec_cb_buf == 2'(buffer)) begin
+        state[buffer] <= READING;
+      end else if (free_accept && free_select[buffer]) begin
+        state[buffer] <= CLEARING;
+      end else if (clear_finish && clr_buf == 2'(buffer)) begin
+        state[buffer] <= CLEAN;
+      end else begin
+        state[buffer] <= state_now[buffer];
+      end
+    end
+  end
+
+  // A buffer in clearing is not taken, announced or freed, so the end of its
+  // clear alone sets the flag.
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      if (core_reset) begin
         is_clean[buffer] <= 1'b1;
       end else if (alloc && clean_buf == 2'(buffer)) begin
-        state[buffer]    <= WRITING;
         is_clean[buffer] <= 1'b0;
-      end else if (full_now[buffer]) begin
-        state[buffer]    <= FULL;
-      end else if (handover && dec_cb_buf == 2'(buffer)) begin
-        state[buffer]    <= READING;
-      end else if (free_accept && free_buf_q == 2'(buffer)) begin
-        state[buffer]    <= CLEARING;
-      end else if (clear_finish && clr_buf == 2'(buffer)) begin
-        state[buffer]    <= CLEAN;
+      end else if (clear_finish && clr_buf == 2'(buffer) && to_clear[buffer]) begin
         is_clean[buffer] <= 1'b1;
       end
     end
@@ -431,7 +541,7 @@ module rdm_buffer_ctrl #(
   always_ff @(posedge clk) begin
     if (!core_reset && run) begin
       for (int buffer = 0; buffer < 4; buffer++) begin
-        assert (is_clean[buffer] == (state[buffer] == CLEAN));
+        assert (is_clean[buffer] == (state_now[buffer] == CLEAN));
       end
     end
   end

@@ -20,18 +20,23 @@ module rdm_input #(
   output logic [6*LANES-1:0]     beat_soft
 );
 
+  logic accept_ready;                       // in_ready, for the input register's own loads
   logic accept;
 
-  assign accept = in_valid & in_ready;
+  assign accept = in_valid & accept_ready;
 
   // READY AND VALID
+  // in_ready has a second flop for the enables of the input register, so that
+  // the pin and the ready loop of the front end do not carry those loads.
   always_ff @(posedge clk_root) begin
     if (core_reset) begin
-      in_ready   <= 1'b0;
-      beat_valid <= 1'b0;
+      in_ready     <= 1'b0;
+      accept_ready <= 1'b0;
+      beat_valid   <= 1'b0;
     end else begin
-      in_ready   <= ready_next;
-      beat_valid <= accept;
+      in_ready     <= ready_next;
+      accept_ready <= ready_next;
+      beat_valid   <= accept;
     end
   end
 

@@ -27,15 +27,21 @@ module rdm_read_port #(
   output logic                 rd_busy
 );
 
+  logic        request_ready;           // dec_req_ready, read here
   logic        request_accept;
   logic [2:0]  bank_row [4][BANKS];      // row mod 8 held by each bank, for each buffer
   logic [BANKS-1:0] buffer_match [4];
   logic [BANKS-1:0] row_select;
   logic [1:0]  rq_buf;
+  logic [2:0]  rq_row;                  // row mod 8
   logic        add_gap;
   logic [2:0]  gap_history;             // add_gap one, two and three cycles ago
   logic [2:0]  response_valid;          // at the bank read address, macro read and capture
-  logic [1:0]  response_rot [3];        // rot[buf] mod 4, alongside
+  logic        response_last;           // dec_rsp_valid, read here
+  logic [1:0]  response_rot [2];        // rot[buf] mod 4, alongside
+  logic [4:0]  response_start [2];      // first bank of the row, alongside
+  logic [BANKS-1:0] capture_select;     // banks that capture the row, equal to rcap_valid
+  logic [3:0][3:0] slot_class;          // one-hot residue class of each word slot, at capture
   logic [63:0] class_data [4];
   logic [255:0] row_data;
 
@@ -47,16 +53,19 @@ module rdm_read_port #(
   // every bank. Adds that wait in cycles k-1 to k+2 take that free cycle, so
   // the flags of cycles k+1 to k+3 raise no second gap, and no add waits more
   // than four cycles.
-  assign request_accept = dec_req_valid & dec_req_ready;
+  // The ready has two flops, one at the pin and one for the request logic.
+  assign request_accept = dec_req_valid & request_ready;
   assign add_gap        = bank_add_wait & ~(|gap_history);
 
   always_ff @(posedge clk_root) begin
     if (core_reset) begin
       dec_req_ready <= 1'b0;
+      request_ready <= 1'b0;
       gap_history   <= 3'b000;
       rq_valid      <= 1'b0;
     end else begin
       dec_req_ready <= run & ~add_gap;
+      request_ready <= run & ~add_gap;
       gap_history   <= {gap_history[1:0], add_gap};
       rq_valid      <= request_accept;
     end
@@ -91,25 +100,48 @@ module rdm_read_port #(
   always_ff @(posedge clk_root) begin
     if (request_accept) begin
       rq_buf  <= dec_req_buf;
+      rq_row  <= dec_req_row[2:0];
       rq_addr <= {dec_req_buf, dec_req_row[6:3]};
     end
   end
 
   // RESPONSE PIPELINE
+  // dec_rsp_valid has a flop at the pin and a copy for the clock enable.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       response_valid <= 3'b000;
+      response_last  <= 1'b0;
       dec_rsp_valid  <= 1'b0;
     end else begin
       response_valid <= {response_valid[1:0], rq_valid};
+      response_last  <= response_valid[2];
       dec_rsp_valid  <= response_valid[2];
     end
   end
 
+  // The rotation and the four banks of the row are decoded a stage early,
+  // so that the collection takes registered one-hot selects instead of the
+  // valids that come with the data from across the die.
   always_ff @(posedge clk) begin
-    response_rot[0] <= rot[5*rq_buf +: 2];
-    response_rot[1] <= response_rot[0];
-    response_rot[2] <= response_rot[1];
+    response_rot[0]   <= rot[5*rq_buf +: 2];
+    response_rot[1]   <= response_rot[0];
+    response_start[0] <= rot[5*rq_buf +: 5] + {rq_row, 2'b00};
+    response_start[1] <= response_start[0];
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int residue = 0; residue < 4; residue++) begin
+        slot_class[slot][residue] <= 2'(slot) + response_rot[1] == 2'(residue);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      capture_select <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        capture_select[bank] <= response_valid[1] & (5'(5'(bank) - response_start[1]) < 5'd4);
+      end
+    end
   end
 
   // ROW COLLECTION
@@ -121,14 +153,17 @@ module rdm_read_port #(
     for (int residue = 0; residue < 4; residue++) begin
       class_data[residue] = '0;
       for (int bank = residue; bank < BANKS; bank += 4) begin
-        class_data[residue] = class_data[residue] | (rcap_data[64*bank +: 64] & {64{rcap_valid[bank]}});
+        class_data[residue] = class_data[residue] | (rcap_data[64*bank +: 64] & {64{capture_select[bank]}});
       end
     end
   end
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      row_data[64*slot +: 64] = class_data[2'(slot) + response_rot[2]];
+      row_data[64*slot +: 64] = '0;
+      for (int residue = 0; residue < 4; residue++) begin
+        row_data[64*slot +: 64] = row_data[64*slot +: 64] | (class_data[residue] & {64{slot_class[slot][residue]}});
+      end
     end
   end
 
@@ -138,7 +173,7 @@ module rdm_read_port #(
     end
   end
 
-  assign rd_busy = rq_valid | (|response_valid) | dec_rsp_valid;
+  assign rd_busy = rq_valid | (|response_valid) | response_last;
 
   // CHECKS
   // The gap must reach the banks, and every accepted request must find its
@@ -146,6 +181,7 @@ module rdm_read_port #(
   always_ff @(posedge clk_root) begin
     if (!core_reset) begin
       assert (!(gap_history[1] && rq_valid));
+      assert (request_ready == dec_req_ready);
     end
   end
 
@@ -153,6 +189,7 @@ module rdm_read_port #(
     if (!core_reset) begin
       assert (row_complete(rcap_valid) == response_valid[2]);
       assert (response_valid[2] || rcap_valid == '0);
+      assert (capture_select == rcap_valid);
     end
   end
 

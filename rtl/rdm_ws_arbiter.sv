@@ -22,21 +22,30 @@ module rdm_ws_arbiter #(
   localparam logic [1:0] BANK_HIGH = 2'(BANK >> 3);
 
   logic [7:0] request;
+  logic [7:0] choice;                       // one-hot oldest request, ready or not
 
   // GRANT
+  // Every request carries the same wr_ready, so the oldest request is chosen
+  // without it and the ready only gates the grant and wr_valid. The word
+  // fields follow the choice alone: the bank loads them only while it is
+  // ready, so they are not cleared when it is not, and the bank's register
+  // stays out of the path from the ages to its write data.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      request[s] = head_valid[s] & (head_key[s][7:6] == BANK_HIGH) & wr_ready;
+      request[s] = head_valid[s] & (head_key[s][7:6] == BANK_HIGH);
     end
     for (int s = 0; s < 8; s++) begin
-      grant[s] = request[s];
+      choice[s] = request[s];
       for (int t = 0; t < 8; t++) begin
         if (t != s) begin
-          grant[s] = grant[s] & (~request[t] | older[s][t]);
+          choice[s] = choice[s] & (~request[t] | older[s][t]);
         end
       end
     end
   end
+
+  assign grant    = choice & {8{wr_ready}};
+  assign wr_valid = wr_ready & (|choice);
 
   // BANK SELECT
   always_comb begin
@@ -47,14 +56,13 @@ module rdm_ws_arbiter #(
     wr_data    = '0;
     wr_rmw     = 1'b0;
     for (int s = 0; s < 8; s++) begin
-      addr       = addr | ({6{grant[s]}} & head_key[s][5:0]);
-      wr_byte_en = wr_byte_en | ({8{grant[s]}} & head_mask[s]);
-      wr_data    = wr_data | ({64{grant[s]}} & head_data[s]);
-      wr_rmw     = wr_rmw | (grant[s] & head_rmw[s]);
+      addr       = addr | ({6{choice[s]}} & head_key[s][5:0]);
+      wr_byte_en = wr_byte_en | ({8{choice[s]}} & head_mask[s]);
+      wr_data    = wr_data | ({64{choice[s]}} & head_data[s]);
+      wr_rmw     = wr_rmw | (choice[s] & head_rmw[s]);
     end
-    wr_valid = |grant;
-    wr_addr  = addr;
-    wr_buf   = addr[5:4];
+    wr_addr = addr;
+    wr_buf  = addr[5:4];
   end
 
 endmodule
