@@ -229,8 +229,9 @@ Read port
 - Edge t+3: each bank's capture register (``rcap_valid``, ``rcap_data``).
 - Edge t+4: output register. The four words of a row lie in four consecutive
   banks, and word k lies in the bank X with ``X mod 4 = (k + rot[buf]) mod 4``.
-  The read port ORs the eight banks of each residue, gated by ``rcap_valid``,
-  and rotates the four results by ``rot[buf] mod 4``.
+  The read port ORs the eight banks of each residue, gated by its own
+  registered copy of the banks that capture the row (asserted equal to
+  ``rcap_valid``), and rotates the four results by ``rot[buf] mod 4``.
 
 A request accepted at edge t holds its banks' read ports in the cycle after
 edge t+1. ``bank_add_wait`` reaches the read port a cycle late, so an add that

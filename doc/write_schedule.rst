@@ -154,9 +154,11 @@ Arbitration
 
 Bank X looks at the heads of the eight slots ``(s, X mod 8)`` whose entry is
 for bank X. With ``wr_ready[X]`` high it grants the oldest head, and the lower
-stream among equal ages. The grant drives ``wr_valid``, ``wr_addr``,
-``wr_byte_en``, ``wr_data``, ``wr_rmw`` and ``wr_buf`` of the bank, and the
-bank registers them at the next edge. A head made at edge 5 and granted in the
+stream among equal ages. The grant drives ``wr_valid``, and ``wr_addr``,
+``wr_byte_en``, ``wr_data``, ``wr_rmw`` and ``wr_buf`` carry the oldest head
+whatever ``wr_ready`` is, so the bank's ready stays off the data path. The bank
+registers them at the next edge while its ready is high, and uses them only
+with ``wr_valid``. A head made at edge 5 and granted in the
 cycle after edge ``5 + w`` is in the bank's write register at edge ``6 + w``
 and in the macro at ``7 + w``, so the write latency is ``7 + w`` and ``w`` is
 the head's age when it is granted. A spill entry keeps its age when it moves
@@ -382,7 +384,8 @@ returns, wait 14), heads without a spill store (R2 overflows) and a wrong
 rotation in the routing check.
 
 The RTL was compared with the model cycle by cycle in Verilator, on traces
-that the model writes (every input of the schedule, and ``wr_*``,
+that the model writes, before the data fields of ``wr_*`` were freed in cycles
+without ``wr_valid``; the comparison has not been run since (every input of the schedule, and ``wr_*``,
 ``ws_hold``, ``ws_pending``, ``ws_busy`` and ``rot`` as expected outputs). The
 front-end lanes in the traces are in rank order.
 
