@@ -39,6 +39,47 @@ foreach inst [$block getInsts] {
 }
 if {[llength $kept]} { error "scan_swap: flops without a scan twin: [lsort -unique $kept]" }
 puts "scan_swap: $swapped flops swapped"
+
+# LEAF CLOCK GATES
+# Synthesis ties the test enable of the clock gates it adds low. They take the branch gates'
+# test enable (scan_en or test_mode), so that their flops shift and capture like every other.
+set branch_gate [$block findInst u_front_gate.u_cell]
+if {$branch_gate eq "NULL"} { error "scan_swap: no branch clock gate u_front_gate.u_cell" }
+set test_enable [[$branch_gate findITerm SE] getNet]
+if {$test_enable eq "NULL"} { error "scan_swap: the branch clock gate has no test enable net" }
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable_pin [$inst findITerm SE]
+    set net [$enable_pin getNet]
+    if {$net eq $test_enable} continue
+    set tied 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+    }
+    if {$net ne "NULL" && !$tied} { error "scan_swap: clock gate [$inst getName] has a test enable that is neither tied nor the branch gates'" }
+    $enable_pin connect $test_enable
+    incr opened
+}
+puts "scan_swap: $opened leaf clock gates joined the test enable"
+
+# Tie cells left without a load go.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} { set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}] }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "scan_swap: $removed unloaded tie cells removed"
 global_connect
 
 write_db $flow_dir/3_scan.odb

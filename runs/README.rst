@@ -82,3 +82,11 @@ through the macro rest on its typical-only view and are estimates.
      - (none)
      - (none)
      - 25 of 30 and 14 of 20 mutants caught
+   * - `09 <09_first_route.rst>`_: first clock tree and global route (flow of commit b4d755d on RTL 9493169)
+     - global route, failed with overflow
+     - -1,545 (after the clock tree)
+     - -10,935
+     - +1.4
+     - 116% of routing resources (M2 163%)
+     - not routed
+     - 42,113 cells and macros
