@@ -37,9 +37,10 @@ module rdm_block_prep (
   output logic [12:0]       current_nprime,
   output logic [12:0]       current_fs,
   output logic [12:0]       current_fcount,
-  output logic [13:0]       current_fs_minus,      // fs - N', two's complement
   output logic [7:0][12:0]  current_room_short,    // N' less the compact index of each row's first value
   output logic [7:0][12:0]  current_room_long,
+  output logic [7:0][13:0]  current_fill_short,    // room plus fs - N', two's complement
+  output logic [7:0][13:0]  current_fill_long,
   output logic              current_rmw_short,
   output logic              current_rmw_long,
 
@@ -107,15 +108,45 @@ module rdm_block_prep (
   assign all_short = next_short_count > {1'b0, next_blocks_m1};
   assign last_row  = {next_qm, 1'b1};
 
+  // SPLIT SUMS
+  // The wide sums are split after bit 6, and the upper part is formed with and
+  // without the carry, so that no carry runs through all bits.
+  function automatic logic [15:0] add_split(input logic [15:0] a, input logic [15:0] b, input logic carry);
+    logic [7:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carry;
+    low        = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry);
+    high       = a[15:7] + b[15:7];
+    high_carry = a[15:7] + b[15:7] + 1'b1;
+    add_split  = {low[7] ? high_carry : high, low[6:0]};
+  endfunction
+
+  function automatic logic [15:0] sub_split(input logic [15:0] a, input logic [15:0] b);
+    sub_split = add_split(a, ~b, 1'b1);
+  endfunction
+
   // E / Qm is below 2^15 and N' at least 512, so the quotient by N' needs six steps.
-  logic [18:0] reduce_diff;
+  // A step subtracts when the divisor is within 15 bits and not above columns.
+  logic [15:0] reduce_diff;
+  logic        reduce_take;
   logic [11:0] row_sum;
   logic [12:0] row_wrapped;    // row sum less N', negative while no wrap is due
   logic [11:0] row_next;
+  logic [12:0] columns_less;   // low columns less N', for the rows
+  logic [12:0] keep_less;
+  logic [12:0] twice_less;     // columns less 2N'
 
-  assign reduce_diff = {4'd0, columns} - {1'b0, divisor};
-  assign row_sum     = row_value + columns[11:0];
-  assign row_wrapped = {1'b0, row_value} + {1'b0, columns[11:0]} - next_nprime;
+  assign reduce_diff = sub_split({1'b0, columns}, {1'b0, divisor[14:0]});
+  assign reduce_take = divisor[17:15] == '0 && !reduce_diff[15];
+
+  // The last reduction step divides by N' itself, and sets columns_less for the
+  // value that columns takes there. A taken step leaves columns - N', whose low
+  // twelve bits less N' are columns - 2N' with bit 12 of columns - N' flipped in.
+  assign keep_less  = 13'(sub_split(16'(columns[11:0]), 16'(next_nprime)));
+  assign twice_less = 13'(sub_split(16'(columns[12:0]), 16'({next_nprime[11:0], 1'b0})));
+
+  assign row_sum     = 12'(add_split(16'(row_value), 16'(columns[11:0]), 1'b0));
+  assign row_wrapped = 13'(add_split(16'(row_value), 16'(columns_less), 1'b0));
   assign row_next    = row_wrapped[12] ? row_sum : row_wrapped[11:0];
 
   always_ff @(posedge clk) begin
@@ -230,15 +261,16 @@ module rdm_block_prep (
           3'd0:    product <= columns + (columns << 2);
           3'd1:    product <= product + (product << 4);
           3'd2:    product <= product + (product << 8);
-          default: columns <= columns + (product << 1);
+          default: columns <= 15'(add_split(16'(columns), 16'(product << 1), 1'b0));
         endcase
       end
       REDUCE: begin
-        if (reduce_diff[18:15] == '0) begin
+        if (reduce_take) begin
           columns <= reduce_diff[14:0];
         end
-        divisor   <= divisor >> 1;
-        row_value <= next_qk0;
+        columns_less <= reduce_take ? {twice_less[12] ^ reduce_diff[12], twice_less[11:0]} : keep_less;
+        divisor      <= divisor >> 1;
+        row_value    <= next_qk0;
       end
       ROWS: begin
         row_value <= row_next;
@@ -254,6 +286,7 @@ module rdm_block_prep (
   logic [2:0]  finish_row;
   logic        finish_long;
   logic [12:0] finish_room;
+  logic [13:0] finish_fill;
   logic [11:0] finish_pos;
 
   always_ff @(posedge clk) begin
@@ -266,8 +299,11 @@ module rdm_block_prep (
     finish_long <= use_long;
   end
 
-  assign finish_room = next_nprime - {1'b0, row_value};
-  assign finish_pos  = ({1'b0, row_value} >= next_fs) ? row_value + next_fcount[11:0] : row_value;
+  assign finish_room = 13'(sub_split(16'(next_nprime), 16'(row_value)));
+  assign finish_fill = 14'(sub_split(16'(next_fs), 16'(row_value)));
+  assign finish_pos  = finish_fill[13] || finish_fill == '0
+                     ? 12'(add_split(16'(row_value), 16'(next_fcount[11:0]), 1'b0))
+                     : row_value;
 
   always_ff @(posedge clk) begin
     if (finish_valid) begin
@@ -301,9 +337,12 @@ module rdm_block_prep (
       current_nprime      <= next_nprime;
       current_fs          <= next_fs;
       current_fcount      <= next_fcount;
-      current_fs_minus    <= next_fs_minus;
       current_room_short  <= next_room_short;
       current_room_long   <= next_room_long;
+      for (int i = 0; i < 8; i++) begin
+        current_fill_short[i] <= 14'(add_split(16'(next_room_short[i]), 16'(next_fs_minus), 1'b0));
+        current_fill_long[i]  <= 14'(add_split(16'(next_room_long[i]), 16'(next_fs_minus), 1'b0));
+      end
       current_pos_short   <= next_pos_short;
       current_pos_long    <= next_pos_long;
       current_rmw_short   <= next_rmw_short;

@@ -113,9 +113,10 @@ module rdm_front #(
   logic [12:0]      current_nprime;
   logic [12:0]      current_fs;
   logic [12:0]      current_fcount;
-  logic [13:0]      current_fs_minus;
   logic [7:0][12:0] current_room_short;
   logic [7:0][12:0] current_room_long;
+  logic [7:0][13:0] current_fill_short;
+  logic [7:0][13:0] current_fill_long;
   logic             current_rmw_short;
   logic             current_rmw_long;
   logic             prep_busy;
@@ -151,9 +152,10 @@ module rdm_front #(
     .current_nprime      (current_nprime),
     .current_fs          (current_fs),
     .current_fcount      (current_fcount),
-    .current_fs_minus    (current_fs_minus),
     .current_room_short  (current_room_short),
     .current_room_long   (current_room_long),
+    .current_fill_short  (current_fill_short),
+    .current_fill_long   (current_fill_long),
     .current_rmw_short   (current_rmw_short),
     .current_rmw_long    (current_rmw_long),
     .announce_valid      (next_valid),
@@ -180,6 +182,7 @@ module rdm_front #(
   logic                     gold_step;
   logic [CW-1:0]            gold_offset;
   logic                     s1_new_block;
+  logic                     s1_new_group;
   logic [QW-1:0]            s1_column_step;
   logic                     s1_short;
   logic                     s1_next_short;
@@ -231,6 +234,7 @@ module rdm_front #(
     .gold_step           (gold_step),
     .gold_offset         (gold_offset),
     .s1_new_block        (s1_new_block),
+    .s1_new_group        (s1_new_group),
     .s1_column_step      (s1_column_step),
     .s1_short            (s1_short),
     .s1_next_short       (s1_next_short),
@@ -270,15 +274,17 @@ module rdm_front #(
     .clk                 (clk),
     .core_reset          (core_reset),
     .s1_new_block        (s1_new_block),
+    .s1_new_group        (s1_new_group),
     .s1_column_step      (s1_column_step),
     .s1_short            (s1_short),
     .s1_next_short       (s1_next_short),
     .current_room_short  (current_room_short),
     .current_room_long   (current_room_long),
+    .current_fill_short  (current_fill_short),
+    .current_fill_long   (current_fill_long),
     .current_nprime      (current_nprime),
     .current_fs          (current_fs),
     .current_fcount      (current_fcount),
-    .current_fs_minus    (current_fs_minus),
     .s2_lane_valid       (s2_lane_valid),
     .s2_lane_slot        (s2_lane_slot),
     .s2_lane_row         (s2_lane_row),

@@ -42,6 +42,7 @@ module rdm_segment #(
 
   // row pointer update for the beat in stage 1
   output logic                     s1_new_block,  // slot 0 holds a block that the previous beat did not
+  output logic                     s1_new_group,  // and that block is the first of its group
   output logic [QW-1:0]            s1_column_step,
   output logic                     s1_short,      // slot 0 block takes E_short
   output logic                     s1_next_short, // slot 1 block takes E_short
@@ -172,6 +173,23 @@ module rdm_segment #(
   assign following_len = s1_next_short ? current_e_short : current_e_long;
   assign gold_sum      = {1'b0, gold_offset} + {1'b0, s1_count};
 
+  // Both new remains are formed apart from the crossing test. Each takes at
+  // most 2^CW, so only its low bits are summed and the high part picks itself
+  // or its decrement.
+  logic [CW:0]    remain_low;
+  logic [CW:0]    following_low;
+  logic [15:0]    remain_less;       // remain less count
+  logic [15:0]    following_less;    // following length less spill
+  logic [15-CW:0] remain_high_less;
+  logic [15-CW:0] following_high_less;
+
+  assign remain_low          = {1'b0, s1_remain[CW-1:0]} - {1'b0, s1_count};
+  assign remain_high_less    = s1_remain[15:CW] - 1'b1;
+  assign remain_less         = {remain_low[CW] ? remain_high_less : s1_remain[15:CW], remain_low[CW-1:0]};
+  assign following_low       = {1'b0, following_len[CW-1:0]} - {1'b0, spill};
+  assign following_high_less = following_len[15:CW] - 1'b1;
+  assign following_less      = {following_low[CW] ? following_high_less : following_len[15:CW], following_low[CW-1:0]};
+
   always_comb begin
     after_done        = s1_done;
     after_fresh       = s1_fresh;
@@ -186,7 +204,7 @@ module rdm_segment #(
       if (!crossing) begin
         after_remain_small = remain_near;
         after_fresh       = 1'b0;
-        after_remain      = s1_remain - {{(16-CW){1'b0}}, s1_count};
+        after_remain      = remain_less;
         after_row         = advance_split[2:0];
         after_col_low     = s1_col_low + 4'(advance_split[TW+2:3]);
         after_column_step = advance_split[3 +: QW];
@@ -196,7 +214,7 @@ module rdm_segment #(
         // E is at least 256, so a block that starts here is far from its end.
         after_remain_small = 1'b0;
         after_fresh       = spill == '0;
-        after_remain      = following_len - {{(16-CW){1'b0}}, spill};
+        after_remain      = following_less;
         after_row         = spill_split[2:0];
         after_col_low     = 4'(spill_split[TW+2:3]);
         after_block       = s1_block + 4'd1;
@@ -218,6 +236,7 @@ module rdm_segment #(
       s1_done        <= 1'b1;
       s1_fresh       <= 1'b0;
       s1_new_block   <= 1'b0;
+      s1_new_group   <= 1'b0;
       s1_column_step <= '0;
       s1_short       <= 1'b0;
       s1_next_short  <= 1'b0;
@@ -225,6 +244,7 @@ module rdm_segment #(
       s1_valid      <= in_beat;
       s1_lane_valid <= pack_valid[2];
       s1_count      <= count;
+      s1_new_group  <= group_start;
       if (group_start) begin
         s1_done        <= 1'b0;
         s1_fresh       <= 1'b1;
@@ -308,21 +328,18 @@ module rdm_segment #(
   logic [LANES-1:0][QW-1:0] lane_column;
   logic [LANES-1:0][3:0]    lane_col_low;
 
+  // Both slots are split apart from the slot test, which only picks the result.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [TW-1:0] index;
       logic [TW+2:0] parts;
-      lane_valid[l] = CW'(l) < s1_count;
-      lane_slot[l]  = s1_remain_small & (CW'(l) >= s1_remain[CW-1:0]);
-      if (lane_slot[l]) begin
-        index = TW'(CW'(l) - s1_remain[CW-1:0]);
-      end else begin
-        index = TW'(s1_row) + TW'(l);
-      end
-      parts           = split(index, current_qm_lanes[l * 4 / LANES]);
-      lane_row[l]     = parts[2:0];
-      lane_column[l]  = parts[3 +: QW];
-      lane_col_low[l] = (lane_slot[l] ? 4'd0 : s1_col_low) + 4'(parts[TW+2:3]);
+      logic [TW+2:0] next_parts;
+      lane_valid[l]   = CW'(l) < s1_count;
+      lane_slot[l]    = s1_remain_small & (CW'(l) >= s1_remain[CW-1:0]);
+      parts           = split(TW'(s1_row) + TW'(l), current_qm_lanes[l * 4 / LANES]);
+      next_parts      = split(TW'(CW'(l) - s1_remain[CW-1:0]), current_qm_lanes[l * 4 / LANES]);
+      lane_row[l]     = lane_slot[l] ? next_parts[2:0] : parts[2:0];
+      lane_column[l]  = lane_slot[l] ? next_parts[3 +: QW] : parts[3 +: QW];
+      lane_col_low[l] = lane_slot[l] ? 4'(next_parts[TW+2:3]) : s1_col_low + 4'(parts[TW+2:3]);
     end
   end
 
