@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had taken no part in
 it. Each finding below gives the case that broke the plan, its severity, the
 change that answers it and the test or run that shows the answer. Rows R1 to
-R18 come from the first review and rows S1 to S4 from a second reading of the
-plan. A "not yet" in the last column means the test is planned and has not run.
+R18 come from the first review, rows S1 to S4 from a second reading of the
+plan, and row S5 from the trial synthesis and first routing. A "not yet" in the last column means the test is planned and has not run.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,14 @@ plan. A "not yet" in the last column means the test is planned and has not run.
        pops blocked until both sides are done.
      - ``core_reset`` run: a 7 ns ``rst_n`` pulse between two ``pclk`` edges
        after three groups leaves the queue empty
+   * - S5
+     - The full RTL synthesizes to 212,505 cells at LANES 32 and 190,484 at
+       LANES 16, against a budget of 90,000. Global routing then needs 116% of
+       the resources on M2 to M7, and sign-off fits about 110,000 cells. The
+       eight write streams (84,536 cells) and the 32 banks (55,645) hold most
+       of it, and neither scales with LANES.
+     - serious
+     - None yet. The write streams need fewer sources for each head byte and
+       fewer held words, and the banks a smaller add stage; both change the
+       cycle model and need a new search first.
+     - Runs 09 and 10

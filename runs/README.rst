@@ -90,3 +90,11 @@ through the macro rest on its typical-only view and are estimates.
      - 116% of routing resources (M2 163%)
      - not routed
      - 42,113 cells and macros
+   * - `10 <10_size_by_unit.rst>`_: size by unit at LANES 32 and 16, placement (RTL of commit aef8473)
+     - detailed placement
+     - -1,510
+     - -9,808
+     - -6.9
+     - 0.098
+     - not routed
+     - 41,978 cells and macros (212,505 cells at synthesis; 190,484 at LANES 16)
