@@ -1,4 +1,4 @@
-.PHONY: scan-check check-vt latency-check
+.PHONY: scan-check check-vt latency-check idle-power
 
 CHECK_DIR ?= $(BUILD)/checks
 
@@ -59,3 +59,43 @@ latency-check: $(LATENCY_SOURCES)
 	timeout 900 $(call simulate,write_latency_tb,$(LATENCY_SOURCES),$(CELL_MODELS),$(LATENCY_DIR)/latency_check.log); \
 	    status=$$?; grep -E '^(FIGURE|latency|value|block)|rror' $(LATENCY_DIR)/latency_check.log | head -60; \
 	    test $$status -eq 0 && grep -q '^latency check PASS' $(LATENCY_DIR)/latency_check.log
+
+# IDLE POWER
+# Each bench run is simulated twice: once to the end, to read its steady-state window from the
+# FIGURE lines, and once to write the activity of that window alone. The power script then
+# annotates both runs on the database after the clock tree, or on POWER_DB.
+POWER_DIR        ?= $(CHECK_DIR)/power
+POWER_DB         ?= $(FLOW_DIR)/7_cts.odb
+POWER_REGISTERS  ?= $(SYNTH_DIR)/registers.tsv
+POWER_FULL_SAIF  ?= $(POWER_DIR)/workload.saif
+POWER_IDLE_SAIF  ?= $(POWER_DIR)/idle.saif
+BENCH_SOURCES    := $(RTL_FILES) models/fakeregfile_64x64.sv tb/gadag_rdm_ref_pkg.sv tb/gadag_rdm_tb.sv
+
+# The idle run may draw 15% of the full run. At least 98% of the register outputs and data inputs
+# must take their activity from the run, since the rest is only estimated.
+POWER_LIMIT            := 0.15
+POWER_ANNOTATION_FLOOR := 0.98
+
+.SECONDARY: $(POWER_DIR)/workload.window $(POWER_DIR)/idle.window
+
+$(POWER_DIR)/%.window: $(BENCH_SOURCES)
+	@mkdir -p $(POWER_DIR)
+	timeout 600 $(call simulate,gadag_rdm_tb,$(BENCH_SOURCES) +test=$*,$(CELL_MODELS),$(POWER_DIR)/$*.log); \
+	    status=$$?; grep -E '^(run|FIGURE|BENCH)' $(POWER_DIR)/$*.log; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log
+	from=$$(sed -n 's/^FIGURE $*_from_ns //p' $(POWER_DIR)/$*.log); to=$$(sed -n 's/^FIGURE $*_to_ns //p' $(POWER_DIR)/$*.log); \
+	    test -n "$$from" && test -n "$$to" && test "$$from" -lt "$$to" && echo "$$from $$to" > $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.window
+	set -- $$(cat $<); \
+	    timeout 600 $(call simulate_activity,gadag_rdm_tb,$(BENCH_SOURCES),$(CELL_MODELS),test=$*,gadag_rdm_tb.dut,$$(($$1 * 1000)),$$(($$2 * 1000)),$@,$(POWER_DIR)/$*.activity.log); \
+	    status=$$?; test $$status -eq 0 && ! grep -E '^(BENCH FAIL|ERROR)' $(POWER_DIR)/$*.activity.log
+
+idle-power: $(POWER_FULL_SAIF) $(POWER_IDLE_SAIF) $(POWER_DB) $(POWER_REGISTERS) scripts/idle_power.tcl $(SETTINGS) $(SDC_FUNC)
+	@mkdir -p $(POWER_DIR)
+	POWER_DB=$(POWER_DB) POWER_FULL_SAIF=$(POWER_FULL_SAIF) POWER_IDLE_SAIF=$(POWER_IDLE_SAIF) \
+	    POWER_REGISTERS=$(POWER_REGISTERS) POWER_SCOPE=gadag_rdm_tb/dut POWER_OUT=$(POWER_DIR) \
+	    POWER_LIMIT=$(POWER_LIMIT) POWER_ANNOTATION_FLOOR=$(POWER_ANNOTATION_FLOOR) \
+	    $(call layout_stage,scripts/idle_power.tcl,$(POWER_DIR)/idle_power.log); \
+	    status=$$?; grep -E '^(full|idle|run|database|FAIL|Error)' $(POWER_DIR)/idle_power.log; \
+	    test $$status -eq 0 && grep -q '^idle power PASS' $(POWER_DIR)/idle_power.log
