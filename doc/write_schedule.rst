@@ -252,8 +252,16 @@ cycle after the last grant, when the word sits in the bank's write register.
 The buffer control then finds the buffer full and ``dec_cb_valid`` rises on
 the edge that commits the word.
 
-``ws_busy`` is high while a beat is at edge 4, an announcement is present, a
-block is open, a head or spill entry is valid or ``ws_hold`` is high.
+``ws_busy`` is high while a beat is at edge 4, a block is open, a head or
+spill entry is valid or ``ws_hold`` is high. An announcement keeps it high
+only for the cycle in which it is new and the two after, which is enough for
+its two register stages to load. The front end flips ``next_toggle`` at each
+load of the announcement, and the schedule counts an announcement as new
+while the toggle differs from its own copy. A repetition announcement keeps
+``ws_busy`` high for as long as it is present, because the input hold must
+rise again after each opening. Without that rule the schedule branch ran
+through every idle period with an announcement waiting, and idle power was
+19% of full load (run 11).
 
 Search
 ------

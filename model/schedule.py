@@ -132,6 +132,7 @@ class Announce:
     fs: int
     fcount: int
     row_start: list
+    serial: int = 0      # counts loads of the announcement; its low bit is the toggle
 
 
 def announce_of(block):
@@ -235,6 +236,8 @@ class Schedule:
         self.rmw_open = 0
         self.hold = 0
         self.hold_history = 0        # previous HOLD_HISTORY-1 values of ws_hold
+        self.toggle_seen = 0
+        self.settle = [0, 0]
         self.errors = []
         self.outputs = {}
 
@@ -336,9 +339,12 @@ class Schedule:
                 entry.data[byte] = word.data[byte]
         entry.meta.extend(word.meta)
 
-    def busy(self, beat, next_valid):
-        return int(beat is not None or bool(next_valid) or any(self.open) or bool(self.rmw_open)
-                   or bool(self.hold) or any(True for _ in self.entries()))
+    def busy(self, beat, announce):
+        # a new announcement keeps the branch running for three edges, a repetition one throughout
+        new = announce is not None and (announce.serial & 1) != self.toggle_seen
+        return int(beat is not None or new or any(self.settle) or bool(announce is not None and announce.rmw)
+                   or any(self.open) or bool(self.rmw_open) or bool(self.hold)
+                   or any(True for _ in self.entries()))
 
     def update(self, stream, granted, words, cycle):
         """Edge update of one stream's heads and spill store."""
@@ -386,7 +392,7 @@ class Schedule:
 
         Returns (writes, ws_hold, ws_pending), writes a list of (bank, entry)."""
         ws_hold = self.hold
-        self.outputs = dict(rot=list(self.rot), busy=self.busy(beat, announce is not None))
+        self.outputs = dict(rot=list(self.rot), busy=self.busy(beat, announce))
         grants = self.arbitrate(ready)
         writes = []
         for bank, stream in enumerate(grants):
@@ -437,6 +443,10 @@ class Schedule:
         self.ann_gap = rotation_gap(self.announced.ncb)
         if announce is not None:
             self.announced = announce
+        toggle = announce.serial & 1 if announce is not None else self.toggle_seen
+        new = int(announce is not None and toggle != self.toggle_seen)
+        self.settle = [new, self.settle[0]]
+        self.toggle_seen = toggle
         self.hold_history = ((self.hold_history << 1) | ws_hold) & ((1 << (HOLD_HISTORY - 1)) - 1)
         self.hold = hold_next
         return writes, ws_hold, pending
@@ -509,6 +519,7 @@ def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, ke
                         or index == 0 and announce_lead is None \
                         or edge is not None and edge - announce_lead <= cycle:
                     announce = announce_of(block)
+                    announce.serial = index + 1
                 break
 
         ready = [1] * BANKS
@@ -622,10 +633,10 @@ def write_trace(trace, path, lanes=32):
                 else:
                     fields += [1, blk["buf"], blk["qm"], blk["rmw"], blk["first"], blk["last"]]
             if announce is None:
-                fields += [0] * 15
+                fields += [0] * 16
             else:
                 fields += [1, announce.qm, announce.rmw, announce.length, announce.ncb, announce.fs,
-                           announce.fcount] + announce.row_start
+                           announce.fcount] + announce.row_start + [announce.serial & 1]
             fields += [sum(bit << bank for bank, bit in enumerate(ready))]
             out.write("I " + " ".join(str(f) for f in fields) + "\n")
             expect = [hold, sum(bit << b for b, bit in enumerate(pending)), outputs["busy"]] + outputs["rot"]

@@ -129,6 +129,7 @@ module gadag_rdm #(
   logic [1:0]              blk_first;
   logic [1:0]              blk_last;
   logic                    next_valid;
+  logic                    next_toggle;
   logic [1:0]              next_qm;
   logic                    next_rmw;
   logic [15:0]             next_len;
@@ -373,6 +374,7 @@ module gadag_rdm #(
     .next_fs          (next_fs),
     .next_fcount      (next_fcount),
     .next_row_start   (next_row_start),
+    .next_toggle      (next_toggle),
     .fe_busy          (fe_busy)
   );
 
@@ -403,6 +405,7 @@ module gadag_rdm #(
     .next_fs          (next_fs),
     .next_fcount      (next_fcount),
     .next_row_start   (next_row_start),
+    .next_toggle      (next_toggle),
     .ws_hold          (ws_hold),
     .wr_valid         (wr_valid),
     .wr_addr          (wr_addr),

@@ -53,6 +53,7 @@ module rdm_block_prep (
   output logic [12:0]       announce_fs,
   output logic [12:0]       announce_fcount,
   output logic [7:0][11:0]  announce_row_start,
+  output logic              announce_toggle,   // flips at each load of the announcement
 
   output logic              busy
 );
@@ -398,6 +399,16 @@ module rdm_block_prep (
       source_ncb         = next_ncb;
       source_fs          = next_fs;
       source_fcount      = next_fcount;
+    end
+  end
+
+  // The toggle stays level while this branch's clock is stopped, so the
+  // write schedule can tell a new announcement from one it has taken.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      announce_toggle <= 1'b0;
+    end else if (load_current || load_next) begin
+      announce_toggle <= ~announce_toggle;
     end
   end
 

@@ -63,6 +63,7 @@ module rdm_front #(
   output logic [12:0]             next_fs,
   output logic [12:0]             next_fcount,
   output logic [7:0][11:0]        next_row_start,
+  output logic                    next_toggle,
 
   output logic                    fe_busy
 );
@@ -166,6 +167,7 @@ module rdm_front #(
     .announce_fs         (next_fs),
     .announce_fcount     (next_fcount),
     .announce_row_start  (next_row_start),
+    .announce_toggle     (next_toggle),
     .busy                (prep_busy)
   );
 

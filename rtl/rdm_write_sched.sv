@@ -30,6 +30,7 @@ module rdm_write_sched #(
   input  logic [12:0]             next_fs,
   input  logic [12:0]             next_fcount,
   input  logic [7:0][11:0]        next_row_start,
+  input  logic                    next_toggle,     // flips at each new announcement
 
   output logic                    ws_hold,
 
@@ -512,7 +513,30 @@ module rdm_write_sched #(
     end
   end
 
-  assign ws_busy = beat_valid | next_valid | (|open) | rmw_open | any_entry | ws_hold;
+  // BRANCH ACTIVITY
+  // An announcement needs three edges of this branch: the first stage, the
+  // second stage and one to spare. After that the branch may stop while the
+  // announcement waits for its first beat, which keeps the idle clock low.
+  // A repetition announcement keeps it running, because the input hold must
+  // rise again after each opening.
+  logic       toggle_seen;
+  logic [1:0] settle;
+  logic       announce_new;
+
+  assign announce_new = next_valid & (next_toggle ^ toggle_seen);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      toggle_seen <= 1'b0;
+      settle      <= '0;
+    end else begin
+      toggle_seen <= next_toggle;
+      settle      <= {settle[0], announce_new};
+    end
+  end
+
+  assign ws_busy = beat_valid | announce_new | (|settle) | (next_valid & next_rmw) | (|open) | rmw_open |
+                   any_entry | ws_hold;
 
   // INPUT HOLD
   // Repetition blocks are let in one beat at a time: the hold opens for one cycle once it has

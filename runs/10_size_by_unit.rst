@@ -61,10 +61,11 @@ stage, forwarding word, read capture and clear state). We keep LANES at 32,
 since no value in or below the accepted range brings the design near the
 size that sign-off fits (about 110,000 cells) or that the outline routes.
 
-The cell mix adds to it. The only plain flop that synthesis may use has an
-inverted output, and register polarity is kept for the equivalence check, so
-33,795 inverters (16% of the cells) follow the 25,551 flops. Synthesis added
-1,984 leaf clock gates, about one for every 13 flops.
+The netlist holds 33,795 inverters (16% of the cells). The only plain flop
+that synthesis may use has an inverted output, but a synthesis without the
+rule that registers keep their polarity gave the same 212,505 cells, so the
+inverters belong to the logic, not to the flops. Synthesis added 1,984 leaf
+clock gates, about one for every 13 flops.
 
 Placement of the LANES 32 netlist:
 

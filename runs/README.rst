@@ -98,3 +98,11 @@ through the macro rest on its typical-only view and are estimates.
      - 0.098
      - not routed
      - 41,978 cells and macros (212,505 cells at synthesis; 190,484 at LANES 16)
+   * - `11 <11_idle_power.rst>`_: clock tree of run 10 and idle power; schedule branch stopped while an announcement waits
+     - clock tree
+     - -1,508
+     - -10,404
+     - +1.0
+     - not routed
+     - not routed
+     - 42,762 cells and macros
