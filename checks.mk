@@ -1,4 +1,4 @@
-.PHONY: scan-check check-vt latency-check idle-power
+.PHONY: scan-check check-vt latency-check idle-power clock-tree
 
 CHECK_DIR ?= $(BUILD)/checks
 
@@ -99,3 +99,16 @@ idle-power: $(POWER_FULL_SAIF) $(POWER_IDLE_SAIF) $(POWER_DB) $(POWER_REGISTERS)
 	    $(call layout_stage,scripts/idle_power.tcl,$(POWER_DIR)/idle_power.log); \
 	    status=$$?; grep -E '^(full|idle|run|database|FAIL|Error)' $(POWER_DIR)/idle_power.log; \
 	    test $$status -eq 0 && grep -q '^idle power PASS' $(POWER_DIR)/idle_power.log
+
+# CLOCK TREE
+# Insertion delay and spread at the port registers of each edge, at the macros and over all clk
+# registers, and each macro's lead over its bank's flops. A database without a tree fails.
+CLOCK_DB  ?= $(FLOW_DIR)/7_cts.odb
+CLOCK_DIR := $(CHECK_DIR)/clock
+
+clock-tree: $(CLOCK_DB) scripts/clock_tree.tcl $(SETTINGS) $(TIMING)
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_DB=$(CLOCK_DB) $(call layout_stage,scripts/clock_tree.tcl,$(CLOCK_DIR)/clock_tree.log); \
+	    status=$$?; sed -n '/^group/,$$p' $(CLOCK_DIR)/clock_tree.log; grep '^FAIL' $(CLOCK_DIR)/clock_tree.log; \
+	    test $$status -eq 0 && grep -q '^clock tree report PASS' $(CLOCK_DIR)/clock_tree.log
+

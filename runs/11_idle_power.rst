@@ -67,4 +67,25 @@ The clock tree of this run:
      - 41,978 (71%)
      - 42,762 (72%)
 
+The new ``make clock-tree`` report on the same database (latest rising
+arrival at SS with late derates):
+
+::
+
+  group                       pins    min ps    max ps spread ps
+  west input registers         289     406.5     433.9      27.5
+  west output registers          1     426.7     426.7       0.0
+  east input registers          97     407.8     433.6      25.9
+  east output registers        286     405.9     433.6      27.8
+  macro clock pins              64     336.0     489.8     153.9
+  all clk registers          24840     380.0     488.8     108.8
+  port registers together              405.9     433.9      28.0
+  macro lead over its bank's earliest flop: at least -92.3 ps (bank 25)
+
+The port registers sit within 28 ps of each other on the root. The macros'
+own buffers do not put every macro ahead of its bank: the macro of bank 25
+clocks 92 ps after the bank's earliest flop, against the plan of an earlier
+tap (design review R11). Hold into the macro was +1.0 ps worst over the
+design, but the tap rule is not met and is open.
+
 Not run: global and detailed routing, and power on extracted parasitics.
