@@ -85,7 +85,7 @@ arrival at SS with late derates):
 The port registers sit within 28 ps of each other on the root. The macros'
 own buffers do not put every macro ahead of its bank: the macro of bank 25
 clocks 92 ps after the bank's earliest flop, against the plan of an earlier
-tap (design review R11). Hold into the macro was +1.0 ps worst over the
-design, but the tap rule is not met and is open.
+tap (design review R11). The worst hold of the whole design after repair
+was +1.0 ps, but the tap rule is not met and is open.
 
 Not run: global and detailed routing, and power on extracted parasitics.

@@ -106,3 +106,11 @@ through the macro rest on its typical-only view and are estimates.
      - not routed
      - not routed
      - 42,762 cells and macros
+   * - 12: placement and clock tree of commit c950406, idle power 1.6% at TT on its tree (no record)
+     - clock tree
+     - -1,609 (-1,552 placed)
+     - -10,881
+     - +1.7
+     - 0.098 (placement)
+     - not routed
+     - 42,496 cells and macros (213,090 cells at synthesis)
