@@ -1068,8 +1068,15 @@ checks cover the rest.
      - at most 28%
    * - idle power
      - standard-cell power of the idle run over that of the sustained
-       workload, with clocks running in both
+       workload, with clocks running in both, at TT on the database after
+       the clock tree with the activity of the RTL runs on every register
      - at most 15%
+   * - clock tree
+     - insertion delay and spread at the port registers of each edge, at
+       the macro clock pins and over all ``clk`` registers, and each macro's
+       lead over the earliest flop of its bank
+     - a report for every group; the figures are judged against the plan
+       in the run records
    * - floorplan and pins
      - ``scripts/check_floorplan.tcl`` holds the placed database and the
        flow's settings to the aspect, utilization, macro count, rows, pairs,
