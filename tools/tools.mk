@@ -27,3 +27,5 @@ simulate_activity = $(SIMULATOR) sim --top $(1) --threads 2 --build-threads 2 --
     $(addprefix -v ,$(3)) $(2) $(addprefix +,$(4)) +vcd_arrays --activity $(8) --activity-scope $(5) \
     --activity-from $(6) -timeout $(7) --status $(9).status --status-ended > $(9) 2>&1; \
     grep -q '^timeout ' $(9).status
+
+include tools/equivalence.mk
