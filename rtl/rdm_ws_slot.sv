@@ -372,6 +372,22 @@ module rdm_ws_slot #(
     end
   end
 
+  // held is registered from the next valid bits, so it equals the OR of the
+  // valid registers while it leaves the stream from a flop for the branch gate.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      held <= 1'b0;
+    end else begin
+      held <= (|next_valid) | (|shifted_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (held == ((|head_valid) | (|spill_valid)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     head_key  <= next_key;
     head_rmw  <= next_rmw;
@@ -410,7 +426,6 @@ module rdm_ws_slot #(
 
   // OUTPUTS
   always_comb begin
-    held         = (|head_valid) | (|spill_valid);
     held_rmw     = 1'b0;
     held_buffers = '0;
     for (int c = 0; c < 8; c++) begin
