@@ -372,19 +372,64 @@ module rdm_ws_slot #(
     end
   end
 
-  // held is registered from the next valid bits, so it equals the OR of the
-  // valid registers while it leaves the stream from a flop for the branch gate.
+  // HELD FLAGS
+  // held and held_buffers are registered from the next entries, so they equal
+  // what the valid entries give while they leave the stream from flops for the
+  // branch gate and the pending flags.
+  logic [3:0] next_buffers;
+
+  always_comb begin
+    next_buffers = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (next_valid[c]) begin
+        next_buffers[next_key[c][5:4]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < SPILL; e++) begin
+      for (int n = 0; n <= APPENDS; n++) begin
+        if (new_count == 2'(n) && shifted_valid[e]) begin
+          if (e < n) begin
+            next_buffers[new_key[n - 1 - e][5:4]] = 1'b1;
+          end else if (e == n) begin
+            next_buffers[spill_key[0][5:4]] = 1'b1;
+          end else begin
+            next_buffers[spill_key[e - n][5:4]] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      held <= 1'b0;
+      held         <= 1'b0;
+      held_buffers <= '0;
     end else begin
-      held <= (|next_valid) | (|shifted_valid);
+      held         <= (|next_valid) | (|shifted_valid);
+      held_buffers <= next_buffers;
+    end
+  end
+
+  logic [3:0] valid_buffers;
+
+  always_comb begin
+    valid_buffers = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (head_valid[c]) begin
+        valid_buffers[head_key[c][5:4]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < SPILL; e++) begin
+      if (spill_valid[e]) begin
+        valid_buffers[spill_key[e][5:4]] = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (held == ((|head_valid) | (|spill_valid)));
+      assert (held_buffers == valid_buffers);
     end
   end
 
@@ -426,19 +471,12 @@ module rdm_ws_slot #(
 
   // OUTPUTS
   always_comb begin
-    held_rmw     = 1'b0;
-    held_buffers = '0;
+    held_rmw = 1'b0;
     for (int c = 0; c < 8; c++) begin
       held_rmw = held_rmw | (head_valid[c] & head_rmw[c]);
-      if (head_valid[c]) begin
-        held_buffers[head_key[c][5:4]] = 1'b1;
-      end
     end
     for (int e = 0; e < SPILL; e++) begin
       held_rmw = held_rmw | (spill_valid[e] & spill_rmw[e]);
-      if (spill_valid[e]) begin
-        held_buffers[spill_key[e][5:4]] = 1'b1;
-      end
     end
   end
 
