@@ -114,3 +114,11 @@ through the macro rest on its typical-only view and are estimates.
      - 0.098 (placement)
      - not routed
      - 42,496 cells and macros (213,090 cells at synthesis)
+   * - 13: registered held flags of the streams (commit 14c099b), placement and clock tree (no record)
+     - clock tree
+     - -1,616 (-1,537 placed)
+     - -11,345
+     - +1.1
+     - 0.098 (placement)
+     - not routed
+     - 42,570 cells and macros (211,383 cells at synthesis)
