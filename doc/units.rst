@@ -118,7 +118,8 @@ Block preparation also announces the next block ahead of its first beat.
 stays high until it does. With it come ``next_qm``, ``next_rmw``, ``next_len``
 (E, 16 bits), ``next_ncb``, ``next_fs``, ``next_fcount`` and
 ``next_row_start[i]`` (12 bits, the position of row i's first value, for
-i < Qm).
+i < Qm). ``next_toggle`` flips at each load of these fields, so the
+schedule can stop its clock once it has taken an announcement.
 
 The write schedule asks the front end to hold with ``ws_hold``. ``in_ready``
 is a register, so with ``ws_hold`` high in the cycle after edge c no beat is
