@@ -31,7 +31,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 # The clock-gate cell comes from the kit's own models. A run that ends without
 # its PASS line fails, as does a missing simulator or a crash.
