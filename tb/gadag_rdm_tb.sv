@@ -241,6 +241,7 @@ module gadag_rdm_tb;
   bit decoder_continuous;
   bit decoder_random_order;
   bit read_all_rows;
+  bit read_written_rows;                 // no row past the block's last
   int req_gap_percent;
   int stray_percent;                     // reads of buffers whose data is not defined
   int free_delay_max;
@@ -484,7 +485,12 @@ module gadag_rdm_tb;
   function automatic void start_reading(rdm_block block);
     int last;
     int order[$];
-    last = read_all_rows ? ROWS - 1 : block.last_row() + ((block.last_row() < ROWS - 1) ? 1 : 0);
+    if (read_all_rows)
+      last = ROWS - 1;
+    else if (read_written_rows)
+      last = block.last_row();
+    else
+      last = block.last_row() + ((block.last_row() < ROWS - 1) ? 1 : 0);
     for (int r = 0; r <= last; r++)
       order.push_back(r);
     if (decoder_random_order)
@@ -1094,7 +1100,8 @@ module gadag_rdm_tb;
              test_name, group_count, announcements, responses, req_ready_drops, core_resets, errors);
     if (errors > 0)
       stop_failed(first_error);
-    $display("BENCH PASS");
+    else
+      $display("BENCH PASS");
     $finish;
   endtask
 
@@ -1409,6 +1416,39 @@ module gadag_rdm_tb;
       push_group(new_group(lengths(tight, 1, 0, 1200, 1200)));
       push_group(new_group(lengths(wider, 1, 0, 1200, 1200)));
     end
+
+    // row 3 ends on the first byte of a word just past the fillers
+    // Its last beat puts a run on each side of the filler skip into one
+    // column, so the end word waits in the spill store. Row 4's first value,
+    // written long before into the same word, must keep its value.
+    push_group(new_group(lengths(code(1, 30, 1980, 57, 8, 0), 1, 0, 1088, 1088)));
+  endtask
+
+  // Row 1 of the repetition block meets the wrap and the filler skip in the
+  // beat that also ends the short block, so three runs past a row's second
+  // fall in one beat where the schedule has two windows. This run fails on
+  // the present schedule and stays out of the listed runs.
+  task automatic test_extra_run();
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    measure_write_latency = 1;
+    push_group(new_group(lengths(code(1, 12, 792, 239, 2, 0), 2, 1, 430, 2208)));
+  endtask
+
+  // Three groups at rv1 set up the bank rotation, and block 1 of the rv2
+  // group then overflows a stream's spill store and loses position 2040.
+  // This run fails on the present schedule and stays out of the listed runs.
+  task automatic test_spill_overflow();
+    rdm_params p = code(1, 54, 3564, 128, 8, 1);
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    measure_write_latency = 1;
+    for (int g = 0; g < 3; g++) begin
+      push_group(new_group(lengths(p, 2, 0, 2048, 2048)));
+      wait_done(5000);
+    end
+    p.rv = 2;
+    push_group(new_group(lengths(p, 2, 0, 2048, 2048)));
   endtask
 
   task automatic measure_short(string name, rdm_params p, int count);
@@ -1442,6 +1482,36 @@ module gadag_rdm_tb;
     measure_short("turnover_values_per_kcycle", lengths(code(2, 80, 4000, 0, 4, 0), 8, 0, 1024, 1024), 1);
     pattern = PATTERN_RANDOM;
     push_group(new_group(lengths(code(1, 8, 512, 0, 2, 2), 16, 7, 256, 264)));
+    wait_done(20000);
+
+    // Ncb = E = 512 holds the full rate
+    // The decoder reads the 16 rows of each block and frees it at once, so
+    // every buffer must be clean again before the block four later starts.
+    pattern = PATTERN_FULL;
+    read_written_rows = 1;
+    wait_cycles(100);
+    full_rate(lengths(code(1, 8, 512, 0, 8, 0), 16, 0, 512, 512));
+    read_written_rows = 0;
+  endtask
+
+  task automatic full_rate(rdm_params p);
+    input_pause = 1;
+    push_group(new_group(p));
+
+    // the descriptor crosses to the core before the first beat
+    wait_cycles(50);
+    @(negedge clk);
+    input_pause = 0;
+    rate_cycles = 0;
+    rate_values = 0;
+    measure_rate = 1;
+    while (input_busy() || beat_on)
+      @(posedge clk);
+    measure_rate = 0;
+    if (rate_cycles == 0 || rate_values * 1000 / rate_cycles != 32000)
+      fail($sformatf("%0d values in %0d cycles for Ncb %0d and E %0d, below 32 a cycle", rate_values, rate_cycles,
+                     p.ncb, p.e_long));
+    wait_done(5000);
   endtask
 
   task automatic test_core_reset();
@@ -1658,6 +1728,19 @@ module gadag_rdm_tb;
     push_group(new_group(lengths(code(2, 40, 2000, 24, 8, 0), 4, 0, 256, 256)));
     wait_done(5000);
 
+    // a block whose first value is the sixth of its beat
+    // Its first position sets the start of its clear, so the short blocks
+    // that follow in every buffer, far from position 0, must read 0 there.
+    pattern = PATTERN_FULL;
+    second = new_group(lengths(code(1, 13, 858, 0, 6, 0), 2, 1, 276, 792));
+    second.first_beat_lanes = 15;
+    push_group(second);
+    wait_done(5000);
+    wait_cycles(300);
+    push_group(new_group(lengths(code(1, 13, 858, 0, 2, 2), 4, 0, 256, 256)));
+    wait_done(5000);
+    pattern = PATTERN_RANDOM;
+
     cb_policy = CB_RANDOM;
     push_group(new_group(lengths(code(2, 64, 1900, 100, 2, 1), 3, 2, 600, 1800)));
   endtask
@@ -1757,6 +1840,7 @@ module gadag_rdm_tb;
     decoder_continuous = 0;
     decoder_random_order = 0;
     read_all_rows = 0;
+    read_written_rows = 0;
     req_gap_percent = 0;
     stray_percent = 0;
     free_delay_max = 0;
@@ -1798,6 +1882,8 @@ module gadag_rdm_tb;
       "apb_reset": test_apb_reset();
       "frees": test_frees();
       "random": test_random();
+      "extra_run": test_extra_run();
+      "spill_overflow": test_spill_overflow();
       default: stop_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
