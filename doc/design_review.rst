@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had taken no part in
 it. Each finding below gives the case that broke the plan, its severity, the
 change that answers it and the test or run that shows the answer. Rows R1 to
 R18 come from the first review, rows S1 to S4 from a second reading of the
-plan, and row S5 from the trial synthesis and first routing. A "not yet" in the last column means the test is planned and has not run.
+plan, row S5 from the trial synthesis and first routing, and rows S6 and S7 from
+the testbench. A "not yet" in the last column means the test is planned and has not run.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +175,20 @@ plan, and row S5 from the trial synthesis and first routing. A "not yet" in the 
        fewer held words, and the banks a smaller add stage; both change the
        cycle model and need a new search first.
      - Runs 09 and 10
+   * - S6
+     - A spill store overflows at full rate without repetition: four groups
+       of BG1, Zc 54, Ncb 3564, F 128, Qm 8, two blocks of E 2048, rv 1 three
+       times and then rv 2. Position 2040 of block 1 reads 0. The schedule
+       search did not reach this sequence.
+     - serious
+     - None yet. The search must take sequences of groups with changed rv,
+       and the spill depth or an input hold follows from it.
+     - ``+test=spill_overflow`` (fails, kept out of the listed runs); run 14
+   * - S7
+     - A repetition block with fillers from position 1 (BG1, Zc 12, Ncb 792,
+       F 239, Qm 2, E 2208) gives one row three runs past its second in a
+       beat, where the schedule has two windows. Six values are lost.
+     - serious
+     - None yet. The decode needs a third window, or the address stage a
+       hold for such beats.
+     - ``+test=extra_run`` (fails, kept out of the listed runs); run 14

@@ -122,3 +122,11 @@ through the macro rest on its typical-only view and are estimates.
      - 0.098 (placement)
      - not routed
      - 42,570 cells and macros (211,383 cells at synthesis)
+   * - `14 <14_mutant_round.rst>`_: third mutant round (commit 3c90a36); two schedule faults found
+     - testbench only
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - 26 of 30 and 14 of 20 mutants caught
