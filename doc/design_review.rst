@@ -181,8 +181,9 @@ the testbench. A "not yet" in the last column means the test is planned and has 
        times and then rv 2. Position 2040 of block 1 reads 0. The schedule
        search did not reach this sequence.
      - serious
-     - None yet. The search must take sequences of groups with changed rv,
-       and the spill depth or an input hold follows from it.
+     - None yet. The model needs four spill entries on this sequence. The
+       search must take sequences of groups with changed rv, and the spill
+       depth or an input hold follows from it.
      - ``+test=spill_overflow`` (fails, kept out of the listed runs); run 14
    * - S7
      - A repetition block with fillers from position 1 (BG1, Zc 12, Ncb 792,

@@ -383,8 +383,9 @@ design review S6 and S7). A sequence of four groups of BG1, Zc 54, Ncb 3564,
 F 128, Qm 8 with two blocks of E 2048 each, rv 1 three times and then rv 2,
 overflows a spill store of three entries at full rate. A repetition block of
 BG1, Zc 12, Ncb 792, F 239 (fillers from position 1), Qm 2 and E 2208 gives a
-row three runs past its second in one beat. Neither has been run in the
-model, and both stay open.
+row three runs past its second in one beat. The model, given the first
+sequence back to back, needs four spill entries in one stream. The second
+has not been run in the model. Both stay open.
 
 Verification
 ------------

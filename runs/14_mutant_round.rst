@@ -61,5 +61,8 @@ testbench runs that are not in the listed runs, and both stand in
   block 1 reads 0. F 448 and 832 fail the same way. The schedule search of
   the specification did not reach this sequence of groups.
 
-Not run: the schedule model on either case, so whether the model shows the
-same faults is not known.
+The schedule model, run on the spill case with the four groups back to back
+and full beats (spill store of 16, no limit on appends), needs four spill
+entries in one stream, one more than the RTL's store, with a worst wait of 7
+and no error. So the model shows the fault once it is given this sequence.
+Not run: the model on the extra-run case.
