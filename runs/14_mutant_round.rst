@@ -17,8 +17,9 @@ survivors with aimed stimulus in the testbench alone (commit 3c90a36):
   written rows. The mutant needs 368 cycles for 256. Added to ``short``.
 
 Each new check was seen to fail on its mutant's netlist and to pass on the
-design. Run with ``signoff run --only lock,design,bench,mutants -j 4`` on the
-final testbench, RTL of commit 6102e55:
+design. The figures of the new testbench come from ``signoff run --only
+lock,design,bench,coverage,mutants -j 6`` on a clean clone of commit 3c90a36
+(20 minutes, every check passed):
 
 .. list-table::
    :header-rows: 1
