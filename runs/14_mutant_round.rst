@@ -66,4 +66,12 @@ The schedule model, run on the spill case with the four groups back to back
 and full beats (spill store of 16, no limit on appends), needs four spill
 entries in one stream, one more than the RTL's store, with a worst wait of 7
 and no error. So the model shows the fault once it is given this sequence.
+A short sweep of the model over the same four groups back to back, with F of
+0, 128, 448 and 832 and the rv orders (1, 1, 1, 2), (1, 2, 1, 2), (0, 1, 2, 3)
+and (2, 2, 2, 1), needs four spill entries at F 0 and 128 for every order but
+(0, 1, 2, 3), and two elsewhere. The order (2, 2, 2, 1) at F 0 waits 9
+cycles, a write latency of 16, and (0, 1, 2, 3) at F 832 waits 8. So the
+search's coverage of group sequences is short for the latency bound too.
+The testbench's case with F 448 and 832 waits between groups, and the model
+was not run with that timing.
 Not run: the model on the extra-run case.
