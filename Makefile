@@ -19,13 +19,13 @@ include tools/tools.mk
 SETTINGS := flow/settings.tcl flow/read_kit.tcl $(MACRO_LIST)
 TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 
-.PHONY: all test model-test bench reset-check mutants check-slack early setup synth check-netlist eqcheck floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
+.PHONY: all test model-test bench reset-check mutants check-slack early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan reports
 
 # TESTS
-test: model-test bench reset-check latency-check mutants check-netlist eqcheck all check-slack early check-vt scan-check cts clock-tree idle-power
+test: model-test bench reset-check latency-check mutants check-netlist equivalence all check-slack early check-vt scan-check cts clock-tree idle-power
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -77,7 +77,7 @@ check-netlist: $(NETLIST)
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and the placed netlist against the synthesized
 # one with scan_en and test_mode low. A difference, no answer or a run past its budget fails.
-eqcheck: $(EQUIVALENCE_INPUTS)
+equivalence: $(EQUIVALENCE_INPUTS)
 	@test -n "$(EQUIVALENCE_INPUTS)" || { echo "the make include of the equivalence check is missing"; exit 1; }
 	$(call equivalence_check,synth)
 	$(call equivalence_check,placed)
