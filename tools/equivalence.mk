@@ -15,9 +15,10 @@ EQ_LIBS := $(realpath $(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib)
 
 # WALL BUDGETS
-# Seconds for each job, nearly twice the longest pass measured on 4 threads (650 s and 215 s) on
-# a loaded machine. The outer timeout only catches a checker that overruns its own budget.
-EQ_BUDGET_synth  ?= 1200
+# Seconds for each job. The synthesized job took 398 to 698 s on 4 threads, and once stopped
+# undecided at 1,200 s on the same netlist, so it gets 2,700 s. The outer timeout only catches a
+# checker that overruns its own budget.
+EQ_BUDGET_synth  ?= 2700
 EQ_BUDGET_placed ?= 420
 
 EQUIVALENCE_INPUTS := $(EQ_IN)/ref.v $(EQ_IN)/synth.v $(EQ_IN)/synth_functional.v $(EQ_IN)/placed_functional.v
