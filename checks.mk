@@ -112,3 +112,26 @@ clock-tree: $(CLOCK_DB) scripts/clock_tree.tcl $(SETTINGS) $(TIMING)
 	    status=$$?; sed -n '/^group/,$$p' $(CLOCK_DIR)/clock_tree.log; grep '^FAIL' $(CLOCK_DIR)/clock_tree.log; \
 	    test $$status -eq 0 && grep -q '^clock tree report PASS' $(CLOCK_DIR)/clock_tree.log
 
+# SCHEDULE TRACES
+# The model writes its traces into the build folder, and the schedule is compared with them cycle
+# by cycle in one run a lane count. TRACE_SET=large selects the larger set.
+.PHONY: schedule-trace
+
+TRACE_DIR     := $(CHECK_DIR)/schedule_trace
+TRACE_SET     ?= quick
+TRACE_SOURCES := rtl/rdm_write_sched.sv $(sort $(wildcard rtl/rdm_ws_*.sv)) tests/schedule_trace_tb.sv
+
+schedule-trace: $(TRACE_SOURCES) tests/schedule_traces.py model/schedule.py model/schedule_search.py
+	rm -rf $(TRACE_DIR)
+	@mkdir -p $(TRACE_DIR)
+	timeout 3600 $(PYTHON) tests/schedule_traces.py --size $(TRACE_SET) --workers 4 $(TRACE_DIR)/traces \
+	    > $(TRACE_DIR)/traces.log 2>&1; status=$$?; cat $(TRACE_DIR)/traces.log; test $$status -eq 0
+	failed=0; \
+	for lanes in 16 32 40; do \
+	    find $(TRACE_DIR)/traces/$$lanes -name '*.trace' | sort > $(TRACE_DIR)/lanes$$lanes.list; \
+	    test -s $(TRACE_DIR)/lanes$$lanes.list || { echo "no traces of $$lanes lanes"; failed=1; continue; }; \
+	    timeout 7200 $(call simulate,schedule_trace_tb_$$lanes,$(TRACE_SOURCES) +traces=$(TRACE_DIR)/lanes$$lanes.list,,$(TRACE_DIR)/lanes$$lanes.log); \
+	    status=$$?; grep -E '^(MISMATCH|schedule trace)|rror|FAIL' $(TRACE_DIR)/lanes$$lanes.log | head -40; \
+	    test $$status -eq 0 && grep -q '^schedule trace PASS' $(TRACE_DIR)/lanes$$lanes.log || failed=1; \
+	done; \
+	test $$failed -eq 0

@@ -400,38 +400,43 @@ schedule and expect the checks to catch it: the plan's fixed rotation (R1
 returns, wait 14), heads without a spill store (R2 overflows) and a wrong
 rotation in the routing check.
 
-The RTL was compared with the model cycle by cycle in Verilator, on traces
-that the model writes, before the data fields of ``wr_*`` were freed in cycles
-without ``wr_valid``; the comparison has not been run since (every input of the schedule, and ``wr_*``,
-``ws_hold``, ``ws_pending``, ``ws_busy`` and ``rot`` as expected outputs). The
-front-end lanes in the traces are in rank order.
+``make schedule-trace`` compares the RTL with the model cycle by cycle. The
+model writes traces (``tests/schedule_traces.py``), and the testbench
+``tests/schedule_trace_tb.sv`` drives every input of ``rdm_write_sched`` from
+them and compares ``wr_*`` (data under the byte mask, where ``wr_valid`` is
+high), ``ws_hold``, ``ws_pending``, ``ws_busy`` and ``rot`` in every cycle, in
+one simulator run a lane count. The front-end lanes in the traces are in rank
+order, and the load toggle holds its level between announcements, as the front
+end holds it. Every set also holds the listed cases of the search and random
+case 1005055. Every fourth random case may hold repetition blocks.
 
 .. list-table::
    :header-rows: 1
 
-   * - traces
-     - LANES
-     - cases
-   * - listed cases
-     - 32
-     - 10
-   * - random, every fourth with repetition
-     - 32
-     - 1,500
-   * - random with small ``fs``
-     - 32
-     - 3,000
-   * - random, every fourth with repetition
-     - 16
-     - 400
-   * - random, every fourth with repetition
-     - 40
-     - 400
+   * - set
+     - traces at LANES 16, 32, 40
+     - cycles
+     - writes compared
+     - run time
+   * - quick (in ``make test``)
+     - 48, 491, 48
+     - 582,743
+     - 1,142,253
+     - 1 min 18 s
+   * - large (``TRACE_SET=large``)
+     - 400, 4,511, 400
+     - 5,102,499
+     - 9,864,370
+     - 7 min 34 s
 
-No output differed. A trace with one wrong data byte was seen to fail, a
-trace with lane 0's position moved by one word in a later beat of a block
-stopped on the row state assertion, and the RTL built with two appends a
-stream stopped on its overflow assertion in random case 1005055.
+No output differed on the RTL of commit 14c099b. A trace with one wrong data
+byte was seen to fail, and a trace with lane 0's position moved by one word in
+a later beat of a block stopped on the row state assertion, which fails the
+target. A missing simulator, a generator crash, an empty trace list and a cut
+trace fail it too. An earlier trace writer gave the load toggle as 0 between
+announcements, and four repetition traces then differed on ``ws_busy`` at an
+announcement after idle cycles. The RTL was right for the real front end, and
+the writer was corrected.
 
 Open items
 ----------

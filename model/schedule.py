@@ -615,6 +615,7 @@ def rate(result):
 
 def write_trace(trace, path, lanes=32):
     """Text trace for the RTL testbench: one input line and one expected line a cycle."""
+    toggle = 0
     with open(path, "w") as out:
         out.write(f"{lanes} {len(trace)}\n")
         for beat, announce, ready, writes, hold, pending, outputs in trace:
@@ -632,11 +633,13 @@ def write_trace(trace, path, lanes=32):
                     fields += [0, 0, 0, 0, 0, 0]
                 else:
                     fields += [1, blk["buf"], blk["qm"], blk["rmw"], blk["first"], blk["last"]]
+            # the front end holds its load toggle between announcements
             if announce is None:
-                fields += [0] * 16
+                fields += [0] * 15 + [toggle]
             else:
+                toggle = announce.serial & 1
                 fields += [1, announce.qm, announce.rmw, announce.length, announce.ncb, announce.fs,
-                           announce.fcount] + announce.row_start + [announce.serial & 1]
+                           announce.fcount] + announce.row_start + [toggle]
             fields += [sum(bit << bank for bank, bit in enumerate(ready))]
             out.write("I " + " ".join(str(f) for f in fields) + "\n")
             expect = [hold, sum(bit << b for b, bit in enumerate(pending)), outputs["busy"]] + outputs["rot"]
