@@ -32,20 +32,20 @@ accepts it at the port, and the edges are those of the unit boundaries note.
      - The prefix sum over the lane valids gives each lane its rank. The
        offset loop counts the previous beat into the open block.
    * - 2
-     - block slot, row, column and value of each lane
-     - Each lane's index is split by Qm into row and column. The value is
-       sign-extended and negated where the Gold bit chosen by the lane's
-       rank is 1.
+     - block slot and value of each lane, row of lane 0
+     - Each lane's block slot follows from its rank and the values left in
+       the block. The Gold bit is chosen by the lane's rank.
    * - 3
-     - compact index
-     - Row pointer plus the lane's column.
+     - descrambled value
+     - The value is sign-extended and negated where its Gold bit is 1.
    * - 4
-     - lane position
-     - Wrap at ``N'`` and skip of the filler range.
+     - lane values (front-end output)
+     - None. The stage only delays the beat, so that the later edges stay
+       where the unit boundaries note fixes them.
    * - 5
      - stream slots
-     - Word, byte, bank and stream of each lane, and the merge into the
-       slots.
+     - Position, word, byte, bank and stream of each lane from the row state
+       of the write schedule, and the merge into the slots.
    * - 6+w
      - bank write register
      - The bank's arbiter grants the oldest of up to eight stream heads,
@@ -67,11 +67,13 @@ The Gold generator keeps a window of ``2*LANES`` bits of ``c(n)`` and steps it
 1,600-step advance from ``c_init`` is a constant GF(2) matrix, so a new group
 starts without a gap.
 
-Eight row pointers hold the compact index of each de-interleaver row at the
-beat's first column. Block preparation computes the row starts of the next
-block while the current one streams, and announces them (``next_valid``) at
-least two cycles before that block's first beat reaches edge 4. The write
-schedule uses the announcement to choose the new buffer's bank rotation.
+Block preparation computes the row starts of the next block while the
+current one streams, and announces them (``next_valid``) with the position of
+the block's last value at least two cycles before that block's first beat
+reaches edge 4. The write schedule uses the announcement to choose the new
+buffer's bank rotation and to start its row state, which holds the position
+of each row's next value. With the rank order and the row of lane 0 this
+gives every lane its position, so the front end computes none.
 
 The write schedule packs the lanes into masked words, holds them in eight
 streams of slots and lets each bank take the oldest head that is ready for
@@ -173,12 +175,17 @@ review S3).
 Dirty rows
 ~~~~~~~~~~
 
-Each buffer keeps the positions of its block's first and last value. A block
-writes the compact indices between those two circularly, so its dirty rows
-run from the row of the first value to the row of the last, past row 127 when
-the last position lies below the first. Every row is dirty in a repetition
-block. Filler rows and rows past ``Ncb`` inside the range are cleared as well,
-which is harmless because no value reaches them.
+Each buffer keeps the positions of its block's first and last value, which it
+takes from the announcement when the block takes the buffer. The first is
+row 0's start and the last is the position of index ``E - 1``. Block
+preparation finds the last from row ``Qm - 1``'s start plus ``E/Qm - 1``
+modulo ``N'``, with the filler skip, in the cycle in which that row's start is
+finished, so the announcement keeps its timing. A block writes the compact
+indices between those two circularly, so its dirty rows run from the row of
+the first value to the row of the last, past row 127 when the last position
+lies below the first. Every row is dirty in a repetition block, and its last
+position is not used. Filler rows and rows past ``Ncb`` inside the range are
+cleared as well, which is harmless because no value reaches them.
 
 One buffer is cleared at a time, the lowest first. Each bank loads its
 selection of the 128-bit row map in two cycles and then zeroes one word a
@@ -782,10 +789,10 @@ Each macro has a halo of 1.08 um, is placed ``FIRM`` and keeps ``R0`` or
 ``MY``. The channel must hold two bank pipelines and is at least 6.48 um.
 
 The band between the rows carries the data flow from west to east. The input
-stage and the descrambler sit at the west edge, the address generators next,
-the stream slots and bank arbiters at the centre of the field, and the read
-collection and output registers at the east edge. The farthest bank is then
-about 150 um from the slots in the budget outline.
+stage and the descrambler sit at the west edge, segmentation and block
+preparation next, the stream slots and bank arbiters at the centre of the
+field, and the read collection and output registers at the east edge. The
+farthest bank is then about 150 um from the slots in the budget outline.
 
 Pins
 ~~~~
@@ -941,8 +948,8 @@ These paths are expected to set the clock, and each is given a cycle of its
 their own or a place in the floorplan.
 
 - The running offset, a one-cycle loop that compares the beat count with the
-  values left in the block, divides small values by Qm and feeds every lane.
-- The row pointer select and add, with its wrap at ``N'``.
+  values left in the block, takes small values modulo Qm and feeds every
+  lane.
 - The decode and merge from edge 4 into the stream slots, which the first
   trial synthesis found to be the longest path of the design.
 - The 8:1 bank mux with its oldest-first grant, over up to 150 um from the

@@ -37,14 +37,14 @@ Pipeline
        running offset
      - ``rdm_front``
    * - 2
-     - values in rank order with their Gold bit, block, in-block index, row,
-       column
+     - values in rank order with their Gold bit and block slot, block flags,
+       row of lane 0
      - ``rdm_front``
    * - 3
-     - per lane wrap and filler flags, column minus the row's room to the wrap
+     - descrambled values
      - ``rdm_front``
    * - 4
-     - lane positions (front-end output)
+     - lane values and flags (front-end output)
      - ``rdm_front``
    * - 5
      - word decode and merge into stream slots
@@ -82,18 +82,12 @@ valid lanes from lane 0 up and the slot 1 lanes above those of slot 0.
    * - ``lane_slot[l]``
      - 1
      - block slot of the value
-   * - ``lane_pos[l]``
-     - 12
-     - circular-buffer position
    * - ``lane_value[l]``
      - 8
      - descrambled value, two's complement
-   * - ``lane_row[l]``
+   * - ``first_row``
      - 3
-     - de-interleaver row i
-   * - ``lane_col_low[l]``
-     - 4
-     - column j modulo 16 (lets a stream order its run)
+     - de-interleaver row i of lane 0
    * - ``blk_valid[s]``
      - 1
      - slot s holds values
@@ -116,10 +110,15 @@ valid lanes from lane 0 up and the slot 1 lanes above those of slot 0.
 Block preparation also announces the next block ahead of its first beat.
 ``next_valid`` rises at least two cycles before that beat reaches edge 4 and
 stays high until it does. With it come ``next_qm``, ``next_rmw``, ``next_len``
-(E, 16 bits), ``next_ncb``, ``next_fs``, ``next_fcount`` and
+(E, 16 bits), ``next_ncb``, ``next_fs``, ``next_fcount``,
 ``next_row_start[i]`` (12 bits, the position of row i's first value, for
-i < Qm). ``next_toggle`` flips at each load of these fields, so the
+i < Qm) and ``next_last_pos`` (12 bits, the position of the block's last
+value, index E-1). ``next_toggle`` flips at each load of these fields, so the
 schedule can stop its clock once it has taken an announcement.
+
+The front end computes no position for a lane. The schedule finds each
+value's position from the rank order, the row of lane 0 and its own row state
+(write schedule note).
 
 The write schedule asks the front end to hold with ``ws_hold``. ``in_ready``
 is a register, so with ``ws_hold`` high in the cycle after edge c no beat is
@@ -256,14 +255,16 @@ the reset clear.
   the reset clear. The front end pulses ``alloc`` with
   ``alloc_tag`` and ``alloc_index`` when a block's first beat reaches edge 2,
   and the buffer named by ``clean_buf`` in that cycle becomes writing.
-- Dirty rows are taken from the front-end output at edge 4. A block writes
-  the compact indices from its first value's to its last value's, circularly,
-  so the rows cleared after a free are those from the row of the first value
-  (lowest valid lane of its slot in the beat with ``blk_first``) to the row of
-  the last value (highest valid lane of its slot in the beat with
-  ``blk_last``), past row 127 when the last position is below the first, and
-  every row when ``blk_rmw`` is set. Filler rows and rows past Ncb can be
-  cleared as well, because no value reaches them.
+- Dirty rows are taken from the announcement in the cycle in which ``alloc``
+  pulses. The block's first beat is then at edge 2, so ``next_valid`` is
+  already high and the announcement describes that block (asserted).
+  ``next_row_start[0]`` is the position of the first value and
+  ``next_last_pos`` that of the last. A block writes the compact indices from
+  its first value's to its last value's, circularly, so the rows cleared
+  after a free run from the row of the first position to the row of the last,
+  past row 127 when the last position is below the first. Every row is
+  cleared when ``blk_rmw`` is set in the block's first beat. Filler rows and
+  rows past Ncb can be cleared as well, because no value reaches them.
 - A writing buffer becomes full in the first cycle in which its block's last
   beat has passed edge 4, ``ws_pending[b]`` is low and every word of b in a
   bank write register commits at the next edge. Its announcement is queued

@@ -82,12 +82,13 @@ uses this in the cycle after edge 4.
    in order, at most ``LANES/2 + 1`` of them.
 2. Runs. A row's values have consecutive positions except at the block's two
    jumps, the filler skip (from ``fs - 1`` to ``fs + fcount``) and the wrap
-   (from the last position to the first). The runs come from registers, not
-   from the lane positions (see Row state below). Entry t of a row belongs to
-   its first run while ``t`` minus the row's first entry is below the row's
-   distance to the next jump, to its second run while it is below that
-   distance plus the length to the jump after, and to a third run beyond. The
-   runs of a row are taken in lane order: slot 0's runs, then slot 1's runs.
+   (from the last position to the first). The runs come from registers (see
+   Row state below), since the front end sends no positions. Entry t of a
+   row belongs to its first run while ``t`` minus the row's first entry is
+   below the row's distance to the next jump, to its second run while it is
+   below that distance plus the length to the jump after, and to a third run
+   beyond. The runs of a row are taken in lane order: slot 0's runs, then
+   slot 1's runs.
 3. Windows. Every run is rotated by ``(first position - first entry) mod 8``
    into a window of three words, so that each value sits on its own byte. A run
    spans at most 16 positions at 32 lanes, so its first and third word never
@@ -109,9 +110,8 @@ jump's landing to the next jump's source: ``ncb - fs - fcount`` after the
 filler skip and ``fs`` after the wrap where the block has both jumps, ``N'``
 where it has one. At each beat the block that will hold slot 0 next moves on
 by its values of each row in the beat, crossing at most two jumps. Only the
-thermometers, the row of lane 0 and these registers then set the runs, the
-rotations and the word keys. The lane positions serve only an assertion that
-lane 0's position is its row's next position.
+thermometers, the row of lane 0 (``first_row``) and these registers then set
+the runs, the rotations and the word keys.
 
 Windows and sets
 ~~~~~~~~~~~~~~~~
@@ -433,6 +433,11 @@ trace with lane 0's position moved by one word in a later beat of a block
 stopped on the row state assertion, and the RTL built with two appends a
 stream stopped on its overflow assertion in random case 1005055.
 
+The row state assertion compared lane 0's position from the front end with
+its row's next position. The front end no longer computes lane positions, so
+that assertion has been removed. The row state is now checked through the
+testbench, which compares every position of each buffer with the model.
+
 Open items
 ----------
 
@@ -491,11 +496,11 @@ the one random case that needs it.
 
 The two cycles now miss by the same amount in the run of the whole schedule.
 
-- Decode cycle. The latest path starts at ``lane_row`` and ends in a stream's
-  spill store at 2,091 ps. The decode alone ends at 1,444 ps: the slot 0 lane
-  count from the thermometer, the runs past a row's second and their choice
-  of window, the rotation, and the choice of word by stream and column. The
-  merge and the append ports add the rest.
+- Decode cycle. The latest path starts at the row of lane 0 and ends in a
+  stream's spill store at 2,091 ps. The decode alone ends at 1,444 ps: the
+  slot 0 lane count from the thermometer, the runs past a row's second and
+  their choice of window, the rotation, and the choice of word by stream and
+  column. The merge and the append ports add the rest.
 - Slot and arbitration cycle. From a head register the grant is settled at
   500 to 700 ps (the clock tree, the loads of ``head_valid`` and
   ``head_age``, the age compare and the eight-way grant). The heads' next
@@ -582,7 +587,7 @@ taken at one edge.
 Inputs not used
 ~~~~~~~~~~~~~~~
 
-The schedule does not use ``lane_col_low``, ``next_qm`` or ``next_len``, and of
-``lane_row`` and ``lane_pos`` it uses lane 0 only (``lane_pos`` for an
-assertion). The rank order, the announced row starts and filler range, and
-the row state carry what it needs.
+The schedule does not use ``next_qm`` or ``next_len``, and the front end sends
+it no lane positions, rows or columns, only the row of lane 0. The rank
+order, the announced row starts and filler range, and the row state carry
+what it needs.

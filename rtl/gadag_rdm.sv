@@ -118,10 +118,8 @@ module gadag_rdm #(
   logic                    beat_valid;
   logic [LANES-1:0]        lane_valid;
   logic [LANES-1:0]        lane_slot;
-  logic [LANES-1:0][11:0]  lane_pos;
   logic [LANES-1:0][7:0]   lane_value;
-  logic [LANES-1:0][2:0]   lane_row;
-  logic [LANES-1:0][3:0]   lane_col_low;
+  logic [2:0]              first_row;
   logic [1:0]              blk_valid;
   logic [1:0][1:0]         blk_buf;
   logic [1:0][1:0]         blk_qm;
@@ -137,6 +135,7 @@ module gadag_rdm #(
   logic [12:0]             next_fs;
   logic [12:0]             next_fcount;
   logic [7:0][11:0]        next_row_start;
+  logic [11:0]             next_last_pos;
   logic                    ws_hold;
   logic                    fe_busy;
 
@@ -356,10 +355,8 @@ module gadag_rdm #(
     .beat_valid       (beat_valid),
     .lane_valid       (lane_valid),
     .lane_slot        (lane_slot),
-    .lane_pos         (lane_pos),
     .lane_value       (lane_value),
-    .lane_row         (lane_row),
-    .lane_col_low     (lane_col_low),
+    .first_row        (first_row),
     .blk_valid        (blk_valid),
     .blk_buf          (blk_buf),
     .blk_qm           (blk_qm),
@@ -374,6 +371,7 @@ module gadag_rdm #(
     .next_fs          (next_fs),
     .next_fcount      (next_fcount),
     .next_row_start   (next_row_start),
+    .next_last_pos    (next_last_pos),
     .next_toggle      (next_toggle),
     .fe_busy          (fe_busy)
   );
@@ -387,10 +385,8 @@ module gadag_rdm #(
     .beat_valid       (beat_valid),
     .lane_valid       (lane_valid),
     .lane_slot        (lane_slot),
-    .lane_pos         (lane_pos),
     .lane_value       (lane_value),
-    .lane_row         (lane_row),
-    .lane_col_low     (lane_col_low),
+    .first_row        (first_row),
     .blk_valid        (blk_valid),
     .blk_buf          (blk_buf),
     .blk_qm           (blk_qm),
@@ -516,9 +512,7 @@ module gadag_rdm #(
   );
 
   // BUFFER CONTROL
-  rdm_buffer_ctrl #(
-    .LANES (LANES)
-  ) u_buffer_ctrl (
+  rdm_buffer_ctrl u_buffer_ctrl (
     .clk             (clk),
     .core_reset      (core_reset),
     .clean_valid     (clean_valid),
@@ -527,10 +521,10 @@ module gadag_rdm #(
     .alloc           (alloc),
     .alloc_tag       (alloc_tag),
     .alloc_index     (alloc_index),
+    .next_valid      (next_valid),
+    .next_first_pos  (next_row_start[0]),
+    .next_last_pos   (next_last_pos),
     .beat_valid      (beat_valid),
-    .lane_valid      (lane_valid),
-    .lane_slot       (lane_slot),
-    .lane_pos        (lane_pos),
     .blk_valid       (blk_valid),
     .blk_buf         (blk_buf),
     .blk_rmw         (blk_rmw),

@@ -33,14 +33,6 @@ module rdm_block_prep (
   output logic [15:0]       current_e_short,
   output logic [15:0]       current_e_long,
   output logic [1:0]        current_qm,
-  output logic [3:0][1:0]   current_qm_lanes,      // copies for the lanes of segmentation, a quarter each
-  output logic [12:0]       current_nprime,
-  output logic [12:0]       current_fs,
-  output logic [12:0]       current_fcount,
-  output logic [7:0][12:0]  current_room_short,    // N' less the compact index of each row's first value
-  output logic [7:0][12:0]  current_room_long,
-  output logic [7:0][13:0]  current_fill_short,    // room plus fs - N', two's complement
-  output logic [7:0][13:0]  current_fill_long,
   output logic              current_rmw_short,
   output logic              current_rmw_long,
 
@@ -53,6 +45,7 @@ module rdm_block_prep (
   output logic [12:0]       announce_fs,
   output logic [12:0]       announce_fcount,
   output logic [7:0][11:0]  announce_row_start,
+  output logic [11:0]       announce_last_pos,     // position of the block's last value
   output logic              announce_toggle,   // flips at each load of the announcement
 
   output logic              busy
@@ -69,13 +62,12 @@ module rdm_block_prep (
   logic [12:0]      next_fs;
   logic [12:0]      next_fcount;
   logic [12:0]      next_nprime;
-  logic [13:0]      next_fs_minus;
   logic [13:0]      next_fill_end;     // fs + F
   logic [11:0]      next_qk0;
-  logic [7:0][12:0] next_room_short;
-  logic [7:0][12:0] next_room_long;
   logic [7:0][11:0] next_pos_short;    // position of each row's first value
   logic [7:0][11:0] next_pos_long;
+  logic [11:0]      next_end_short;    // compact index of the last value
+  logic [11:0]      next_end_long;
   logic             next_rmw_short;
   logic             next_rmw_long;
 
@@ -145,6 +137,19 @@ module rdm_block_prep (
   // twelve bits less N' are columns - 2N' with bit 12 of columns - N' flipped in.
   assign keep_less  = 13'(sub_split(16'(columns[11:0]), 16'(next_nprime)));
   assign twice_less = 13'(sub_split(16'(columns[12:0]), 16'({next_nprime[11:0], 1'b0})));
+
+  // A block's last value is the last of row Qm-1, E/Qm - 1 columns past its
+  // start. The span is registered during the row steps, so the end is ready in
+  // the cycle that finishes the last row, before next_ready rises.
+  logic [11:0] span;           // columns less one
+  logic [12:0] span_less;      // columns less one less N'
+  logic [11:0] end_sum;
+  logic [12:0] end_wrapped;
+  logic [11:0] end_value;
+
+  assign end_sum     = 12'(add_split(16'(row_value), 16'(span), 1'b0));
+  assign end_wrapped = 13'(add_split(16'(row_value), 16'(span_less), 1'b0));
+  assign end_value   = end_wrapped[12] ? end_sum : end_wrapped[11:0];
 
   assign row_sum     = 12'(add_split(16'(row_value), 16'(columns[11:0]), 1'b0));
   assign row_wrapped = 13'(add_split(16'(row_value), 16'(columns_less), 1'b0));
@@ -233,7 +238,6 @@ module rdm_block_prep (
         next_fill_end <= {1'b0, next_fs} + {1'b0, next_fcount};
       end
       OFFSET: begin
-        next_fs_minus <= {1'b0, next_fs} - {1'b0, next_nprime};
         if ({1'b0, next_k0} < next_fs) begin
           next_qk0 <= next_k0;
         end else if ({2'd0, next_k0} < next_fill_end) begin
@@ -275,18 +279,19 @@ module rdm_block_prep (
       end
       ROWS: begin
         row_value <= row_next;
+        span      <= columns[11:0] - 12'd1;
+        span_less <= columns_less - 13'd1;
       end
       default: begin
       end
     endcase
   end
 
-  // ROW ROOM AND POSITION
+  // ROW POSITION
   // Each row start is finished one cycle after it is found, from row_value.
   logic        finish_valid;
   logic [2:0]  finish_row;
   logic        finish_long;
-  logic [12:0] finish_room;
   logic [13:0] finish_fill;
   logic [11:0] finish_pos;
 
@@ -300,7 +305,6 @@ module rdm_block_prep (
     finish_long <= use_long;
   end
 
-  assign finish_room = 13'(sub_split(16'(next_nprime), 16'(row_value)));
   assign finish_fill = 14'(sub_split(16'(next_fs), 16'(row_value)));
   assign finish_pos  = finish_fill[13] || finish_fill == '0
                      ? 12'(add_split(16'(row_value), 16'(next_fcount[11:0]), 1'b0))
@@ -309,11 +313,16 @@ module rdm_block_prep (
   always_ff @(posedge clk) begin
     if (finish_valid) begin
       if (finish_long) begin
-        next_room_long[finish_row] <= finish_room;
-        next_pos_long[finish_row]  <= finish_pos;
+        next_pos_long[finish_row] <= finish_pos;
       end else begin
-        next_room_short[finish_row] <= finish_room;
-        next_pos_short[finish_row]  <= finish_pos;
+        next_pos_short[finish_row] <= finish_pos;
+      end
+      if (finish_row == last_row) begin
+        if (finish_long) begin
+          next_end_long <= end_value;
+        end else begin
+          next_end_short <= end_value;
+        end
       end
     end
   end
@@ -322,8 +331,12 @@ module rdm_block_prep (
 
   // CURRENT GROUP
   logic [12:0]      current_ncb;
+  logic [12:0]      current_fs;
+  logic [12:0]      current_fcount;
   logic [7:0][11:0] current_pos_short;
   logic [7:0][11:0] current_pos_long;
+  logic [11:0]      current_end_short;
+  logic [11:0]      current_end_long;
 
   always_ff @(posedge clk) begin
     if (group_start) begin
@@ -333,19 +346,13 @@ module rdm_block_prep (
       current_e_short     <= next_e_short;
       current_e_long      <= next_e_long;
       current_qm          <= next_qm;
-      current_qm_lanes    <= {4{next_qm}};
       current_ncb         <= next_ncb;
-      current_nprime      <= next_nprime;
       current_fs          <= next_fs;
       current_fcount      <= next_fcount;
-      current_room_short  <= next_room_short;
-      current_room_long   <= next_room_long;
-      for (int i = 0; i < 8; i++) begin
-        current_fill_short[i] <= 14'(add_split(16'(next_room_short[i]), 16'(next_fs_minus), 1'b0));
-        current_fill_long[i]  <= 14'(add_split(16'(next_room_long[i]), 16'(next_fs_minus), 1'b0));
-      end
       current_pos_short   <= next_pos_short;
       current_pos_long    <= next_pos_long;
+      current_end_short   <= next_end_short;
+      current_end_long    <= next_end_long;
       current_rmw_short   <= next_rmw_short;
       current_rmw_long    <= next_rmw_long;
     end
@@ -366,6 +373,8 @@ module rdm_block_prep (
   logic [15:0]      source_len;
   logic             source_rmw;
   logic [7:0][11:0] source_pos;
+  logic [11:0]      source_end;
+  logic [11:0]      source_last_pos;
   logic [1:0]       source_qm;
   logic [12:0]      source_ncb;
   logic [12:0]      source_fs;
@@ -383,6 +392,7 @@ module rdm_block_prep (
       source_len         = source_short ? current_e_short : current_e_long;
       source_rmw         = source_short ? current_rmw_short : current_rmw_long;
       source_pos         = source_short ? current_pos_short : current_pos_long;
+      source_end         = source_short ? current_end_short : current_end_long;
       source_qm          = current_qm;
       source_ncb         = current_ncb;
       source_fs          = current_fs;
@@ -395,12 +405,17 @@ module rdm_block_prep (
       source_len         = source_short ? next_e_short : next_e_long;
       source_rmw         = source_short ? next_rmw_short : next_rmw_long;
       source_pos         = source_short ? next_pos_short : next_pos_long;
+      source_end         = source_short ? next_end_short : next_end_long;
       source_qm          = next_qm;
       source_ncb         = next_ncb;
       source_fs          = next_fs;
       source_fcount      = next_fcount;
     end
   end
+
+  // The end is kept as a compact index and skips the fillers here, once.
+  assign source_last_pos = ({1'b0, source_end} >= source_fs) ? 12'(add_split(16'(source_end), 16'(source_fcount[11:0]), 1'b0))
+                                                              : source_end;
 
   // The toggle stays level while this branch's clock is stopped, so the
   // write schedule can tell a new announcement from one it has taken.
@@ -439,6 +454,7 @@ module rdm_block_prep (
       announce_fs         <= source_fs;
       announce_fcount     <= source_fcount;
       announce_row_start  <= source_pos;
+      announce_last_pos   <= source_last_pos;
     end
   end
 

@@ -1,7 +1,5 @@
 // Buffer control: buffer states, dirty rows, announcements, frees, flush and clears.
-module rdm_buffer_ctrl #(
-  parameter int LANES = 32
-) (
+module rdm_buffer_ctrl (
   input  logic                    clk,
   input  logic                    core_reset,
 
@@ -13,11 +11,13 @@ module rdm_buffer_ctrl #(
   input  logic [7:0]              alloc_tag,
   input  logic [3:0]              alloc_index,
 
+  // ANNOUNCED BLOCK
+  input  logic                    next_valid,
+  input  logic [11:0]             next_first_pos,       // position of index 0
+  input  logic [11:0]             next_last_pos,        // position of index E-1
+
   // FRONT-END OUTPUT (EDGE 4)
   input  logic                    beat_valid,
-  input  logic [LANES-1:0]        lane_valid,
-  input  logic [LANES-1:0]        lane_slot,
-  input  logic [LANES-1:0][11:0]  lane_pos,
   input  logic [1:0]              blk_valid,
   input  logic [1:0][1:0]         blk_buf,
   input  logic [1:0]              blk_rmw,
@@ -74,11 +74,6 @@ module rdm_buffer_ctrl #(
   logic [3:0][11:0]    last_pos;            // position of the block's last value
   logic [3:0]          all_rows;            // the block repeats positions
 
-  logic [1:0][LANES-1:0] slot_lanes;
-  logic [1:0][LANES-1:0] slot_first_lane;
-  logic [1:0][LANES-1:0] slot_last_lane;
-  logic [1:0][11:0]    slot_first_pos;
-  logic [1:0][11:0]    slot_last_pos;
   logic [6:0]          clear_first_row;
   logic [6:0]          clear_last_row;
   logic                clear_all;
@@ -142,46 +137,19 @@ module rdm_buffer_ctrl #(
   // A block writes the compact indices from its first value's to its last
   // value's, circularly, so its rows are the rows between those two positions.
   // Rows past Ncb and filler rows may be cleared too, which is harmless because
-  // no value reaches them. This costs far less than a row decode per lane.
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        slot_lanes[slot][lane] = lane_valid[lane] & (lane_slot[lane] == 1'(slot));
-      end
-    end
-  end
-
-  // The lanes of a slot are contiguous, because lane_valid and lane_slot
-  // are thermometers, so its first and last lanes are found at the two
-  // edges of the run rather than by a search across the beat.
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        slot_first_lane[slot][lane] = slot_lanes[slot][lane] & ((lane == 0) || !slot_lanes[slot][(lane+LANES-1)%LANES]);
-        slot_last_lane[slot][lane]  = slot_lanes[slot][lane] & ((lane == LANES - 1) || !slot_lanes[slot][(lane+1)%LANES]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_first_pos[slot] = '0;
-      slot_last_pos[slot]  = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        slot_first_pos[slot] = slot_first_pos[slot] | (lane_pos[lane] & {12{slot_first_lane[slot][lane]}});
-        slot_last_pos[slot]  = slot_last_pos[slot] | (lane_pos[lane] & {12{slot_last_lane[slot][lane]}});
-      end
+  // no value reaches them. Both positions come with the announcement, which
+  // still names the block when it takes its buffer.
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      first_pos[clean_buf] <= next_first_pos;
+      last_pos[clean_buf]  <= next_last_pos;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (beat_valid && blk_valid[slot] && blk_first[slot]) begin
-        first_pos[blk_buf[slot]] <= slot_first_pos[slot];
-        all_rows[blk_buf[slot]]  <= blk_rmw[slot];
-      end
-      if (beat_valid && blk_valid[slot] && blk_last[slot]) begin
-        last_pos[blk_buf[slot]] <= slot_last_pos[slot];
+        all_rows[blk_buf[slot]] <= blk_rmw[slot];
       end
     end
   end
@@ -533,6 +501,7 @@ module rdm_buffer_ctrl #(
     if (!core_reset) begin
       assert (!(alloc && !clean_valid));
       assert (!(alloc && !run));
+      assert (!(alloc && !next_valid));
     end
   end
 

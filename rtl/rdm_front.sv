@@ -1,4 +1,4 @@
-// Front end: input, descrambling, segmentation and lane positions up to edge 4.
+// Front end: input, descrambling, segmentation and block preparation up to edge 4.
 module rdm_front #(
   parameter int LANES = 32
 ) (
@@ -43,10 +43,8 @@ module rdm_front #(
   output logic                    beat_valid,
   output logic [LANES-1:0]        lane_valid,
   output logic [LANES-1:0]        lane_slot,
-  output logic [LANES-1:0][11:0]  lane_pos,
   output logic [LANES-1:0][7:0]   lane_value,
-  output logic [LANES-1:0][2:0]   lane_row,
-  output logic [LANES-1:0][3:0]   lane_col_low,
+  output logic [2:0]              first_row,      // row i of lane 0
   output logic [1:0]              blk_valid,
   output logic [1:0][1:0]         blk_buf,
   output logic [1:0][1:0]         blk_qm,
@@ -63,6 +61,7 @@ module rdm_front #(
   output logic [12:0]             next_fs,
   output logic [12:0]             next_fcount,
   output logic [7:0][11:0]        next_row_start,
+  output logic [11:0]             next_last_pos,
   output logic                    next_toggle,
 
   output logic                    fe_busy
@@ -70,7 +69,6 @@ module rdm_front #(
 
   localparam int CW = $clog2(LANES + 1);
   localparam int TW = $clog2(LANES + 7);
-  localparam int QW = TW - 1;
 
   // INPUT REGISTER
   logic                        ready_next;
@@ -110,14 +108,6 @@ module rdm_front #(
   logic [15:0]      current_e_short;
   logic [15:0]      current_e_long;
   logic [1:0]       current_qm;
-  logic [3:0][1:0]  current_qm_lanes;
-  logic [12:0]      current_nprime;
-  logic [12:0]      current_fs;
-  logic [12:0]      current_fcount;
-  logic [7:0][12:0] current_room_short;
-  logic [7:0][12:0] current_room_long;
-  logic [7:0][13:0] current_fill_short;
-  logic [7:0][13:0] current_fill_long;
   logic             current_rmw_short;
   logic             current_rmw_long;
   logic             prep_busy;
@@ -149,14 +139,6 @@ module rdm_front #(
     .current_e_short     (current_e_short),
     .current_e_long      (current_e_long),
     .current_qm          (current_qm),
-    .current_qm_lanes    (current_qm_lanes),
-    .current_nprime      (current_nprime),
-    .current_fs          (current_fs),
-    .current_fcount      (current_fcount),
-    .current_room_short  (current_room_short),
-    .current_room_long   (current_room_long),
-    .current_fill_short  (current_fill_short),
-    .current_fill_long   (current_fill_long),
     .current_rmw_short   (current_rmw_short),
     .current_rmw_long    (current_rmw_long),
     .announce_valid      (next_valid),
@@ -167,6 +149,7 @@ module rdm_front #(
     .announce_fs         (next_fs),
     .announce_fcount     (next_fcount),
     .announce_row_start  (next_row_start),
+    .announce_last_pos   (next_last_pos),
     .announce_toggle     (next_toggle),
     .busy                (prep_busy)
   );
@@ -183,17 +166,10 @@ module rdm_front #(
   logic                     gold_load;
   logic                     gold_step;
   logic [CW-1:0]            gold_offset;
-  logic                     s1_new_block;
-  logic                     s1_new_group;
-  logic [QW-1:0]            s1_column_step;
-  logic                     s1_short;
-  logic                     s1_next_short;
   logic                     s2_valid;
   logic [LANES-1:0]         s2_lane_valid;
   logic [LANES-1:0]         s2_lane_slot;
-  logic [LANES-1:0][2:0]    s2_lane_row;
-  logic [LANES-1:0][QW-1:0] s2_lane_column;
-  logic [LANES-1:0][3:0]    s2_lane_col_low;
+  logic [2:0]               s2_first_row;
   logic [LANES-1:0][5:0]    s2_lane_soft;
   logic [LANES-1:0]         s2_lane_flip;
   logic                     s2_second;
@@ -205,8 +181,7 @@ module rdm_front #(
   rdm_segment #(
     .LANES (LANES),
     .CW    (CW),
-    .TW    (TW),
-    .QW    (QW)
+    .TW    (TW)
   ) u_segment (
     .clk                 (clk),
     .core_reset          (core_reset),
@@ -222,7 +197,6 @@ module rdm_front #(
     .current_e_short     (current_e_short),
     .current_e_long      (current_e_long),
     .current_qm          (current_qm),
-    .current_qm_lanes    (current_qm_lanes),
     .current_rmw_short   (current_rmw_short),
     .current_rmw_long    (current_rmw_long),
     .group_start         (group_start),
@@ -235,17 +209,10 @@ module rdm_front #(
     .gold_load           (gold_load),
     .gold_step           (gold_step),
     .gold_offset         (gold_offset),
-    .s1_new_block        (s1_new_block),
-    .s1_new_group        (s1_new_group),
-    .s1_column_step      (s1_column_step),
-    .s1_short            (s1_short),
-    .s1_next_short       (s1_next_short),
     .s2_valid            (s2_valid),
     .s2_lane_valid       (s2_lane_valid),
     .s2_lane_slot        (s2_lane_slot),
-    .s2_lane_row         (s2_lane_row),
-    .s2_lane_column      (s2_lane_column),
-    .s2_lane_col_low     (s2_lane_col_low),
+    .s2_first_row        (s2_first_row),
     .s2_second           (s2_second),
     .s2_first            (s2_first),
     .s2_last             (s2_last),
@@ -268,38 +235,21 @@ module rdm_front #(
     .flip        (s2_lane_flip)
   );
 
-  // LANE POSITIONS
+  // LANE VALUES
   rdm_addr_gen #(
-    .LANES (LANES),
-    .QW    (QW)
+    .LANES (LANES)
   ) u_addr_gen (
-    .clk                 (clk),
-    .core_reset          (core_reset),
-    .s1_new_block        (s1_new_block),
-    .s1_new_group        (s1_new_group),
-    .s1_column_step      (s1_column_step),
-    .s1_short            (s1_short),
-    .s1_next_short       (s1_next_short),
-    .current_room_short  (current_room_short),
-    .current_room_long   (current_room_long),
-    .current_fill_short  (current_fill_short),
-    .current_fill_long   (current_fill_long),
-    .current_nprime      (current_nprime),
-    .current_fs          (current_fs),
-    .current_fcount      (current_fcount),
-    .s2_lane_valid       (s2_lane_valid),
-    .s2_lane_slot        (s2_lane_slot),
-    .s2_lane_row         (s2_lane_row),
-    .s2_lane_column      (s2_lane_column),
-    .s2_lane_col_low     (s2_lane_col_low),
-    .s2_lane_soft        (s2_lane_soft),
-    .s2_lane_flip        (s2_lane_flip),
-    .lane_valid          (lane_valid),
-    .lane_slot           (lane_slot),
-    .lane_pos            (lane_pos),
-    .lane_value          (lane_value),
-    .lane_row            (lane_row),
-    .lane_col_low        (lane_col_low)
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .s2_lane_valid (s2_lane_valid),
+    .s2_lane_slot  (s2_lane_slot),
+    .s2_lane_soft  (s2_lane_soft),
+    .s2_lane_flip  (s2_lane_flip),
+    .s2_first_row  (s2_first_row),
+    .lane_valid    (lane_valid),
+    .lane_slot     (lane_slot),
+    .lane_value    (lane_value),
+    .first_row     (first_row)
   );
 
   // BLOCK FIELDS AND ALLOCATION

@@ -1,9 +1,8 @@
-// Running offset, code-block segmentation and de-interleaver row and column of each lane.
+// Running offset, code-block segmentation and lane order of each beat.
 module rdm_segment #(
   parameter int LANES = 32,
   parameter int CW    = $clog2(LANES + 1),
   parameter int TW    = $clog2(LANES + 7),
-  parameter int QW    = TW - 1,
   parameter int GW    = $clog2(LANES)
 ) (
   input  logic                     clk,
@@ -24,7 +23,6 @@ module rdm_segment #(
   input  logic [15:0]              current_e_short,
   input  logic [15:0]              current_e_long,
   input  logic [1:0]               current_qm,
-  input  logic [3:0][1:0]          current_qm_lanes,
   input  logic                     current_rmw_short,
   input  logic                     current_rmw_long,
   output logic                     group_start,
@@ -40,20 +38,11 @@ module rdm_segment #(
   output logic                     gold_step,
   output logic [CW-1:0]            gold_offset,
 
-  // row pointer update for the beat in stage 1
-  output logic                     s1_new_block,  // slot 0 holds a block that the previous beat did not
-  output logic                     s1_new_group,  // and that block is the first of its group
-  output logic [QW-1:0]            s1_column_step,
-  output logic                     s1_short,      // slot 0 block takes E_short
-  output logic                     s1_next_short, // slot 1 block takes E_short
-
   // stage 2
   output logic                     s2_valid,
   output logic [LANES-1:0]         s2_lane_valid,
   output logic [LANES-1:0]         s2_lane_slot,
-  output logic [LANES-1:0][2:0]    s2_lane_row,
-  output logic [LANES-1:0][QW-1:0] s2_lane_column,   // column relative to the slot's row pointer
-  output logic [LANES-1:0][3:0]    s2_lane_col_low,
+  output logic [2:0]               s2_first_row,    // row i of lane 0
   output logic                     s2_second,       // slot 1 holds the first values of a block
   output logic                     s2_first,        // slot 0 holds the first value of its block
   output logic                     s2_last,         // slot 0 holds the last value of its block
@@ -61,29 +50,14 @@ module rdm_segment #(
   output logic [3:0]               s2_first_index
 );
 
-  // DIVISION BY QM OF SMALL VALUES
-  function automatic logic [TW+2:0] split(input logic [TW-1:0] value, input logic [1:0] qm);
-    logic [TW-1:0] quotient;
-    logic [2:0]    row;
+  // SMALL VALUES MODULO QM
+  function automatic logic [2:0] row_of(input logic [TW-1:0] value, input logic [1:0] qm);
     case (qm)
-      2'd0: begin
-        quotient = value >> 1;
-        row      = {2'd0, value[0]};
-      end
-      2'd1: begin
-        quotient = value >> 2;
-        row      = {1'b0, value[1:0]};
-      end
-      2'd2: begin
-        quotient = value / TW'(6);
-        row      = 3'(value - quotient * TW'(6));
-      end
-      default: begin
-        quotient = value >> 3;
-        row      = value[2:0];
-      end
+      2'd0:    row_of = {2'd0, value[0]};
+      2'd1:    row_of = {1'b0, value[1:0]};
+      2'd2:    row_of = 3'(value - (value / TW'(6)) * TW'(6));
+      default: row_of = value[2:0];
     endcase
-    split = {quotient, row};
   endfunction
 
   // STAGE 0 PREFIX
@@ -138,15 +112,16 @@ module rdm_segment #(
   logic [LANES-1:0][5:0]     s1_soft;
   logic [CW-1:0]             s1_count;
   logic [2:0]                s1_row;         // row i of the beat's first value
-  logic [3:0]                s1_col_low;     // its column modulo 16
   logic [3:0]                s1_block;
+  logic                      s1_short;       // slot 0 block takes E_short
+  logic                      s1_next_short;  // slot 1 block takes E_short
   logic                      s1_remain_small; // the block ends within a beat's reach
 
   // OFFSET LOOP
   logic            crossing;
   logic [CW-1:0]   spill;            // values of the next block in the beat
-  logic [TW+2:0]   advance_split;
-  logic [TW+2:0]   spill_split;
+  logic [2:0]      advance_row;
+  logic [2:0]      spill_row;
   logic [15:0]     following_len;
   logic [CW:0]     gold_sum;
 
@@ -154,7 +129,6 @@ module rdm_segment #(
   logic            after_fresh;
   logic [15:0]     after_remain;
   logic [2:0]      after_row;
-  logic [3:0]      after_col_low;
   logic [3:0]      after_block;
   logic            after_new_block;
   logic            after_remain_small;
@@ -163,13 +137,12 @@ module rdm_segment #(
 
   assign later_short = {1'b0, s1_block} + 5'd2 < current_short_count;
   assign remain_near = (s1_remain[15:CW+1] == '0) && (s1_remain[CW:0] < (CW+1)'(1 << CW) + (CW+1)'(s1_count));
-  logic [QW-1:0]   after_column_step;
 
   assign s1_last       = s1_block == current_blocks_m1;
   assign crossing      = s1_remain_small & (s1_count >= s1_remain[CW-1:0]);
   assign spill         = s1_count - s1_remain[CW-1:0];
-  assign advance_split = split(TW'(s1_row) + TW'(s1_count), current_qm);
-  assign spill_split   = split(TW'(spill), current_qm);
+  assign advance_row   = row_of(TW'(s1_row) + TW'(s1_count), current_qm);
+  assign spill_row     = row_of(TW'(spill), current_qm);
   assign following_len = s1_next_short ? current_e_short : current_e_long;
   assign gold_sum      = {1'b0, gold_offset} + {1'b0, s1_count};
 
@@ -195,19 +168,15 @@ module rdm_segment #(
     after_fresh       = s1_fresh;
     after_remain      = s1_remain;
     after_row         = s1_row;
-    after_col_low     = s1_col_low;
     after_block       = s1_block;
     after_new_block   = 1'b0;
-    after_column_step = '0;
     after_remain_small = s1_remain_small;
     if (!s1_done && s1_count != '0) begin
       if (!crossing) begin
         after_remain_small = remain_near;
         after_fresh       = 1'b0;
         after_remain      = remain_less;
-        after_row         = advance_split[2:0];
-        after_col_low     = s1_col_low + 4'(advance_split[TW+2:3]);
-        after_column_step = advance_split[3 +: QW];
+        after_row         = advance_row;
       end else if (s1_last) begin
         after_done = 1'b1;
       end else begin
@@ -215,11 +184,9 @@ module rdm_segment #(
         after_remain_small = 1'b0;
         after_fresh       = spill == '0;
         after_remain      = following_less;
-        after_row         = spill_split[2:0];
-        after_col_low     = 4'(spill_split[TW+2:3]);
+        after_row         = spill_row;
         after_block       = s1_block + 4'd1;
         after_new_block   = 1'b1;
-        after_column_step = spill_split[3 +: QW];
       end
     end
   end
@@ -235,28 +202,20 @@ module rdm_segment #(
       s1_count       <= '0;
       s1_done        <= 1'b1;
       s1_fresh       <= 1'b0;
-      s1_new_block   <= 1'b0;
-      s1_new_group   <= 1'b0;
-      s1_column_step <= '0;
       s1_short       <= 1'b0;
       s1_next_short  <= 1'b0;
     end else begin
       s1_valid      <= in_beat;
       s1_lane_valid <= pack_valid[2];
       s1_count      <= count;
-      s1_new_group  <= group_start;
       if (group_start) begin
         s1_done        <= 1'b0;
         s1_fresh       <= 1'b1;
-        s1_new_block   <= 1'b1;
-        s1_column_step <= '0;
         s1_short       <= next_short_count != 5'd0;
         s1_next_short  <= next_short_count > 5'd1;
       end else begin
         s1_done        <= after_done;
         s1_fresh       <= after_fresh;
-        s1_new_block   <= after_new_block;
-        s1_column_step <= after_column_step;
         if (after_new_block) begin
           s1_short      <= s1_next_short;
           s1_next_short <= later_short;
@@ -272,14 +231,12 @@ module rdm_segment #(
       s1_remain       <= next_first_len;
       s1_remain_small <= next_first_len < 16'(1 << CW);
       s1_row          <= '0;
-      s1_col_low      <= '0;
       s1_block        <= '0;
       gold_offset     <= '0;
     end else begin
       s1_remain       <= after_remain;
       s1_remain_small <= after_remain_small;
       s1_row          <= after_row;
-      s1_col_low      <= after_col_low;
       s1_block        <= after_block;
       gold_offset     <= gold_step ? CW'(gold_sum - (CW+1)'(LANES)) : gold_sum[CW-1:0];
     end
@@ -320,28 +277,21 @@ module rdm_segment #(
 
   assign s1_lane_soft = move_soft[LEVELS];
 
-  // LANE ROWS AND COLUMNS
+  // LANE FLAGS
   // From here on lane m holds the beat's m-th value.
-  logic [LANES-1:0]         lane_valid;
-  logic [LANES-1:0]         lane_slot;
-  logic [LANES-1:0][2:0]    lane_row;
-  logic [LANES-1:0][QW-1:0] lane_column;
-  logic [LANES-1:0][3:0]    lane_col_low;
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] lane_slot;
+  logic [2:0]       first_row;
 
-  // Both slots are split apart from the slot test, which only picks the result.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [TW+2:0] parts;
-      logic [TW+2:0] next_parts;
-      lane_valid[l]   = CW'(l) < s1_count;
-      lane_slot[l]    = s1_remain_small & (CW'(l) >= s1_remain[CW-1:0]);
-      parts           = split(TW'(s1_row) + TW'(l), current_qm_lanes[l * 4 / LANES]);
-      next_parts      = split(TW'(CW'(l) - s1_remain[CW-1:0]), current_qm_lanes[l * 4 / LANES]);
-      lane_row[l]     = lane_slot[l] ? next_parts[2:0] : parts[2:0];
-      lane_column[l]  = lane_slot[l] ? next_parts[3 +: QW] : parts[3 +: QW];
-      lane_col_low[l] = lane_slot[l] ? 4'(next_parts[TW+2:3]) : s1_col_low + 4'(parts[TW+2:3]);
+      lane_valid[l] = CW'(l) < s1_count;
+      lane_slot[l]  = s1_remain_small & (CW'(l) >= s1_remain[CW-1:0]);
     end
   end
+
+  assign first_row = lane_slot[0] ? row_of(TW'(CW'(0) - s1_remain[CW-1:0]), current_qm)
+                                  : row_of(TW'(s1_row), current_qm);
 
   // STAGE 2 REGISTERS
   logic beat_holds;
@@ -366,9 +316,7 @@ module rdm_segment #(
 
   always_ff @(posedge clk) begin
     s2_lane_slot    <= lane_slot;
-    s2_lane_row     <= lane_row;
-    s2_lane_column  <= lane_column;
-    s2_lane_col_low <= lane_col_low;
+    s2_first_row    <= first_row;
     s2_blk_rmw[0]   <= s1_short ? current_rmw_short : current_rmw_long;
     s2_blk_rmw[1]   <= s1_next_short ? current_rmw_short : current_rmw_long;
     s2_first_index  <= s1_fresh ? s1_block : s1_block + 4'd1;

@@ -11,10 +11,8 @@ module rdm_write_sched #(
   input  logic                    beat_valid,
   input  logic [LANES-1:0]        lane_valid,
   input  logic [LANES-1:0]        lane_slot,
-  input  logic [LANES-1:0][11:0]  lane_pos,
   input  logic [LANES-1:0][7:0]   lane_value,
-  input  logic [LANES-1:0][2:0]   lane_row,
-  input  logic [LANES-1:0][3:0]   lane_col_low,
+  input  logic [2:0]              first_row,       // row i of lane 0
   input  logic [1:0]              blk_valid,
   input  logic [1:0][1:0]         blk_buf,
   input  logic [1:0][1:0]         blk_qm,
@@ -192,7 +190,7 @@ module rdm_write_sched #(
 
   // ROW STATE
   // Each row of the block in slot 0 keeps its next position and its distance to the next jump,
-  // so the runs and rotations of a beat come from registers. The lane positions only check them.
+  // so the runs and rotations of a beat come from registers.
   logic [7:0][11:0]      row_next;
   logic [7:0]            row_next_wrap;
   logic [7:0][12:0]      row_next_distance;
@@ -312,7 +310,7 @@ module rdm_write_sched #(
     .lane_valid    (lane_valid),
     .lane_slot     (lane_slot),
     .lane_value    (lane_value),
-    .first_row     (lane_row[0]),
+    .first_row     (first_row),
     .blk_buf       (blk_buf),
     .blk_qm        (blk_qm[0]),
     .blk_rmw       (blk_rmw),
@@ -565,16 +563,13 @@ module rdm_write_sched #(
     if (!core_reset) begin
       assert (overflow == '0);
       assert (!extra_run);
-      if (beat_valid && lane_valid[0] && !lane_slot[0]) begin
-        assert (lane_pos[0] == row_pos[0][lane_row[0]]);
-      end
     end
   end
 
   // Rows and runs come from the rank order and the jumps, so these fields are not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_fields;
-  assign unused_fields = ^{lane_col_low, lane_pos[LANES-1:1], lane_row[LANES-1:1], next_qm, next_len, next_ncb[2:0], blk_qm[1], filler_end[12],
+  assign unused_fields = ^{next_qm, next_len, next_ncb[2:0], blk_qm[1], filler_end[12],
                            stage_start[11:8], stage_start[2:0], stage_nprime[12:8], virtual_tail[2:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
