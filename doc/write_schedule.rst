@@ -430,10 +430,10 @@ case 1005055. Every fourth random case may hold repetition blocks.
      - 7 min 34 s
 
 No output differed on the RTL of commit 14c099b. A trace with one wrong data
-byte was seen to fail, and a trace with lane 0's position moved by one word in
-a later beat of a block stopped on the row state assertion, which fails the
-target. A missing simulator, a generator crash, an empty trace list and a cut
-trace fail it too. An earlier trace writer gave the load toggle as 0 between
+byte was seen to fail. A missing simulator, a generator crash, an empty trace
+list and a cut trace fail the target too. The traces still carry every lane's
+position, row and column, of which the schedule now takes the row of lane 0
+only. An earlier trace writer gave the load toggle as 0 between
 announcements, and four repetition traces then differed on ``ws_busy`` at an
 announcement after idle cycles. The RTL was right for the real front end, and
 the writer was corrected.
