@@ -53,7 +53,8 @@ accepts it at the port, and the edges are those of the unit boundaries note.
    * - 7+w
      - macro
      - The word is written. A word of a repetition block is read at this
-       edge and its sum is written at the next.
+       edge, or at the first later edge at which no decoder read holds the
+       bank's read port, and its sum is written at the edge after the read.
 
 The running offset holds the values left in the open block, the row and
 column of the beat's first value and the block count. When a beat reaches past
@@ -135,9 +136,12 @@ takes buffer b. It places the new block's row heads two to five banks past the
 old block's row tails (write schedule note, section Bank rotation). A core
 reset sets all rotations to 0.
 
-Each bank's write port serves, in this order, the sum of a read-add-write,
-a word from the write register, and a clear or reset-clear write. Its read
-port serves a decoder read first and the read of an add second.
+Each bank's write port serves the word in its write register first, which is
+a plain word or the sum of an add, and a clear or reset-clear write second. Its
+read port serves a decoder read first and the read of an add second. An add
+keeps the write register from its entry to the edge that writes its sum, so the
+next add of the bank reads the new sum, and a bank takes at most one add every
+two cycles.
 
 Buffer states
 ~~~~~~~~~~~~~
@@ -892,9 +896,9 @@ figures are estimates.
      - 50 ps
 
 The read-add-write path of a bank runs from the macro's read data through the
-forwarding select and the saturating add to the macro's write pins in one
-cycle. It gets ``(714 - 20 - 50 - 240) / 1.05``, about 385 ps, and must stay
-beside its macro.
+gate of the add's write cycle and the saturating add to the macro's write pins
+in one cycle. It gets ``(714 - 20 - 50 - 240) / 1.05``, about 385 ps, and must
+stay beside its macro.
 
 Ports
 ~~~~~

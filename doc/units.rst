@@ -172,18 +172,69 @@ Banks
 -----
 
 Each ``rdm_bank`` holds one ``rdm_sram`` (the 64x64 two-port macro), its write
-register, the read-add-write stage with forwarding, the read address register
-and the read capture register. It writes in this priority: a word from the
-write register, then a clear write. Its read port serves in this priority: a
-decoder read, then a read-add-write read.
+register, the read address register and the read capture register. Its write
+port takes the word in the write register first and a clear or reset-clear
+write second. Its read port serves a decoder read first and the read of an add
+second.
 
-A plain word commits at the edge after it enters the write register. An add
-reads the macro at that edge if no decoder read holds the port, and writes
-the saturated sum at the next edge. A plain word behind an add therefore
-waits one cycle. When an add reads the address that the add ahead writes at the same
-edge, the written bytes are forwarded. ``wr_ready`` comes from the bank's
-registers alone, so the schedule can grant in the same cycle, and
-``wr_valid`` is raised only while ``wr_ready`` is high.
+A plain word commits at the edge after it enters the write register, and
+``wr_ready`` stays high for it. An add stays in the write register for its read
+and its write. It reads the macro at the first edge at which no decoder read
+holds the port, and writes the saturated sum at the edge after that read.
+``wr_ready`` is low from the edge at which the add enters to the edge of its
+read, so a bank takes at most one add every two cycles. The next add of the
+bank reads after the sum is written and needs no forwarding, and a plain word
+never waits behind an add. ``wr_ready`` comes from the bank's registers alone,
+so the schedule can grant in the same cycle, and ``wr_valid`` is raised only
+while ``wr_ready`` is high.
+
+.. list-table:: An add that enters at edge e and meets d decoder reads (d is 4 at most)
+   :header-rows: 1
+
+   * - edge
+     - bank
+     - ``wr_ready`` after the edge
+   * - e
+     - the add enters the write register
+     - low
+   * - e+1 to e+d
+     - a decoder read takes the read port, and ``bank_add_wait`` was high in
+       the cycle before
+     - low
+   * - e+d+1
+     - the add reads the macro
+     - high
+   * - e+d+2
+     - the sum is written and the next word can enter
+     - that of the next word
+
+.. list-table:: Bank registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loads
+   * - write register (valid, address, byte enables, data)
+     - 79
+     - while ``wr_ready`` is high
+   * - ``wr_ready`` and the flag of an add's write cycle
+     - 2
+     - every cycle
+   * - read address register
+     - 7
+     - the valid bit every cycle, the address with ``rq_select``
+   * - read capture (two valid bits, data)
+     - 66
+     - the valid bits every cycle, the data after a decoder read
+   * - clear (row offset, two state bits, pending addresses)
+     - 21
+     - every cycle
+   * - reset-clear counter, with ``init_done`` as its top bit
+     - 7
+     - in the reset clear
+   * - ``bank_add_seen``
+     - 1
+     - every cycle
 
 The status outputs cross the die, so the top ORs or ANDs them over each
 group of eight banks into a register on the root clock, and the read port and
@@ -211,7 +262,10 @@ buffer control see the four group registers a cycle late.
 
 The write data passes a saturating adder on every write. Its carries come
 from a three-level prefix tree, and a sum of exactly -128 is found from the
-operands without carries.
+operands without carries. The read data enters the adder only in the write
+cycle of an add, so a plain word or a clear adds to zero. No mux follows the
+adder, because the path from the macro's read data to its write pins must
+close beside the macro.
 
 Read port
 ---------

@@ -1,4 +1,4 @@
-// Codeword bank: one macro with its write register, read-add-write stage, clears and read capture.
+// Codeword bank: one macro with its write register, clears and read capture.
 module rdm_bank #(
   parameter int BANK = 0
 ) (
@@ -42,17 +42,7 @@ module rdm_bank #(
   logic [5:0]    write_addr;
   logic [7:0]    write_byte_en;
   logic [63:0]   write_data;
-  logic          write_add;
-
-  logic          add_valid;             // read-add-write stage, writes at the next edge
-  logic [5:0]    add_addr;
-  logic [7:0]    add_byte_en;
-  logic [63:0]   add_data;
-  logic [7:0]    forward_select;
-  logic [63:0]   forward_data;
-  logic [63:0]   write_value;
-  logic [7:0]    memory_select;
-  logic [63:0]   write_result;
+  logic          add_write;             // the read data belongs to the add in the write register
 
   logic          read_valid;            // read address register
   logic [5:0]    read_addr;
@@ -66,14 +56,15 @@ module rdm_bank #(
   logic [15:0]   clear_index_onehot;
   logic [2:0]    clear_row;
 
-  logic [5:0]    init_count;
+  logic [6:0]    init_count;            // bit 6 is init_done
 
   logic          write_commit;
-  logic          add_start;
-  logic          write_valid_next;
-  logic          write_add_next;
+  logic          add_read;
   logic          clear_write;
   logic          init_write;
+  logic [63:0]   stored_value;
+  logic [63:0]   write_value;
+  logic [63:0]   write_result;
 
   logic          macro_read_enable;
   logic [5:0]    macro_read_addr;
@@ -83,15 +74,17 @@ module rdm_bank #(
   logic [63:0]   macro_write_data;
   logic [7:0]    macro_write_byte_en;
 
-  // WRITE PORT ARBITRATION
-  // The read-add-write stage writes first, then a plain word from the write
-  // register, then the reset clear or a clear, which never overlap.
-  assign write_commit = write_valid & ~write_add & ~add_valid;
-  assign add_start    = write_valid & write_add & ~read_valid;
-  assign clear_write  = clr_active & clear_loaded & (|clear_pending) & ~add_valid & ~write_commit & ~init_active;
-  assign init_write   = init_active & ~init_done & ~add_valid & ~write_commit;
+  // WRITE SEQUENCE
+  // An add stays in the write register for its read and its write. wr_ready
+  // is low from its entry to its read, so a word in the register with
+  // wr_ready high commits at the next edge. The next add of the bank reads
+  // after that edge and sees the new sum, which needs no forwarding.
+  assign write_commit = write_valid & wr_ready;
+  assign add_read     = ~wr_ready & ~read_valid;
+  assign clear_write  = clr_active & clear_loaded & (|clear_pending) & ~write_commit & ~init_active;
+  assign init_write   = init_active & ~init_done & ~write_commit;
 
-  assign bank_add_wait = write_valid & write_add & read_valid;
+  assign bank_add_wait = ~wr_ready & read_valid;
 
   // WRITE REGISTER
   always_ff @(posedge clk) begin
@@ -110,69 +103,31 @@ module rdm_bank #(
       write_addr    <= wr_addr;
       write_byte_en <= wr_byte_en;
       write_data    <= wr_data;
-      write_add     <= wr_rmw;
     end
   end
 
   // READY
-  // wr_ready is ~write_valid | write_commit | add_start, registered from the
-  // next values of those terms, so that it leaves the bank from a flop.
-  assign write_valid_next = wr_ready ? wr_valid : write_valid;
-  assign write_add_next   = wr_ready ? wr_rmw : write_add;
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      wr_ready <= 1'b1;
+      wr_ready  <= 1'b1;
+      add_write <= 1'b0;
     end else begin
-      wr_ready <= ~write_valid_next | (~write_add_next & ~add_start) | (write_add_next & ~rq_select);
-    end
-  end
-
-  // READ-ADD-WRITE STAGE
-  // An add reads the macro at the edge that moves it here and writes the sum
-  // at the next edge. When the add ahead writes the same address at that
-  // read edge, the macro returns the old word, so its written bytes are taken
-  // from forward_data instead.
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      add_valid <= 1'b0;
-    end else begin
-      add_valid <= add_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (add_start) begin
-      add_addr    <= write_addr;
-      add_byte_en <= write_byte_en;
-      add_data    <= write_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    forward_select <= add_byte_en & {8{add_start && add_valid && add_addr == write_addr}};
-  end
-
-  always_ff @(posedge clk) begin
-    if (add_valid) begin
-      forward_data <= write_result;
+      wr_ready  <= wr_ready ? ~(wr_valid & wr_rmw) : ~read_valid;
+      add_write <= add_read;
     end
   end
 
   // WRITE DATA
-  // Every write passes the saturating adder: a plain word or a clear adds to
-  // zero, which leaves its values (never -128) as they are. The sum then
-  // drives the macro's data pins with no mux behind it, because this path
-  // starts at the macro's read data and must end at its write pins in the
-  // same cycle.
+  // Every write passes the saturating adder. A plain word or a clear adds to
+  // zero, which leaves its values (never -128) as they are. The sum drives
+  // the macro's data pins with no mux behind it, because this path starts at
+  // the macro's read data and must end at its write pins in the same cycle.
+  assign stored_value = macro_read_data & {64{add_write}};
+  assign write_value  = write_data & {64{write_commit}};
+
   always_comb begin
-    write_value   = add_valid ? add_data : (write_data & {64{write_commit}});
-    memory_select = {8{add_valid}} & ~forward_select;
     for (int lane = 0; lane < 8; lane++) begin
-      write_result[8*lane +: 8] = add_saturate(
-        (forward_data[8*lane +: 8] & {8{forward_select[lane]}})
-          | (macro_read_data[8*lane +: 8] & {8{memory_select[lane]}}),
-        write_value[8*lane +: 8]);
+      write_result[8*lane +: 8] = add_saturate(stored_value[8*lane +: 8], write_value[8*lane +: 8]);
     end
   end
 
@@ -259,32 +214,29 @@ module rdm_bank #(
   // RESET CLEAR
   always_ff @(posedge clk) begin
     if (core_reset || !init_active) begin
-      init_count <= 6'd0;
-      init_done  <= 1'b0;
+      init_count <= 7'd0;
     end else if (init_write) begin
-      init_count <= init_count + 6'd1;
-      init_done  <= init_count == 6'd63;
+      init_count <= init_count + 7'd1;
     end
   end
 
+  assign init_done = init_count[6];
+
   // MACRO PINS
-  assign macro_read_enable = read_valid | (write_valid & write_add);
+  assign macro_read_enable = read_valid | ~wr_ready;
   assign macro_read_addr   = read_valid ? read_addr : write_addr;
 
-  assign macro_write_enable = add_valid | write_commit | clear_write | init_write;
+  assign macro_write_enable = write_commit | clear_write | init_write;
 
   always_comb begin
-    if (add_valid) begin
-      macro_write_addr    = add_addr;
-      macro_write_byte_en = add_byte_en;
-    end else if (write_commit) begin
+    if (write_commit) begin
       macro_write_addr    = write_addr;
       macro_write_byte_en = write_byte_en;
-    end else if (clear_write) begin
-      macro_write_addr    = {clr_buf, clear_index};
+    end else if (init_active) begin
+      macro_write_addr    = init_count[5:0];
       macro_write_byte_en = 8'hff;
     end else begin
-      macro_write_addr    = init_count;
+      macro_write_addr    = {clr_buf, clear_index};
       macro_write_byte_en = 8'hff;
     end
   end
@@ -312,7 +264,7 @@ module rdm_bank #(
     if (core_reset) begin
       bank_add_seen <= 1'b0;
     end else begin
-      bank_add_seen <= (write_valid & write_add) | (wr_valid & wr_rmw);
+      bank_add_seen <= ~wr_ready | add_write | (wr_valid & wr_rmw);
     end
   end
 
@@ -325,14 +277,15 @@ module rdm_bank #(
   // clear_started keeps the branch clock for one edge after clr_active falls,
   // so that clear_started and clear_loaded return to 0. Left set while the
   // clock is stopped, they would skip the row load of the next clear.
-  assign bank_busy = write_valid | add_valid | read_valid | macro_read_valid | rcap_valid
+  assign bank_busy = write_valid | read_valid | macro_read_valid | rcap_valid
                    | (clr_active & ~clr_done) | clear_started | (init_active & ~init_done);
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!(wr_valid && !wr_ready));
-      assert (wr_ready == (~write_valid | write_commit | add_start));
+      assert (wr_ready || write_valid);
+      assert (!add_write || write_commit);
     end
   end
 
