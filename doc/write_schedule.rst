@@ -296,8 +296,10 @@ an error. It takes about 11 minutes with four worker processes
   early. A random lane pattern offers as many values as it has lanes set, in
   rank order.
 - Repetition: random cases as above in which about half the blocks repeat
-  (E up to three times ``N'``), with every repetition grant followed by 0 to
-  4 cycles of ``wr_ready`` low at its bank. The check is that nothing is lost
+  (E up to three times ``N'``), with every repetition grant followed by 1 to
+  5 cycles of ``wr_ready`` low at its bank (the bank holds it low for one
+  cycle of each add, and up to four more while decoder reads delay the add's
+  read). The check is that nothing is lost
   or overflows and every case finishes.
 
 Results
@@ -355,12 +357,14 @@ entries one stream needed.
      - 24.2 million
      - no target
      - 
-     - 618, 27, 1
+     - 618, 29, 1
      - 2
      - 0
 
 No case held the input outside repetition blocks, and every repetition case
-finished with nothing lost. No run went past the two windows of a beat. The
+finished with nothing lost. The repetition section was run again with the
+bank's present ready timing (1 to 5 low cycles) and gave the row above; the
+other sections do not depend on it. No run went past the two windows of a beat. The
 one failing case is listed under Misses below. Three appends at one edge were
 needed once (random case 1005055, below), which is why the store takes three.
 
