@@ -130,3 +130,11 @@ through the macro rest on its typical-only view and are estimates.
      - (none)
      - (none)
      - 26 of 30 and 14 of 20 mutants caught
+   * - `15 <15_size_pass.rst>`_: front end without lane positions, bank without add stage (commit 43d37f4)
+     - clock tree; first global routing step alone
+     - -1,648 (-1,597 placed)
+     - -11,448
+     - +5.2
+     - 125% of routing resources (M2 183%)
+     - not routed
+     - 36,385 cells and macros (176,478 cells at synthesis)
