@@ -574,8 +574,9 @@ cycle of its own.
    * - edge
      - register
    * - t
-     - request register at the east edge (``rq_valid``, ``rq_buf``,
-       ``rq_row``), broadcast to every bank with the bank rotations
+     - request register at the east edge (``rq_valid``, the bank select
+       ``rq_select`` and ``rq_addr``, broadcast to every bank, and
+       ``rq_row`` with the buffer's rotation ``rq_rot``)
    * - t+1
      - read address register of each bank that holds a word of the row
    * - t+2
@@ -584,7 +585,14 @@ cycle of its own.
      - capture register beside the macro
    * - t+4
      - output register after the OR over the eight banks of each residue
-       and the rotation by ``rot[buf] mod 4``, ``dec_rsp_valid`` high
+       and the rotation by ``rq_rot mod 4``, ``dec_rsp_valid`` high
+
+The bank select and the collection both use the rotation that the buffer had
+at edge t. A block that takes buffer b sets ``rot[b]`` when its first beat
+reaches the write schedule, and that edge can also accept a read of buffer b,
+which the decoder may send although its data is not defined. Reading
+``rot[b]`` again after edge t would collect that read from banks other than
+the four that captured it.
 
 Clocks, resets and test
 -----------------------

@@ -32,7 +32,7 @@ module rdm_read_port #(
   logic [2:0]  bank_row [4][BANKS];      // row mod 8 held by each bank, for each buffer
   logic [BANKS-1:0] buffer_match [4];
   logic [BANKS-1:0] row_select;
-  logic [1:0]  rq_buf;
+  logic [4:0]  rq_rot;                  // rot[buf] at the accepting edge
   logic [2:0]  rq_row;                  // row mod 8
   logic        add_gap;
   logic [2:0]  gap_history;             // add_gap one, two and three cycles ago
@@ -97,9 +97,13 @@ module rdm_read_port #(
     end
   end
 
+  // A block that takes a buffer sets its rot on an edge that can also accept
+  // a read of that buffer, whose data is then undefined. The rotation is kept
+  // from the accepting edge, so that the collection reads the banks that the
+  // select went to.
   always_ff @(posedge clk_root) begin
     if (request_accept) begin
-      rq_buf  <= dec_req_buf;
+      rq_rot  <= rot[5*dec_req_buf +: 5];
       rq_row  <= dec_req_row[2:0];
       rq_addr <= {dec_req_buf, dec_req_row[6:3]};
     end
@@ -123,9 +127,9 @@ module rdm_read_port #(
   // so that the collection takes registered one-hot selects instead of the
   // valids that come with the data from across the die.
   always_ff @(posedge clk) begin
-    response_rot[0]   <= rot[5*rq_buf +: 2];
+    response_rot[0]   <= rq_rot[1:0];
     response_rot[1]   <= response_rot[0];
-    response_start[0] <= rot[5*rq_buf +: 5] + {rq_row, 2'b00};
+    response_start[0] <= rq_rot + {rq_row, 2'b00};
     response_start[1] <= response_start[0];
     for (int slot = 0; slot < 4; slot++) begin
       for (int residue = 0; residue < 4; residue++) begin
