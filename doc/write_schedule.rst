@@ -357,14 +357,15 @@ entries one stream needed.
      - 24.2 million
      - no target
      - 
-     - 618, 29, 1
+     - 621, 27, 2
      - 2
      - 0
 
 No case held the input outside repetition blocks, and every repetition case
 finished with nothing lost. The repetition section was run again with the
-bank's present ready timing (1 to 5 low cycles) and gave the row above; the
-other sections do not depend on it. No run went past the two windows of a beat. The
+bank's present ready timing (1 to 5 low cycles after each repetition grant,
+which the model's count gives as a draw of 2 to 6 because it counts the grant
+cycle) and gave the row above. The other sections do not depend on it. No run went past the two windows of a beat. The
 one failing case is listed under Misses below. Three appends at one edge were
 needed once (random case 1005055, below), which is why the store takes three.
 

@@ -172,7 +172,7 @@ def run_random(seed):
 def run_repetition(seed):
     groups, pattern, lead, style = random_case(seed, allow_repetition=True)
     result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, spill=16, appends=16,
-                       ready_model=lambda rng: rng.randrange(1, 6), cycle_limit=400000)
+                       ready_model=lambda rng: rng.randrange(2, 7), cycle_limit=400000)
     return summary("repetition %d" % seed, groups, result)
 
 

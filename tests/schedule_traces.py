@@ -138,7 +138,7 @@ def build(case):
         title = "%s %d" % (kind, argument)
         options.update(lane_pattern=pattern, announce_lead=lead, seed=argument)
         if repetition:
-            options.update(ready_model=lambda rng: rng.randrange(1, 6), cycle_limit=400000)
+            options.update(ready_model=lambda rng: rng.randrange(2, 7), cycle_limit=400000)
     result = model.run(groups, **options)
     repetition = any(b.rmw for group in groups for b in group)
     writes = sum(len(item[3]) for item in trace)

@@ -165,7 +165,7 @@ def test_random_groups(seed):
 def test_repetition_completes(seed):
     groups, pattern, lead, _ = search.random_case(seed + 700, allow_repetition=True)
     result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, keep_writes=True,
-                       ready_model=lambda rng: rng.randrange(1, 6), cycle_limit=400000)
+                       ready_model=lambda rng: rng.randrange(2, 7), cycle_limit=400000)
     assert result.errors == []
     check_routing(result)
 
