@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had taken no part in
 it. Each finding below gives the case that broke the plan, its severity, the
 change that answers it and the test or run that shows the answer. Rows R1 to
 R18 come from the first review, rows S1 to S4 from a second reading of the
-plan, row S5 from the trial synthesis and first routing, and rows S6 and S7 from
-the testbench. A "not yet" in the last column means the test is planned and has not run.
+plan, row S5 from the trial synthesis and first routing, rows S6 and S7 from
+the testbench, and rows S8 to S13 from a review of the bank without an add
+stage and of the dirty-row range taken from the announcement (run 15). A "not yet" in the last column means the test is planned and has not run.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +172,12 @@ the testbench. A "not yet" in the last column means the test is planned and has 
        eight write streams (84,536 cells) and the 32 banks (55,645) hold most
        of it, and neither scales with LANES.
      - serious
-     - None yet. The write streams need fewer sources for each head byte and
-       fewer held words, and the banks a smaller add stage; both change the
-       cycle model and need a new search first.
-     - Runs 09 and 10
+     - Partly. The front end no longer computes lane positions and the bank
+       has no add stage (176,478 cells, run 15), but global routing needs
+       125%. The write streams still need fewer sources for each head byte
+       and fewer held words, which changes the cycle model and needs a new
+       search first.
+     - Runs 09, 10 and 15
    * - S6
      - A spill store overflows at full rate without repetition: four groups
        of BG1, Zc 54, Ncb 3564, F 128, Qm 8, two blocks of E 2048, rv 1 three
@@ -193,3 +196,63 @@ the testbench. A "not yet" in the last column means the test is planned and has 
      - None yet. The decode needs a third window, or the address stage a
        hold for such beats.
      - ``+test=extra_run`` (fails, kept out of the listed runs); run 14
+   * - S8
+     - The input hold for repetition starts while a repetition block is only
+       announced, which it is for the whole of the block before it. A
+       non-repetition block followed by one that repeats (BG1, Zc 64, Ncb
+       4096, Qm 2, E 4096, then the R4 group) then takes one beat in seven
+       cycles, about 3.4 values a cycle. A group of E 4096 and 4098 at Ncb
+       4096 loses its first block's rate the same way.
+     - serious
+     - None yet. Start the throttle only once the repetition block's first
+       value is among the beats in flight, which the front end already
+       knows for its clean-buffer check.
+     - Not yet; the bench's repetition runs take repetition before
+       non-repetition only
+   * - S9
+     - A plain word waits behind adds on its bank. In a group whose short
+       blocks do not repeat and whose long blocks do (BG1, Zc 32, Ncb 2112,
+       F 102, rv2, Qm 8, E 2008 and 2016), the beat that ends block 0 puts
+       two adds of block 1 and block 0's last words on one bank. With the
+       decoder reading that bank's class every cycle, block 0's last values
+       wait 12 and 13 cycles in the model, a write latency of 19 and 20.
+     - serious
+     - None yet. Each bank grants plain heads before repetition heads, oldest
+       first within each kind, and the search gets groups whose short and
+       long blocks differ in repetition.
+     - Not yet
+   * - S10
+     - The model's ready count for a bank after an add included the grant
+       cycle, so it drew one low cycle fewer than the bank gives and let a
+       bank take adds in consecutive cycles.
+     - minor
+     - The model draws 2 to 6 for 1 to 5 low cycles. The repetition search
+       passed again with at most three spill entries.
+     - Repetition section of the schedule search (commit ea43fd5)
+   * - S11
+     - A repetition announcement keeps ``ws_busy`` high, so during idle with
+       such a descriptor queued the schedule branch runs and ``ws_hold``
+       opens every seven cycles. Run 11 measured that condition at 19% of
+       full load against 15%. The idle run has no descriptor queued.
+     - minor
+     - None yet. Keep the repetition term of ``ws_busy`` only while
+       ``in_valid`` is offered, from a register on the root clock.
+     - Not yet
+   * - S12
+     - A wrapped dirty range runs to row 127, past Ncb. BG1, Zc 8, Ncb 512,
+       rv1, E 512 starts at row 4 and ends at row 3, so all 128 rows are
+       cleared instead of 16, and four buffers then carry about 30 values a
+       cycle instead of 32.
+     - minor
+     - None yet. End a wrapped range at row (Ncb - 1) div 32.
+     - Not yet
+   * - S13
+     - Where fs + F = Ncb and k0 lies in the filler range (BG1, Zc 64, K
+       1408, Ncb 1280, F 256, rv3, k0 1024), block preparation announces row
+       0's start as Ncb instead of 0. The dirty range then clears rows 40 to
+       127 for nothing, and the schedule's handling of a row that starts at
+       its wrap has not been traced.
+     - minor
+     - None yet. Reduce the compact start modulo N' in block preparation and
+       add the case to the model tests.
+     - Not yet
