@@ -244,8 +244,9 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        cleared instead of 16, and four buffers then carry about 30 values a
        cycle instead of 32.
      - minor
-     - None yet. End a wrapped range at row (Ncb - 1) div 32.
-     - Not yet
+     - A wrapped range ends at row (Ncb - 1) div 32, kept with the buffer
+       from its announcement.
+     - Not yet by a test of its own; the listed bench runs pass with it
    * - S13
      - Where fs + F = Ncb and k0 lies in the filler range (BG1, Zc 64, K
        1408, Ncb 1280, F 256, rv3, k0 1024), block preparation announces row

@@ -186,10 +186,12 @@ preparation finds the last from row ``Qm - 1``'s start plus ``E/Qm - 1``
 modulo ``N'``, with the filler skip, in the cycle in which that row's start is
 finished, so the announcement keeps its timing. A block writes the compact
 indices between those two circularly, so its dirty rows run from the row of
-the first value to the row of the last, past row 127 when the last position
-lies below the first. Every row is dirty in a repetition block, and its last
-position is not used. Filler rows and rows past ``Ncb`` inside the range are
-cleared as well, which is harmless because no value reaches them.
+the first value to the row of the last. When the last position lies below the
+first, the range runs from the first row to the row of ``Ncb - 1`` and on
+from row 0 to the last row, so a small buffer clears only its own rows (BG1,
+Zc 8, Ncb 512, rv1 and E 512 clear 16 rows, not 128). Every row is dirty in a
+repetition block, and its last position is not used. Filler rows inside the
+range are cleared as well, which is harmless because no value reaches them.
 
 One buffer is cleared at a time, the lowest first. Each bank loads its
 selection of the 128-bit row map in two cycles and then zeroes one word a

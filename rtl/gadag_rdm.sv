@@ -524,6 +524,7 @@ module gadag_rdm #(
     .next_valid      (next_valid),
     .next_first_pos  (next_row_start[0]),
     .next_last_pos   (next_last_pos),
+    .next_ncb        (next_ncb),
     .beat_valid      (beat_valid),
     .blk_valid       (blk_valid),
     .blk_buf         (blk_buf),

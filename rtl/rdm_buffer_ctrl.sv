@@ -15,6 +15,7 @@ module rdm_buffer_ctrl (
   input  logic                    next_valid,
   input  logic [11:0]             next_first_pos,       // position of index 0
   input  logic [11:0]             next_last_pos,        // position of index E-1
+  input  logic [12:0]             next_ncb,
 
   // FRONT-END OUTPUT (EDGE 4)
   input  logic                    beat_valid,
@@ -72,10 +73,12 @@ module rdm_buffer_ctrl (
   logic [3:0][7:0]     buf_seq;
   logic [3:0][11:0]    first_pos;           // position of the block's first value
   logic [3:0][11:0]    last_pos;            // position of the block's last value
+  logic [3:0][6:0]     end_row;             // row of position Ncb - 1
   logic [3:0]          all_rows;            // the block repeats positions
 
   logic [6:0]          clear_first_row;
   logic [6:0]          clear_last_row;
+  logic [6:0]          clear_end_row;
   logic                clear_all;
   logic                clear_wraps;
   logic [127:0]        clear_rows_next;
@@ -136,13 +139,15 @@ module rdm_buffer_ctrl (
   // DIRTY ROWS
   // A block writes the compact indices from its first value's to its last
   // value's, circularly, so its rows are the rows between those two positions.
-  // Rows past Ncb and filler rows may be cleared too, which is harmless because
-  // no value reaches them. Both positions come with the announcement, which
-  // still names the block when it takes its buffer.
+  // Filler rows may be cleared too, which is harmless because no value reaches
+  // them. A wrapped range ends at the row of Ncb - 1, so that a small buffer
+  // does not clear the rows past it. The positions and Ncb come with the
+  // announcement, which still names the block when it takes its buffer.
   always_ff @(posedge clk) begin
     if (alloc) begin
       first_pos[clean_buf] <= next_first_pos;
       last_pos[clean_buf]  <= next_last_pos;
+      end_row[clean_buf]   <= 7'((next_ncb - 13'd1) >> 5);
     end
   end
 
@@ -165,12 +170,14 @@ module rdm_buffer_ctrl (
     if (clear_start) begin
       clear_first_row <= '0;
       clear_last_row  <= '0;
+      clear_end_row   <= '0;
       clear_all       <= 1'b0;
       clear_wraps     <= 1'b0;
       for (int buffer = 0; buffer < 4; buffer++) begin
         if (clear_first[buffer]) begin
           clear_first_row <= first_pos[buffer][11:5];
           clear_last_row  <= last_pos[buffer][11:5];
+          clear_end_row   <= end_row[buffer];
           clear_all       <= all_rows[buffer];
           clear_wraps     <= clear_wraps_each[buffer];
         end
@@ -181,7 +188,8 @@ module rdm_buffer_ctrl (
   always_comb begin
     for (int row = 0; row < 128; row++) begin
       if (clear_wraps) begin
-        clear_rows_next[row] = clear_all | (7'(row) >= clear_first_row) | (7'(row) <= clear_last_row);
+        clear_rows_next[row] = clear_all | ((7'(row) >= clear_first_row) & (7'(row) <= clear_end_row))
+                             | (7'(row) <= clear_last_row);
       end else begin
         clear_rows_next[row] = clear_all | ((7'(row) >= clear_first_row) & (7'(row) <= clear_last_row));
       end
