@@ -48,6 +48,11 @@ bits, the buffer, ``w div 32``, the byte mask, eight data bytes, the
 repetition flag and an age, and a spill entry also its column. Each
 ``rdm_ws_slot`` holds the eight heads and the spill store of one stream.
 
+The values are descrambled 6-bit soft values, from -32 to +32, so bit 7 of
+``lane_value`` repeats bit 6. The schedule keeps seven bits a byte, and the
+arbiter sign-extends them to ``wr_data``. An assertion checks bit 7 of every
+valid lane. A head's bytes outside its mask are 0, as are those of ``wr_data``.
+
 .. list-table::
    :header-rows: 1
 
@@ -60,9 +65,9 @@ repetition flag and an age, and a spill entry also its column. Each
    * - spill entries a stream takes at one edge
      - 3
    * - head entry
-     - 86 bits (key 8, mask 8, data 64, repetition 1, age 4, valid 1)
+     - 78 bits (key 8, mask 8, data 56, repetition 1, age 4, valid 1)
    * - spill entry
-     - 89 bits (a head entry and the column)
+     - 81 bits (a head entry and the column)
    * - age
      - cycles since the entry was made, saturating at 15
 
@@ -88,15 +93,21 @@ uses this in the cycle after edge 4.
    distance to the next jump, to its second run while it is below that
    distance plus the length to the jump after, and to a third run beyond. The
    runs of a row are taken in lane order: slot 0's runs, then slot 1's runs.
-3. Windows. Every run is rotated by ``(first position - first entry) mod 8``
+3. Windows. Every run is shifted by ``(first position - first entry) mod 8``
    into a window of three words, so that each value sits on its own byte. A run
    spans at most 16 positions at 32 lanes, so its first and third word never
    share a byte, and the window folds into two planes by column parity. At 40
-   lanes the window has four words and four planes, by column mod 4.
+   lanes the window has four words and four planes, by column mod 4. Only the
+   byte masks go through the window. The values go straight to the planes,
+   taken as one ring of ``8 * PLANES`` bytes. The ring turns by the shift and
+   by 8 bytes for each step of the column of window word 0 mod ``PLANES``.
 4. Words. Window word j of a run is word ``first word + j - j0`` of its
    buffer, where ``j0`` is the window word of the run's first value. Its bank,
-   column, key, mask and stream follow from that, and stream s takes the
-   planes of its row (row s, s/2 or s/4 by Qm).
+   column, key, mask and stream follow from that. Stream s takes the planes
+   and words of its row (row s, s/2 or s/4 by Qm) and keeps the words on its
+   own banks. The words go to the slots in run order and, for the heads, by
+   column. Each stream also gets its own words of the beat's two runs past a
+   row's second (sets 2 and 3).
 
 Row state
 ~~~~~~~~~
@@ -140,14 +151,22 @@ At edge 5 each stream is rewritten in this order:
 4. A word that found no head merges into the youngest spill entry where that
    entry holds its word. This keeps a word split over two beats in one entry.
 5. The words left are appended to the spill store, set by set and by column
-   (set 3 in run order). More than three at one edge, or more entries than the
-   store holds, is an overflow, which the model counts as an error and the RTL
-   asserts against.
+   (set 3 in run order). A run that passes column 7 is taken from its first
+   word past the pass. The word with e words behind it becomes entry e, so the
+   last one is the youngest. More than three at one edge, or more entries than
+   the store holds, is an overflow, which the model counts as an error and the
+   RTL asserts against.
 
 A word of a repetition block never merges into an entry that already holds
 one of its bytes, because the bank must add both values. The two then take
 separate entries and separate read-add-writes. Words of one head never share a
 byte, so the head's next data is an OR of the planes and the kept bytes.
+
+The slot compares each word's key and bytes with its column's head and with
+the oldest spill entry before the grant is known. The grant then only chooses
+between the two results. ``held`` and ``held_buffers`` are registered from the
+surviving heads, the spill store and the beat's words, because every word of
+the beat lands in an entry and every spill entry stays or moves up.
 
 Arbitration
 ~~~~~~~~~~~
@@ -441,70 +460,121 @@ Size and timing
 
 A trial synthesis of the unit alone (SS, RVT and LVT cells, a 714 ps clock,
 inputs at 80 ps and outputs at 120 ps, no wire beyond the estimate) gives
-these figures. The targets are about 60,000 cells for the whole schedule, and
-about 620 ps at this estimate for each of the decode cycle (edge 4 to edge 5)
-and the slot and arbitration cycle.
+these figures before and after the rework described below. The synthesis keeps
+the slots as modules and builds the decode and the arbiters into the top, so
+their rows come from runs of those modules alone. The targets are about 60,000
+cells for the whole schedule, and about 620 ps at this estimate for each of the
+decode cycle (edge 4 to edge 5) and the slot and arbitration cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - module
-     - instances
-     - cells each
-     - cells
-     - flops
-     - slack
-   * - ``rdm_ws_decode``
-     - 1
-     - 33,689
-     - 33,689
-     - 0
-     - -896 ps
-   * - ``rdm_ws_slot``
-     - 8
-     - 10,574
-     - 84,592
-     - 7,640
-     - -840 ps
-   * - ``rdm_ws_arbiter``
-     - 32
-     - 470
-     - 15,040
-     - 0
-     - +7 ps
-   * - ``rdm_write_sched``
-     - 1
-     - 142,667
-     - 142,667
-     - 8,250
-     - -1,409 ps
+   * - item
+     - before
+     - after
+   * - cells of the schedule
+     - 120,071
+     - 111,337
+   * - flops
+     - 8,299
+     - 7,595
+   * - area
+     - 15,425 um2
+     - 14,078 um2
+   * - cells of the top (decode, arbiters, row state)
+     - 48,991
+     - 47,305
+   * - cells of the eight slots
+     - 71,080
+     - 64,032
+   * - cells of the schedule at a 3 ns clock
+     - 107,437
+     - 101,128
+   * - ``rdm_ws_slot`` alone: cells, flops, slack
+     - 8,549, 960, -568 ps
+     - 7,805, 872, -443 ps
+   * - ``rdm_ws_decode`` alone: cells, slack
+     - 27,721, -1,142 ps
+     - 26,457, -930 ps
+   * - ``rdm_ws_arbiter`` alone: cells, slack
+     - 385, +399 ps
+     - 361, +399 ps
+   * - slack, ports to registers (decode cycle)
+     - -1,940 ps
+     - -1,962 ps
+   * - slack, slot registers to registers
+     - -1,251 ps
+     - -1,215 ps
+   * - slack, registers to ``wr_*``
+     - -526 ps
+     - -538 ps
+   * - slack, ports to ports (``ws_pending``)
+     - -21 ps
+     - -174 ps
+   * - clock missed by, at the layout estimate
+     - 1,446 ps
+     - 1,445 ps
 
-The whole schedule is 2.4 times the target and misses the clock by 1.4 ns.
-The row state removed the jump compares and the prefix over the row, and the
-word keys now start from registers instead of the lane positions (the decode
-had 38,763 cells and -1,143 ps, the schedule 155,022 and -2,085 ps). At a
-3 ns clock both versions meet the period, with 149,042 cells now and 139,820
-before. The cells saved at 714 ps are therefore repair of long paths, and at
-that clock the row state costs about 9,000 cells more than the compares it
-replaced. The third append costs 1,636 cells a stream (8,938 with two), for
-the one random case that needs it.
+The schedule is 1.9 times the target and misses the clock by 1.4 ns. These
+changes made it smaller.
 
-The two cycles now miss by the same amount in the run of the whole schedule.
+- Seven bits a byte, which take one flop from each of the 88 bytes that a
+  stream holds.
+- The decode gives each stream its words in run order with their columns, one
+  hot, and for the heads by column. A stream's append candidates are its 12
+  words in place of 27, and the word with e words behind it goes straight to
+  entry e.
+- The value bytes go straight into the planes by one rotation of the ring.
+  Only the byte masks pass the three-word window.
+- The keys and bytes of the words are compared with the head and with the
+  oldest spill entry before the grant. The promotion and the youngest entry
+  use the one word of each run on their column.
+- ``held`` and ``held_buffers`` no longer wait for the appends.
+- One age compare serves each pair of streams in a column.
 
-- Decode cycle. The latest path starts at ``lane_row`` and ends in a stream's
-  spill store at 2,091 ps. The decode alone ends at 1,444 ps: the slot 0 lane
-  count from the thermometer, the runs past a row's second and their choice
-  of window, the rotation, and the choice of word by stream and column. The
-  merge and the append ports add the rest.
-- Slot and arbitration cycle. From a head register the grant is settled at
-  500 to 700 ps (the clock tree, the loads of ``head_valid`` and
-  ``head_age``, the age compare and the eight-way grant). The heads' next
-  state and the spill appends take a further 1.5 ns (register to register,
-  -1,409 ps). The ``wr_*`` outputs arrive at about 1,500 ps.
+The two runs past a row's second reach every stream, and their keys and
+columns are given to each stream with its own words alone. Shared by all eight
+streams, two of their nets (119 and 32 loads) were left without buffers at the
+slot border, and the decode cycle came out at -2,173 ps for 104,806 cells. The
+per-stream words add about 1,900 gates. The worst slack of the whole schedule
+moves by 200 to 400 ps between equivalent versions, so single runs decide
+little. Between 104,806 and 111,337 cells the versions gave -1,962 to
+-2,353 ps.
 
-Neither cycle comes near 620 ps by local changes. The decode needs its lane
-counts a cycle earlier, and the slot cycle needs the merge and the append
-choice out of the path behind the grant.
+We tried these and kept none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - a load enable for each head byte
+     - 640 cells more a stream (clock gates), at 714 ps
+   * - each stream gathering its own row, in place of rows routed to streams
+     - 3,000 cells more at 3 ns
+   * - one compare against the head or the promoted entry, chosen by the grant
+     - 143 cells less a stream at 3 ns, with the grant back in the compare path
+   * - the append order from thermometer counts
+     - no fewer cells, -2,353 ps
+   * - ``beat_valid`` applied to the words instead of the lanes
+     - -2,337 ps
+   * - the spill store written in place, oldest and youngest by pointer (earlier run)
+     - 10,464 cells against 10,574, -853 ps against -840 ps
+
+A stream at 3 ns has 6,841 cells. Its data (six of the seven bits a byte, with
+528 flops) take about 3,000 of them, the merge into the youngest entry 550 and
+the second and third append 930. The other 2,400 cells and 344 flops hold and
+steer the keys, masks, ages, valid bits and one data bit a byte. The 32
+arbiters take about 11,500 cells in their eight-way choice of 71 bits. Half the
+present size would need fewer entries or bytes, and the search's bounds and the
+cycle behaviour leave neither.
+
+Neither cycle comes near 620 ps by local changes. The latest path of the
+decode cycle runs from ``blk_qm`` through the gather, the runs and the windows
+to a stream's spill store at 2,626 ps, and 600 ps of it is the fan-out of
+``blk_qm``. The slot cycle reaches the spill store at 1,880 ps. The decode
+needs its lane counts a cycle earlier, and the slot cycle needs the merge and
+the append choice out of the path behind the grant.
 
 - The lane counts and the block fields (``blk_valid``, ``blk_first``,
   ``blk_last``, ``blk_buf``, ``blk_rmw``, ``blk_qm``) and the row of lane 0
@@ -514,50 +584,13 @@ choice out of the path behind the grant.
   its stage 3 registers.
 - With registered control, the alignment, the gather and the rotation of one
   window byte become one choice among the lanes of its row (at most
-  ``LANES/2 + 1``). The rotations alone cost 12,900 of the 38,763 cells of
-  the decode before the row state (25,867 with the shift tied to 0).
-- In the slot cycle the key compares of the new words against the head, the
-  oldest spill entry and each other do not depend on the grant. What does is
-  the choice among them, the spill append order and the store's write
-  pointer. A rule that takes a word into the spill store without regard to
-  this cycle's grant would shorten the path, but would add a cycle of wait
-  where a word now takes a head freed at the same edge, as in the aligned
-  cases that wait exactly 7. It needs a rotation or gap rule that gives that
-  cycle back.
-
-We tried two local changes to the slot, which matched the model on the
-listed cases, 300 random traces and 300 traces with small ``fs`` at 32 lanes,
-and kept neither.
-
-.. list-table::
-   :header-rows: 1
-
-   * - slot variant
-     - cells a stream
-     - slack
-   * - as built (spill store shifted, data bytes cleared outside the mask)
-     - 10,574
-     - -840 ps
-   * - spill store written in place, oldest and youngest by pointer
-     - 10,464
-     - -853 ps
-   * - as above, and bytes outside the mask kept as they come
-     - 10,752
-     - -943 ps
-
-At three entries the shifting is cheap, and the head data mux is not where
-the slot's cells go. The append ports are (8,165 cells with one port). At 32
-lanes a stream's run has at most three words, so the decode could hand each
-stream its words in run order with their columns, and each append port would
-choose among 12 words instead of 27.
-
-In the decode, taking the shift and word of the runs past the second ready
-made by row, before their choice of window, gave 33,719 cells and -962 ps, no
-better than without, and we kept the simpler form. Thermometers of the row
-distances in place of a compare for each entry gave a decode of 33,325 cells
-and -806 ps, but the whole schedule came out at 147,419 cells and -1,503 ps.
-The run of the whole schedule moves by this much between small changes while
-the clock is far out of reach, so we kept the compares.
+  ``LANES/2 + 1``).
+- In the slot cycle the key compares no longer wait for the grant. The choice
+  among their results, the append order and the spill store's shift do. A
+  rule that takes a word into the spill store without regard to this cycle's
+  grant would shorten the path, but would add a cycle of wait where a word now
+  takes a head freed at the same edge, as in the aligned cases that wait
+  exactly 7. It needs a rotation or gap rule that gives that cycle back.
 
 Misses
 ~~~~~~
@@ -578,6 +611,18 @@ new block starts on the banks of row 1's last words of the old block, because
 the rotation aligns row 0 and the two groups space their rows differently (307
 and 1004 positions). All three first words of the new row find their heads
 taken at one edge.
+
+Set 3 and the youngest entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model merges a word of set 3 into the youngest spill entry where that
+entry holds its word (step 4 of Merge and spill). The RTL appends it instead.
+A run of set 3 lies in block slot 1, whose block starts in the beat and has no
+older entry, or is a row's third run in slot 0 after its second jump. Only the
+second kind could meet the youngest entry, and only with a word held from an
+earlier beat. No word of set 3 arose at all in 700 model cases drawn as in the
+search's random and repetition sections, 450 of them with small ``fs``. It has
+not been shown that the merge cannot happen.
 
 Inputs not used
 ~~~~~~~~~~~~~~~

@@ -270,30 +270,30 @@ module rdm_write_sched #(
   localparam int WORDS  = (LANES / 2 + 14) / 8;
   localparam int PLANES = (WORDS > 3) ? 4 : 2;
 
-  logic [1:0][4:0]                 blk_rot;
-  logic [1:0][1:0][11:0]           jump_to;
-  logic [7:0][PLANES-1:0][63:0]    a_plane;
-  logic [7:0][7:0]                 a_valid;
-  logic [7:0][7:0][7:0]            a_key;
-  logic [7:0][7:0][7:0]            a_mask;
-  logic [7:0]                      a_rmw;
-  logic [7:0][PLANES-1:0][63:0]    b_plane;
-  logic [7:0][7:0]                 b_valid;
-  logic [7:0][7:0][7:0]            b_key;
-  logic [7:0][7:0][7:0]            b_mask;
-  logic [7:0]                      b_rmw;
-  logic [PLANES-1:0][63:0]         c_plane;
-  logic [7:0][7:0]                 c_valid;
-  logic [7:0][7:0][7:0]            c_key;
-  logic [7:0][7:0][7:0]            c_mask;
-  logic                            c_rmw;
-  logic [PLANES-1:0][63:0]         d_plane;
-  logic [7:0][WORDS-1:0]           d_valid;
-  logic [WORDS-1:0][2:0]           d_column;
-  logic [WORDS-1:0][7:0]           d_key;
-  logic [WORDS-1:0][7:0]           d_mask;
-  logic                            d_rmw;
-  logic                            extra_run;
+  logic [1:0][4:0]                         blk_rot;
+  logic [1:0][1:0][11:0]                   jump_to;
+  logic [LANES-1:0][6:0]                   lane_low;
+  logic [7:0][1:0][PLANES-1:0][7:0][6:0]   own_plane;
+  logic [7:0][1:0]                         own_rmw;
+  logic [7:0][1:0][WORDS-1:0]              own_valid;
+  logic [7:0][1:0][WORDS-1:0][7:0]         own_column;
+  logic [7:0][1:0][WORDS-1:0][7:0]         own_key;
+  logic [7:0][1:0][WORDS-1:0][7:0]         own_mask;
+  logic [7:0][1:0][2:0]                    own_turn;
+  logic [7:0][1:0][7:0]                    own_column_valid;
+  logic [7:0][1:0][7:0][7:0]               own_column_key;
+  logic [7:0][1:0][7:0][7:0]               own_column_mask;
+  logic [1:0][PLANES-1:0][7:0][6:0]        shared_plane;
+  logic [1:0]                              shared_rmw;
+  logic [2:0]                              third_turn;
+  logic [7:0][1:0][WORDS-1:0]              shared_valid;
+  logic [7:0][1:0][WORDS-1:0][7:0]         shared_column;
+  logic [7:0][1:0][WORDS-1:0][7:0]         shared_key;
+  logic [7:0][1:0][WORDS-1:0][7:0]         shared_mask;
+  logic [7:0][7:0]                         third_column_valid;
+  logic [7:0][7:0][7:0]                    third_column_key;
+  logic [7:0][7:0][7:0]                    third_column_mask;
+  logic                                    extra_run;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -301,6 +301,14 @@ module rdm_write_sched #(
     end
     jump_to[1] = stage_jump_to;
     jump_to[0] = blk_first[0] ? stage_jump_to : current_jump_to;
+  end
+
+  // The front end's values are descrambled 6-bit soft values, so bit 7 repeats bit 6 and the
+  // schedule carries seven bits. The banks get the byte back by sign extension.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_low[l] = lane_value[l][6:0];
+    end
   end
 
   rdm_ws_decode #(
@@ -311,7 +319,7 @@ module rdm_write_sched #(
     .beat_valid    (beat_valid),
     .lane_valid    (lane_valid),
     .lane_slot     (lane_slot),
-    .lane_value    (lane_value),
+    .lane_value    (lane_low),
     .first_row     (lane_row[0]),
     .blk_buf       (blk_buf),
     .blk_qm        (blk_qm[0]),
@@ -323,43 +331,42 @@ module rdm_write_sched #(
     .row_wrap      (row_wrap),
     .jump_to       (jump_to),
     .row_count     (row_count),
-    .a_plane       (a_plane),
-    .a_valid       (a_valid),
-    .a_key         (a_key),
-    .a_mask        (a_mask),
-    .a_rmw         (a_rmw),
-    .b_plane       (b_plane),
-    .b_valid       (b_valid),
-    .b_key         (b_key),
-    .b_mask        (b_mask),
-    .b_rmw         (b_rmw),
-    .c_plane       (c_plane),
-    .c_valid       (c_valid),
-    .c_key         (c_key),
-    .c_mask        (c_mask),
-    .c_rmw         (c_rmw),
-    .d_plane       (d_plane),
-    .d_valid       (d_valid),
-    .d_column      (d_column),
-    .d_key         (d_key),
-    .d_mask        (d_mask),
-    .d_rmw         (d_rmw),
+    .own_plane     (own_plane),
+    .own_rmw       (own_rmw),
+    .own_valid     (own_valid),
+    .own_column    (own_column),
+    .own_key       (own_key),
+    .own_mask      (own_mask),
+    .own_turn           (own_turn),
+    .own_column_valid   (own_column_valid),
+    .own_column_key     (own_column_key),
+    .own_column_mask    (own_column_mask),
+    .shared_plane  (shared_plane),
+    .shared_rmw    (shared_rmw),
+    .third_turn    (third_turn),
+    .shared_valid  (shared_valid),
+    .shared_column (shared_column),
+    .shared_key    (shared_key),
+    .shared_mask   (shared_mask),
+    .third_column_valid (third_column_valid),
+    .third_column_key   (third_column_key),
+    .third_column_mask  (third_column_mask),
     .extra_run     (extra_run)
   );
 
   // STREAMS
   // Slot s*8+c is stream s's head for a bank with bank mod 8 = c.
-  logic [63:0]        head_valid;
-  logic [63:0][7:0]   head_key;
-  logic [63:0]        head_rmw;
-  logic [63:0][3:0]   head_age;
-  logic [63:0][7:0]   head_mask;
-  logic [63:0][63:0]  head_data;
-  logic [7:0]         held;
-  logic [7:0]         held_rmw;
-  logic [7:0][3:0]    held_buffers;
-  logic [7:0]         overflow;
-  logic [63:0]        slot_grant;
+  logic [63:0]             head_valid;
+  logic [63:0][7:0]        head_key;
+  logic [63:0]             head_rmw;
+  logic [63:0][3:0]        head_age;
+  logic [63:0][7:0]        head_mask;
+  logic [63:0][7:0][6:0]   head_data;
+  logic [7:0]              held;
+  logic [7:0]              held_rmw;
+  logic [7:0][3:0]         held_buffers;
+  logic [7:0]              overflow;
+  logic [63:0]             slot_grant;
 
   for (genvar s = 0; s < 8; s++) begin : g_stream
     rdm_ws_slot #(
@@ -371,27 +378,16 @@ module rdm_write_sched #(
       .clk          (clk),
       .core_reset   (core_reset),
       .grant        (slot_grant[8*s +: 8]),
-      .a_plane      (a_plane[s]),
-      .a_valid      (a_valid[s]),
-      .a_key        (a_key[s]),
-      .a_mask       (a_mask[s]),
-      .a_rmw        (a_rmw[s]),
-      .b_plane      (b_plane[s]),
-      .b_valid      (b_valid[s]),
-      .b_key        (b_key[s]),
-      .b_mask       (b_mask[s]),
-      .b_rmw        (b_rmw[s]),
-      .c_plane      (c_plane),
-      .c_valid      (c_valid[s]),
-      .c_key        (c_key[s]),
-      .c_mask       (c_mask[s]),
-      .c_rmw        (c_rmw),
-      .d_plane      (d_plane),
-      .d_valid      (d_valid[s]),
-      .d_column     (d_column),
-      .d_key        (d_key),
-      .d_mask       (d_mask),
-      .d_rmw        (d_rmw),
+      .run_plane    ({shared_plane, own_plane[s]}),
+      .run_rmw      ({shared_rmw, own_rmw[s]}),
+      .run_turn     ({third_turn, own_turn[s]}),
+      .column_valid ({third_column_valid[s], own_column_valid[s]}),
+      .column_key   ({third_column_key[s], own_column_key[s]}),
+      .column_mask  ({third_column_mask[s], own_column_mask[s]}),
+      .word_valid   ({shared_valid[s], own_valid[s]}),
+      .word_column  ({shared_column[s], own_column[s]}),
+      .word_key     ({shared_key[s], own_key[s]}),
+      .word_mask    ({shared_mask[s], own_mask[s]}),
       .head_valid   (head_valid[8*s +: 8]),
       .head_key     (head_key[8*s +: 8]),
       .head_rmw     (head_rmw[8*s +: 8]),
@@ -406,15 +402,16 @@ module rdm_write_sched #(
   end
 
   // AGE ORDER PER COLUMN
-  // Equal ages go to the lower stream.
+  // Equal ages go to the lower stream, so one compare serves each pair.
   logic [7:0][7:0][7:0] older;    // [column][s][t]
 
   always_comb begin
+    older = '0;
     for (int c = 0; c < 8; c++) begin
       for (int s = 0; s < 8; s++) begin
-        for (int t = 0; t < 8; t++) begin
-          older[c][s][t] = (head_age[8*s+c] > head_age[8*t+c]) ||
-                           (head_age[8*s+c] == head_age[8*t+c] && s < t);
+        for (int t = s + 1; t < 8; t++) begin
+          older[c][s][t] = head_age[8*s+c] >= head_age[8*t+c];
+          older[c][t][s] = !older[c][s][t];
         end
       end
     end
@@ -428,7 +425,7 @@ module rdm_write_sched #(
     logic [7:0][7:0]  column_key;
     logic [7:0]       column_rmw;
     logic [7:0][7:0]  column_mask;
-    logic [7:0][63:0] column_data;
+    logic [7:0][55:0] column_data;
 
     for (genvar s = 0; s < 8; s++) begin : g_stream
       assign column_valid[s] = head_valid[8*s+(x%8)];
@@ -567,6 +564,11 @@ module rdm_write_sched #(
       assert (!extra_run);
       if (beat_valid && lane_valid[0] && !lane_slot[0]) begin
         assert (lane_pos[0] == row_pos[0][lane_row[0]]);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (beat_valid && lane_valid[l]) begin
+          assert (lane_value[l][7] == lane_value[l][6]);
+        end
       end
     end
   end

@@ -6,7 +6,7 @@ module rdm_ws_arbiter #(
   input  logic [7:0][7:0]   head_key,       // {bank[4:3], buffer, word[8:5]}
   input  logic [7:0]        head_rmw,
   input  logic [7:0][7:0]   head_mask,
-  input  logic [7:0][63:0]  head_data,
+  input  logic [7:0][55:0]  head_data,      // seven bits a byte
   input  logic [7:0][7:0]   older,          // older[s][t]: stream s goes ahead of stream t
   input  logic              wr_ready,
 
@@ -49,17 +49,21 @@ module rdm_ws_arbiter #(
 
   // BANK SELECT
   always_comb begin
-    logic [5:0] addr;
+    logic [5:0]       addr;
+    logic [7:0][6:0]  data;
 
     addr       = '0;
+    data       = '0;
     wr_byte_en = '0;
-    wr_data    = '0;
     wr_rmw     = 1'b0;
     for (int s = 0; s < 8; s++) begin
       addr       = addr | ({6{choice[s]}} & head_key[s][5:0]);
+      data       = data | ({56{choice[s]}} & head_data[s]);
       wr_byte_en = wr_byte_en | ({8{choice[s]}} & head_mask[s]);
-      wr_data    = wr_data | ({64{choice[s]}} & head_data[s]);
       wr_rmw     = wr_rmw | (choice[s] & head_rmw[s]);
+    end
+    for (int b = 0; b < 8; b++) begin
+      wr_data[8*b +: 8] = {data[b][6], data[b]};
     end
     wr_addr = addr;
     wr_buf  = addr[5:4];

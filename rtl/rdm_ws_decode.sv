@@ -8,7 +8,7 @@ module rdm_ws_decode #(
   input  logic                          beat_valid,
   input  logic [LANES-1:0]              lane_valid,
   input  logic [LANES-1:0]              lane_slot,
-  input  logic [LANES-1:0][7:0]         lane_value,
+  input  logic [LANES-1:0][6:0]         lane_value,    // low seven bits, which hold the value
   input  logic [2:0]                    first_row,     // row of lane 0
 
   input  logic [1:0][1:0]               blk_buf,
@@ -25,32 +25,34 @@ module rdm_ws_decode #(
   input  logic [1:0][1:0][11:0]         jump_to,
   output logic [1:0][7:0][5:0]          row_count,     // values of each row in each block slot
 
-  // per stream: the planes of the first, second and third run, and per column their words
-  output logic [7:0][PLANES-1:0][63:0]  a_plane,
-  output logic [7:0][7:0]               a_valid,
-  output logic [7:0][7:0][7:0]          a_key,
-  output logic [7:0][7:0][7:0]          a_mask,
-  output logic [7:0]                    a_rmw,
-  output logic [7:0][PLANES-1:0][63:0]  b_plane,
-  output logic [7:0][7:0]               b_valid,
-  output logic [7:0][7:0][7:0]          b_key,
-  output logic [7:0][7:0][7:0]          b_mask,
-  output logic [7:0]                    b_rmw,
-  output logic [PLANES-1:0][63:0]       c_plane,     // the one third run of the beat
-  output logic [7:0][7:0]               c_valid,
-  output logic [7:0][7:0][7:0]          c_key,
-  output logic [7:0][7:0][7:0]          c_mask,
-  output logic                          c_rmw,
-  output logic [PLANES-1:0][63:0]       d_plane,     // a second run past the second, for the spill store
-  output logic [7:0][WORDS-1:0]         d_valid,     // per stream, in run order
-  output logic [WORDS-1:0][2:0]         d_column,
-  output logic [WORDS-1:0][7:0]         d_key,
-  output logic [WORDS-1:0][7:0]         d_mask,
-  output logic                          d_rmw,
-  output logic                          extra_run    // more than two runs past a row's second
+  // per stream: the first and second run of its row, words in run order and by column
+  output logic [7:0][1:0][PLANES-1:0][7:0][6:0]  own_plane,
+  output logic [7:0][1:0]                        own_rmw,
+  output logic [7:0][1:0][WORDS-1:0]             own_valid,
+  output logic [7:0][1:0][WORDS-1:0][7:0]        own_column,       // one-hot
+  output logic [7:0][1:0][WORDS-1:0][7:0]        own_key,
+  output logic [7:0][1:0][WORDS-1:0][7:0]        own_mask,
+  output logic [7:0][1:0][2:0]                   own_turn,         // words before column 7 is passed
+  output logic [7:0][1:0][7:0]                   own_column_valid,
+  output logic [7:0][1:0][7:0][7:0]              own_column_key,
+  output logic [7:0][1:0][7:0][7:0]              own_column_mask,
+
+  // the beat's two runs past a row's second, in run order, and the first of them by column;
+  // words and columns are given to each stream with its own words alone
+  output logic [1:0][PLANES-1:0][7:0][6:0]       shared_plane,
+  output logic [1:0]                             shared_rmw,
+  output logic [2:0]                             third_turn,
+  output logic [7:0][1:0][WORDS-1:0]             shared_valid,
+  output logic [7:0][1:0][WORDS-1:0][7:0]        shared_column,    // one-hot
+  output logic [7:0][1:0][WORDS-1:0][7:0]        shared_key,
+  output logic [7:0][1:0][WORDS-1:0][7:0]        shared_mask,
+  output logic [7:0][7:0]                        third_column_valid,
+  output logic [7:0][7:0][7:0]                   third_column_key,
+  output logic [7:0][7:0][7:0]                   third_column_mask,
+  output logic                                   extra_run         // more than two runs past a row's second
 );
 
-  localparam int W  = 9;                  // {value present, value}
+  localparam int W  = 8;                  // {value present, value}
   localparam int X0 = LANES + 7;
 
   // LANE FIELDS
@@ -112,63 +114,81 @@ module rdm_ws_decode #(
   // RUN WINDOWS
   // Runs 0 to 7 are the rows' first runs, 8 to 15 their second runs, 16 and 17 the runs past
   // a row's second. Entry t of a run lands on window byte t + shift, so every value sits on its
-  // own byte of its word.
+  // own byte of its word. Only the entries' flags pass the window. The values go straight to
+  // their planes: entry t lands on byte t + shift + 8 * (column of window word 0 mod PLANES) of
+  // the planes taken as one ring. A run spans at most 8 * PLANES positions, so no two of its
+  // entries meet there.
   localparam int RUNS = 18;
   localparam int SPAN = 8 * WORDS;
+  localparam int RING = 8 * PLANES;
 
-  logic [RUNS-1:0][T-1:0][7:0]         run_value;
+  logic [RUNS-1:0][T-1:0][6:0]         run_value;
   logic [RUNS-1:0][T-1:0]              run_in;        // the entry belongs to the run
   logic [RUNS-1:0][11:0]               run_pos;       // position of the first value
   logic [RUNS-1:0][4:0]                run_entry;     // entry of the first value
   logic [RUNS-1:0][4:0]                run_rot;
   logic [RUNS-1:0][1:0]                run_buffer;
   logic [RUNS-1:0][2:0]                run_row;
-  logic [RUNS-1:0][PLANES-1:0][63:0]   run_plane;
+  logic [RUNS-1:0][PLANES-1:0][55:0]   run_plane;
   logic [RUNS-1:0][WORDS-1:0]          run_valid;
-  logic [RUNS-1:0][WORDS-1:0][2:0]     run_column;
+  logic [RUNS-1:0][WORDS-1:0][7:0]     run_column;    // one-hot
   logic [RUNS-1:0][WORDS-1:0][2:0]     run_stream;
   logic [RUNS-1:0][WORDS-1:0][7:0]     run_key;       // {bank[4:3], buffer, word[8:5]}
   logic [RUNS-1:0][WORDS-1:0][7:0]     run_mask;
 
   for (genvar r = 0; r < RUNS; r++) begin : g_run
     logic [2:0]            shift;
-    logic [SPAN-1:0][7:0]  window_value;
     logic [SPAN-1:0]       window_in;
     logic [1:0]            first_word;      // window word of the first value
     logic [8:0]            word_base;
+    logic [2:0]            first_column;    // column of window word 0
+    logic [7:0]            rotation;        // into the planes
 
-    assign shift      = run_pos[r][2:0] - run_entry[r][2:0];
-    assign first_word = 2'(({2'b00, shift} + run_entry[r]) >> 3);
-    assign word_base  = run_pos[r][11:3] - {7'd0, first_word};
+    assign shift        = run_pos[r][2:0] - run_entry[r][2:0];
+    assign first_word   = 2'(({2'b00, shift} + run_entry[r]) >> 3);
+    assign word_base    = run_pos[r][11:3] - {7'd0, first_word};
+    assign first_column = word_base[2:0] + run_rot[r][2:0];
+    assign rotation     = 8'(8 * (32'(first_column) % PLANES)) + 8'(shift);
 
     always_comb begin
-      logic [SPAN-1:0][8:0] stage;
+      logic [SPAN-1:0] stage;
 
       stage = '0;
       for (int t = 0; t < T; t++) begin
-        stage[t] = {run_in[r][t], run_in[r][t] ? run_value[r][t] : 8'd0};
+        stage[t] = run_in[r][t];
       end
       for (int level = 0; level < 3; level++) begin
         if (shift[level]) begin
-          stage = stage << (9 * (1 << level));
+          stage = stage << (1 << level);
         end
       end
-      for (int q = 0; q < SPAN; q++) begin
-        window_in[q]    = stage[q][8];
-        window_value[q] = stage[q][7:0];
-      end
+      window_in = stage;
     end
 
-    // words, and planes by column, whose words never share a byte
     always_comb begin
-      run_plane[r] = '0;
+      logic [RING-1:0][6:0] ring;
+
+      ring = '0;
+      for (int t = 0; t < T; t++) begin
+        ring[t % RING] = ring[t % RING] | (run_in[r][t] ? run_value[r][t] : 7'd0);
+      end
+      for (int level = 0; (1 << level) < RING; level++) begin
+        if (rotation[level]) begin
+          ring = (ring << (7 * (1 << level))) | (ring >> (7 * (RING - (1 << level))));
+        end
+      end
+      run_plane[r] = ring;
+    end
+
+    // words
+    always_comb begin
       for (int j = 0; j < WORDS; j++) begin
         logic [8:0] word;
         logic [4:0] bank;
 
         word                = word_base + 9'(j);
         bank                = word[4:0] + run_rot[r];
-        run_column[r][j]    = bank[2:0];
+        run_column[r][j]    = 8'(1) << bank[2:0];
         run_key[r][j]       = {bank[4:3], run_buffer[r], word[8:5]};
         run_mask[r][j]      = window_in[8*j +: 8];
         run_valid[r][j]     = |run_mask[r][j];
@@ -177,48 +197,31 @@ module rdm_ws_decode #(
           2'd1:    run_stream[r][j] = {run_row[r][1:0], bank[3]};
           default: run_stream[r][j] = run_row[r];
         endcase
-        for (int p = 0; p < PLANES; p++) begin
-          if (32'(bank[2:0]) % PLANES == p) begin
-            run_plane[r][p] = run_plane[r][p] | window_value[8*j +: 8];
-          end
-        end
       end
     end
   end
 
   // ROWS
-  logic [7:0][PLANES-1:0][63:0]  row_a_plane;
-  logic [7:0][WORDS-1:0]         row_a_valid;
-  logic [7:0][WORDS-1:0][2:0]    row_a_column;
-  logic [7:0][WORDS-1:0][2:0]    row_a_stream;
-  logic [7:0][WORDS-1:0][7:0]    row_a_key;
-  logic [7:0][WORDS-1:0][7:0]    row_a_mask;
-  logic [7:0][PLANES-1:0][63:0]  row_b_plane;
-  logic [7:0][WORDS-1:0]         row_b_valid;
-  logic [7:0][WORDS-1:0][2:0]    row_b_column;
-  logic [7:0][WORDS-1:0][2:0]    row_b_stream;
-  logic [7:0][WORDS-1:0][7:0]    row_b_key;
-  logic [7:0][WORDS-1:0][7:0]    row_b_mask;
   logic [7:0]                    row_b_slot;      // block slot of the second run
   logic [7:0]                    row_extra;
   logic [7:0]                    c_here;          // the row has a third run
   logic [7:0]                    c_slot;
   logic [7:0][T-1:0]             c_in;
-  logic [7:0][T-1:0][7:0]        c_value;
+  logic [7:0][T-1:0][6:0]        c_value;
   logic [7:0][11:0]              c_first_pos;
   logic [7:0][4:0]               c_first_entry;
   logic [7:0]                    d_here;          // the row has a fourth run, always in slot 1
   logic [7:0][T-1:0]             d_in;
   logic [7:0][11:0]              d_first_pos;
   logic [7:0][4:0]               d_first_entry;
-  logic [7:0][T-1:0][7:0]        d_value;
+  logic [7:0][T-1:0][6:0]        d_value;
 
   for (genvar i = 0; i < 8; i++) begin : g_row
     logic [T-1:0][W-1:0] grid0;
     logic [T-1:0][W-1:0] grid1;
     logic [T-1:0]        in_a;
     logic [T-1:0]        in_b;
-    logic [T-1:0][7:0]   b_value;
+    logic [T-1:0][6:0]   b_value;
     logic [11:0]         a_first_pos;
     logic [4:0]          a_first_entry;
     logic [11:0]         b_first_pos;
@@ -295,12 +298,12 @@ module rdm_ws_decode #(
         logic [5:0] rank;
 
         rank     = 6'(t) - 6'(late);
-        in_a[t]  = grid0[t][8] & (rank < row_first[0][i]);
-        in_b0[t] = grid0[t][8] & (rank >= row_first[0][i]) & (rank < row_second[0][i]);
-        in_c0[t] = grid0[t][8] & (rank >= row_second[0][i]);
-        in_a1[t] = grid1[t][8] & (6'(t) < row_first[1][i]);
-        in_b1[t] = grid1[t][8] & (6'(t) >= row_first[1][i]) & (6'(t) < row_second[1][i]);
-        in_c1[t] = grid1[t][8] & (6'(t) >= row_second[1][i]);
+        in_a[t]  = grid0[t][7] & (rank < row_first[0][i]);
+        in_b0[t] = grid0[t][7] & (rank >= row_first[0][i]) & (rank < row_second[0][i]);
+        in_c0[t] = grid0[t][7] & (rank >= row_second[0][i]);
+        in_a1[t] = grid1[t][7] & (6'(t) < row_first[1][i]);
+        in_b1[t] = grid1[t][7] & (6'(t) >= row_first[1][i]) & (6'(t) < row_second[1][i]);
+        in_c1[t] = grid1[t][7] & (6'(t) >= row_second[1][i]);
       end
       extra     = 1'b0;
       b0_after1 = !row_wrap[0][i];
@@ -318,7 +321,7 @@ module rdm_ws_decode #(
       // second run
       in_b = broken ? in_b0 : in_a1;
       for (int t = 0; t < T; t++) begin
-        b_value[t] = broken ? grid0[t][7:0] : grid1[t][7:0];
+        b_value[t] = broken ? grid0[t][6:0] : grid1[t][6:0];
       end
 
       // third and fourth run, and a fifth as an error
@@ -361,8 +364,8 @@ module rdm_ws_decode #(
       end
       row_extra[i] = extra;
       for (int t = 0; t < T; t++) begin
-        c_value[i][t] = c_slot[i] ? grid1[t][7:0] : grid0[t][7:0];
-        d_value[i][t] = grid1[t][7:0];
+        c_value[i][t] = c_slot[i] ? grid1[t][6:0] : grid0[t][6:0];
+        d_value[i][t] = grid1[t][6:0];
       end
 
       a_first_pos   = row_pos[0][i];
@@ -381,16 +384,16 @@ module rdm_ws_decode #(
       row_count[0][i] = '0;
       row_count[1][i] = '0;
       for (int t = 0; t < T; t++) begin
-        row_count[0][i] = row_count[0][i] + 6'(grid0[t][8]);
-        row_count[1][i] = row_count[1][i] + 6'(grid1[t][8]);
+        row_count[0][i] = row_count[0][i] + 6'(grid0[t][7]);
+        row_count[1][i] = row_count[1][i] + 6'(grid1[t][7]);
       end
     end
 
-    logic [T-1:0][7:0] a_value;
+    logic [T-1:0][6:0] a_value;
 
     always_comb begin
       for (int t = 0; t < T; t++) begin
-        a_value[t] = grid0[t][7:0];
+        a_value[t] = grid0[t][6:0];
       end
     end
 
@@ -403,13 +406,6 @@ module rdm_ws_decode #(
     assign run_rot[i]       = blk_rot[0];
     assign run_buffer[i]    = blk_buf[0];
     assign run_row[i]       = 3'(i);
-    assign row_a_plane[i]   = run_plane[i];
-    assign row_a_valid[i]   = run_valid[i];
-    assign row_a_column[i]  = run_column[i];
-    assign row_a_stream[i]  = run_stream[i];
-    assign row_a_key[i]     = run_key[i];
-    assign row_a_mask[i]    = run_mask[i];
-
 
     assign run_value[8+i]   = b_value;
     assign run_in[8+i]      = in_b;
@@ -418,42 +414,24 @@ module rdm_ws_decode #(
     assign run_rot[8+i]     = blk_rot[row_b_slot[i]];
     assign run_buffer[8+i]  = blk_buf[row_b_slot[i]];
     assign run_row[8+i]     = 3'(i);
-    assign row_b_plane[i]   = run_plane[8+i];
-    assign row_b_valid[i]   = run_valid[8+i];
-    assign row_b_column[i]  = run_column[8+i];
-    assign row_b_stream[i]  = run_stream[8+i];
-    assign row_b_key[i]     = run_key[8+i];
-    assign row_b_mask[i]    = run_mask[8+i];
   end
 
   // RUNS PAST THE SECOND
   // Runs past a row's second take two windows of the beat, in row order: the third and fourth
   // run of one row, or the third runs of two rows.
-  logic [T-1:0][7:0]         third_value;
+  logic [T-1:0][6:0]         third_value;
   logic [T-1:0]              third_in;
   logic [11:0]               third_first_pos;
   logic [4:0]                third_first_entry;
   logic                      third_slot;
   logic [2:0]                third_row;
-  logic [T-1:0][7:0]         fourth_value;
+  logic [T-1:0][6:0]         fourth_value;
   logic [T-1:0]              fourth_in;
   logic [11:0]               fourth_first_pos;
   logic [4:0]                fourth_first_entry;
   logic                      fourth_slot;
   logic [2:0]                fourth_row;
   logic                      third_twice;      // more than two such runs
-  logic [PLANES-1:0][63:0]   third_plane;
-  logic [WORDS-1:0]          third_valid;
-  logic [WORDS-1:0][2:0]     third_column;
-  logic [WORDS-1:0][2:0]     third_stream;
-  logic [WORDS-1:0][7:0]     third_key;
-  logic [WORDS-1:0][7:0]     third_mask;
-  logic [PLANES-1:0][63:0]   fourth_plane;
-  logic [WORDS-1:0]          fourth_valid;
-  logic [WORDS-1:0][2:0]     fourth_column;
-  logic [WORDS-1:0][2:0]     fourth_stream;
-  logic [WORDS-1:0][7:0]     fourth_key;
-  logic [WORDS-1:0][7:0]     fourth_mask;
 
   always_comb begin
     logic [1:0] earlier;
@@ -528,12 +506,6 @@ module rdm_ws_decode #(
   assign run_rot[17]      = blk_rot[fourth_slot];
   assign run_buffer[17]   = blk_buf[fourth_slot];
   assign run_row[17]      = fourth_row;
-  assign fourth_plane     = run_plane[17];
-  assign fourth_valid     = run_valid[17];
-  assign fourth_column    = run_column[17];
-  assign fourth_stream    = run_stream[17];
-  assign fourth_key       = run_key[17];
-  assign fourth_mask      = run_mask[17];
 
   assign run_value[16]    = third_value;
   assign run_in[16]       = third_in;
@@ -542,33 +514,28 @@ module rdm_ws_decode #(
   assign run_rot[16]      = blk_rot[third_slot];
   assign run_buffer[16]   = blk_buf[third_slot];
   assign run_row[16]      = third_row;
-  assign third_plane      = run_plane[16];
-  assign third_valid      = run_valid[16];
-  assign third_column     = run_column[16];
-  assign third_stream     = run_stream[16];
-  assign third_key        = run_key[16];
-  assign third_mask       = run_mask[16];
 
 
   assign extra_run = (|row_extra) | third_twice;
 
   // STREAMS
   // Stream s takes row s, s/2 or s/4 by Qm, and from it the words whose bank is its own.
-  assign c_plane  = third_plane;
-  assign c_rmw    = blk_rmw[third_slot];
-  assign d_plane  = fourth_plane;
-  assign d_column = fourth_column;
-  assign d_key    = fourth_key;
-  assign d_mask   = fourth_mask;
-  assign d_rmw    = blk_rmw[fourth_slot];
+  assign shared_plane = {run_plane[17], run_plane[16]};
+  assign shared_rmw   = {blk_rmw[fourth_slot], blk_rmw[third_slot]};
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      for (int j = 0; j < WORDS; j++) begin
-        d_valid[s][j] = fourth_valid[j] & (fourth_stream[j] == 3'(s));
+  function automatic logic [2:0] turn_of(input logic [7:0] first_column);
+    logic [2:0] turn;
+
+    turn = '0;
+    for (int c = 9 - WORDS; c < 8; c++) begin
+      if (first_column[c]) begin
+        turn = 3'(8 - c);
       end
     end
-  end
+    return turn;
+  endfunction
+
+  assign third_turn = turn_of(run_column[16][0]);
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -579,35 +546,50 @@ module rdm_ws_decode #(
         2'd1:    r = s / 2;
         default: r = s;
       endcase
-      a_plane[s] = row_a_plane[r];
-      b_plane[s] = row_b_plane[r];
-      a_rmw[s]   = blk_rmw[0];
-      b_rmw[s]   = blk_rmw[row_b_slot[r]];
-      for (int c = 0; c < 8; c++) begin
-        a_valid[s][c] = 1'b0;
-        a_key[s][c]   = '0;
-        a_mask[s][c]  = '0;
-        b_valid[s][c] = 1'b0;
-        b_key[s][c]   = '0;
-        b_mask[s][c]  = '0;
-        c_valid[s][c] = 1'b0;
-        c_key[s][c]   = '0;
-        c_mask[s][c]  = '0;
+      for (int x = 0; x < 2; x++) begin
+        own_plane[s][x]  = run_plane[8 * x + r];
+        own_column[s][x] = run_column[8 * x + r];
+        own_key[s][x]    = run_key[8 * x + r];
+        own_mask[s][x]   = run_mask[8 * x + r];
         for (int j = 0; j < WORDS; j++) begin
-          if (third_valid[j] && third_stream[j] == 3'(s) && third_column[j] == 3'(c)) begin
-            c_valid[s][c] = 1'b1;
-            c_key[s][c]   = third_key[j];
-            c_mask[s][c]  = third_mask[j];
+          own_valid[s][x][j]     = run_valid[8 * x + r][j] & (run_stream[8 * x + r][j] == 3'(s));
+          shared_valid[s][x][j]  = run_valid[16 + x][j] & (run_stream[16 + x][j] == 3'(s));
+          shared_column[s][x][j] = {8{shared_valid[s][x][j]}} & run_column[16 + x][j];
+          shared_key[s][x][j]    = {8{shared_valid[s][x][j]}} & run_key[16 + x][j];
+          shared_mask[s][x][j]   = {8{shared_valid[s][x][j]}} & run_mask[16 + x][j];
+        end
+        own_turn[s][x] = turn_of(run_column[8 * x + r][0]);
+      end
+      own_rmw[s][0] = blk_rmw[0];
+      own_rmw[s][1] = blk_rmw[row_b_slot[r]];
+    end
+  end
+
+  // WORDS BY COLUMN
+  // The words of one run lie on different columns.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int c = 0; c < 8; c++) begin
+        third_column_valid[s][c] = 1'b0;
+        third_column_key[s][c]   = '0;
+        third_column_mask[s][c]  = '0;
+        for (int x = 0; x < 2; x++) begin
+          own_column_valid[s][x][c] = 1'b0;
+          own_column_key[s][x][c]   = '0;
+          own_column_mask[s][x][c]  = '0;
+        end
+        for (int j = 0; j < WORDS; j++) begin
+          if (shared_column[s][0][j][c]) begin
+            third_column_valid[s][c] = 1'b1;
+            third_column_key[s][c]   = shared_key[s][0][j];
+            third_column_mask[s][c]  = shared_mask[s][0][j];
           end
-          if (row_a_valid[r][j] && row_a_stream[r][j] == 3'(s) && row_a_column[r][j] == 3'(c)) begin
-            a_valid[s][c] = 1'b1;
-            a_key[s][c]   = row_a_key[r][j];
-            a_mask[s][c]  = row_a_mask[r][j];
-          end
-          if (row_b_valid[r][j] && row_b_stream[r][j] == 3'(s) && row_b_column[r][j] == 3'(c)) begin
-            b_valid[s][c] = 1'b1;
-            b_key[s][c]   = row_b_key[r][j];
-            b_mask[s][c]  = row_b_mask[r][j];
+          for (int x = 0; x < 2; x++) begin
+            if (own_column[s][x][j][c]) begin
+              own_column_valid[s][x][c] = own_valid[s][x][j];
+              own_column_key[s][x][c]   = own_key[s][x][j];
+              own_column_mask[s][x][c]  = own_mask[s][x][j];
+            end
           end
         end
       end

@@ -5,59 +5,48 @@ module rdm_ws_slot #(
   parameter int SPILL   = 3,      // spill entries
   parameter int APPENDS = 3       // spill entries taken at one edge
 ) (
-  input  logic                    clk,
-  input  logic                    core_reset,
+  input  logic                             clk,
+  input  logic                             core_reset,
 
-  input  logic [7:0]              grant,          // head taken by its bank this cycle
+  input  logic [7:0]                       grant,          // head taken by its bank this cycle
 
-  // words of the beat by column: first, second and third run
-  input  logic [PLANES-1:0][63:0] a_plane,
-  input  logic [7:0]              a_valid,
-  input  logic [7:0][7:0]         a_key,
-  input  logic [7:0][7:0]         a_mask,
-  input  logic                    a_rmw,
-  input  logic [PLANES-1:0][63:0] b_plane,
-  input  logic [7:0]              b_valid,
-  input  logic [7:0][7:0]         b_key,
-  input  logic [7:0][7:0]         b_mask,
-  input  logic                    b_rmw,
+  // Runs 0 to 2 are the first, second and third run of the beat, for the heads by column.
+  // Their words and those of a further run for the spill store only come also in run order.
+  input  logic [3:0][PLANES-1:0][7:0][6:0] run_plane,
+  input  logic [3:0]                       run_rmw,
+  input  logic [2:0][2:0]                  run_turn,       // words before the run passes column 7
+  input  logic [2:0][7:0]                  column_valid,
+  input  logic [2:0][7:0][7:0]             column_key,
+  input  logic [2:0][7:0][7:0]             column_mask,
+  input  logic [3:0][WORDS-1:0]            word_valid,
+  input  logic [3:0][WORDS-1:0][7:0]       word_column,    // one-hot
+  input  logic [3:0][WORDS-1:0][7:0]       word_key,
+  input  logic [3:0][WORDS-1:0][7:0]       word_mask,
 
-  input  logic [PLANES-1:0][63:0] c_plane,
-  input  logic [7:0]              c_valid,
-  input  logic [7:0][7:0]         c_key,
-  input  logic [7:0][7:0]         c_mask,
-  input  logic                    c_rmw,
-
-  // words of a further run, in run order, for the spill store only
-  input  logic [PLANES-1:0][63:0] d_plane,
-  input  logic [WORDS-1:0]        d_valid,
-  input  logic [WORDS-1:0][2:0]   d_column,
-  input  logic [WORDS-1:0][7:0]   d_key,
-  input  logic [WORDS-1:0][7:0]   d_mask,
-  input  logic                    d_rmw,
-
-  output logic [7:0]              head_valid,
-  output logic [7:0][7:0]         head_key,       // {bank[4:3], buffer, word[8:5]}
-  output logic [7:0]              head_rmw,
-  output logic [7:0][3:0]         head_age,
-  output logic [7:0][7:0]         head_mask,
-  output logic [7:0][63:0]        head_data,
-  output logic                    held,           // any entry valid
-  output logic                    held_rmw,       // any repetition entry
-  output logic [3:0]              held_buffers,   // buffers of the valid entries
-  output logic                    overflow
+  output logic [7:0]                       head_valid,
+  output logic [7:0][7:0]                  head_key,       // {bank[4:3], buffer, word[8:5]}
+  output logic [7:0]                       head_rmw,
+  output logic [7:0][3:0]                  head_age,
+  output logic [7:0][7:0]                  head_mask,
+  output logic [7:0][7:0][6:0]             head_data,      // 0 outside the mask
+  output logic                             held,           // any entry valid
+  output logic                             held_rmw,       // any repetition entry
+  output logic [3:0]                       held_buffers,   // buffers of the valid entries
+  output logic                             overflow
 );
 
-  localparam int CANDIDATES = 24 + WORDS;
+  function automatic logic [3:0] older_by_one(input logic [3:0] age);
+    return (age == 4'd15) ? 4'd15 : age + 4'd1;
+  endfunction
 
   // Spill entry 0 is the youngest. Valid entries are 0 to count-1.
-  logic [SPILL-1:0]        spill_valid;
-  logic [SPILL-1:0][2:0]   spill_column;
-  logic [SPILL-1:0][7:0]   spill_key;
-  logic [SPILL-1:0]        spill_rmw;
-  logic [SPILL-1:0][3:0]   spill_age;
-  logic [SPILL-1:0][7:0]   spill_mask;
-  logic [SPILL-1:0][63:0]  spill_data;
+  logic [SPILL-1:0]            spill_valid;
+  logic [SPILL-1:0][2:0]       spill_column;
+  logic [SPILL-1:0][7:0]       spill_key;
+  logic [SPILL-1:0]            spill_rmw;
+  logic [SPILL-1:0][3:0]       spill_age;
+  logic [SPILL-1:0][7:0]       spill_mask;
+  logic [SPILL-1:0][7:0][6:0]  spill_data;     // bytes outside the mask are left as they come
 
   // PROMOTION
   // Only the oldest spill entry moves up, once its column's head has left.
@@ -67,7 +56,7 @@ module rdm_ws_slot #(
   logic              up_rmw;
   logic [3:0]        up_age;
   logic [7:0]        up_mask;
-  logic [63:0]       up_data;
+  logic [7:0][6:0]   up_data;
   logic              promote;
 
   always_comb begin
@@ -78,24 +67,22 @@ module rdm_ws_slot #(
     up_mask   = '0;
     up_data   = '0;
     for (int e = 0; e < SPILL; e++) begin
-      if (e == SPILL - 1) begin
-        oldest[e] = spill_valid[e];
-      end else begin
-        oldest[e] = spill_valid[e] & ~spill_valid[e + 1];
-      end
+      oldest[e] = (e == SPILL - 1) ? spill_valid[e] : spill_valid[e] & ~spill_valid[e + 1];
       up_column = up_column | ({3{oldest[e]}} & spill_column[e]);
       up_key    = up_key | ({8{oldest[e]}} & spill_key[e]);
       up_rmw    = up_rmw | (oldest[e] & spill_rmw[e]);
       up_age    = up_age | ({4{oldest[e]}} & spill_age[e]);
       up_mask   = up_mask | ({8{oldest[e]}} & spill_mask[e]);
-      up_data   = up_data | ({64{oldest[e]}} & spill_data[e]);
+      up_data   = up_data | ({56{oldest[e]}} & spill_data[e]);
     end
   end
 
-  assign promote = spill_valid[0] & ~(head_valid[up_column] & ~grant[up_column]);
+  logic [7:0]        survive;
+  logic [SPILL-1:0]  kept;
+  logic [7:0]        waiting;
 
-  logic [SPILL-1:0] kept;
-  logic [7:0]       waiting;
+  assign survive = head_valid & ~grant;
+  assign promote = spill_valid[0] & ~survive[up_column];
 
   always_comb begin
     waiting = '0;
@@ -107,94 +94,127 @@ module rdm_ws_slot #(
     end
   end
 
+  logic [7:0] up_here;
+  logic [7:0] young_here;
+
+  assign up_here    = 8'(1) << up_column;
+  assign young_here = 8'(1) << spill_column[0];
+
+  // The words on the oldest spill entry's column are compared with it, so that the grant only
+  // chooses between these results and those of the heads.
+  logic [2:0] up_fits;
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      up_fits[x] = 1'b0;
+      for (int k = 0; k < WORDS; k++) begin
+        up_fits[x] = up_fits[x] | ((|(word_column[x][k] & up_here)) & (word_key[x][k] == up_key) &
+                                   ~(up_rmw & (|(up_mask & word_mask[x][k]))));
+      end
+    end
+  end
+
   // HEADS
   // Words of the three runs merge in turn into the head with their key, or take a free head when
   // no older word of their column waits in the spill store. A repetition word never merges onto a
-  // byte the head holds. Words of one head never share a byte, so their bytes are OR-ed.
-  logic [7:0]        next_valid;
-  logic [7:0][7:0]   next_key;
-  logic [7:0]        next_rmw;
-  logic [7:0][3:0]   next_age;
-  logic [7:0][7:0]   next_mask;
-  logic [7:0][63:0]  next_data;
-  logic [7:0]        left_a;           // word that found no head
-  logic [7:0]        left_b;
-  logic [7:0]        left_c;
+  // byte the head holds.
+  logic [7:0]             next_valid;
+  logic [7:0][7:0]        next_key;
+  logic [7:0]             next_rmw;
+  logic [7:0][3:0]        next_age;
+  logic [7:0][7:0]        next_mask;
+  logic [7:0][7:0][6:0]   next_data;
+  logic [2:0][7:0]        left;             // word that found no head
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic        survive;
-      logic        from_spill;
-      logic        now_valid;
-      logic [7:0]  now_key;
-      logic        now_rmw;
-      logic [7:0]  now_mask;
-      logic [3:0]  base_age;
-      logic        blocked;
-      logic [2:0]  word_valid;
-      logic [2:0][7:0] word_key;
-      logic [2:0][7:0] word_mask;
-      logic [2:0]  word_rmw;
-      logic [2:0]  enter;
-      logic [2:0]  left;
-      logic [7:0]  keep_bytes;
+      logic            from_spill;
+      logic            now_valid;
+      logic            now_rmw;
+      logic            blocked;
+      logic [2:0]      head_fits;
+      logic [2:0][2:0] same_word;        // [earlier][later]
+      logic [2:0][2:0] shared_byte;
+      logic [2:0]      entered;
+      logic [2:0]      loaded;
+      logic [7:0]      new_bytes;
 
-      survive    = head_valid[c] & ~grant[c];
       from_spill = promote & (up_column == 3'(c));
-      now_valid  = survive | from_spill;
-      now_key    = survive ? head_key[c] : up_key;
-      now_rmw    = survive ? head_rmw[c] : up_rmw;
-      now_mask   = survive ? head_mask[c] : (from_spill ? up_mask : 8'd0);
-      base_age   = survive ? head_age[c] : up_age;
-      base_age   = (base_age == 4'd15) ? 4'd15 : base_age + 4'd1;
-      next_age[c] = now_valid ? base_age : 4'd0;
-      blocked    = waiting[c];
-      word_valid = {c_valid[c], b_valid[c], a_valid[c]};
-      word_key   = {c_key[c], b_key[c], a_key[c]};
-      word_mask  = {c_mask[c], b_mask[c], a_mask[c]};
-      word_rmw   = {c_rmw, b_rmw, a_rmw};
-      keep_bytes = now_mask;
 
-      for (int w = 0; w < 3; w++) begin
+      for (int x = 0; x < 3; x++) begin
+        head_fits[x] = (column_key[x][c] == head_key[c]) &
+                       ~(head_rmw[c] & (|(head_mask[c] & column_mask[x][c])));
+        for (int y = 0; y < 3; y++) begin
+          same_word[y][x]   = column_key[y][c] == column_key[x][c];
+          shared_byte[y][x] = |(column_mask[y][c] & column_mask[x][c]);
+        end
+      end
+
+      now_valid = survive[c] | from_spill;
+      now_rmw   = survive[c] ? head_rmw[c] : up_rmw;
+      blocked   = waiting[c];
+      entered   = '0;
+      loaded    = '0;
+      for (int x = 0; x < 3; x++) begin
+        logic fits;
+        logic clash;
         logic take;
         logic load;
 
-        take     = word_valid[w] & now_valid & (word_key[w] == now_key) &
-                   ~(now_rmw & (|(now_mask & word_mask[w])));
-        load     = word_valid[w] & ~now_valid & ~blocked;
-        left[w]  = word_valid[w] & ~take & ~load;
-        enter[w] = take | load;
-        blocked  = blocked | left[w];
-        if (load) begin
-          now_key = word_key[w];
-          now_rmw = word_rmw[w];
+        fits  = survive[c] ? head_fits[x] : (from_spill ? up_fits[x] : 1'b0);
+        clash = 1'b0;
+        for (int y = 0; y < x; y++) begin
+          fits  = fits | (loaded[y] & same_word[y][x]);
+          clash = clash | (entered[y] & shared_byte[y][x]);
         end
-        now_valid = now_valid | load;
-        now_mask  = now_mask | (enter[w] ? word_mask[w] : 8'd0);
+        take       = column_valid[x][c] & now_valid & fits & ~(now_rmw & clash);
+        load       = column_valid[x][c] & ~now_valid & ~blocked;
+        left[x][c] = column_valid[x][c] & ~take & ~load;
+        entered[x] = take | load;
+        loaded[x]  = load;
+        blocked    = blocked | left[x][c];
+        now_valid  = now_valid | load;
+        if (load) begin
+          now_rmw = run_rmw[x];
+        end
       end
-      left_a[c] = left[0];
-      left_b[c] = left[1];
-      left_c[c] = left[2];
 
       next_valid[c] = now_valid;
-      next_key[c]   = now_key;
       next_rmw[c]   = now_rmw;
-      next_mask[c]  = now_mask;
-      for (int b = 0; b < 8; b++) begin
-        logic from_a;
-        logic from_b;
-        logic from_c;
-        logic from_old;
+      next_key[c]   = survive[c] ? head_key[c] : up_key;
+      for (int x = 0; x < 3; x++) begin
+        if (loaded[x]) begin
+          next_key[c] = column_key[x][c];
+        end
+      end
+      next_age[c] = survive[c] ? older_by_one(head_age[c]) : (from_spill ? older_by_one(up_age) : 4'd0);
 
-        from_a   = enter[0] & a_mask[c][b];
-        from_b   = enter[1] & b_mask[c][b];
-        from_c   = enter[2] & c_mask[c][b];
-        from_old = keep_bytes[b];
-        next_data[c][8*b +: 8] = ({8{from_a}} & a_plane[c % PLANES][8*b +: 8]) |
-                                 ({8{from_b}} & b_plane[c % PLANES][8*b +: 8]) |
-                                 ({8{from_c}} & c_plane[c % PLANES][8*b +: 8]) |
-                                 ({8{from_old & survive}} & head_data[c][8*b +: 8]) |
-                                 ({8{from_old & ~survive}} & up_data[8*b +: 8]);
+      // Words of one head never share a byte, so the bytes are OR-ed. A head's bytes outside its
+      // mask are 0, and a promoted entry's are cleared here.
+      new_bytes = '0;
+      for (int x = 0; x < 3; x++) begin
+        new_bytes = new_bytes | ({8{entered[x]}} & column_mask[x][c]);
+      end
+      next_mask[c] = new_bytes | (survive[c] ? head_mask[c] : (from_spill ? up_mask : 8'd0));
+      for (int b = 0; b < 8; b++) begin
+        next_data[c][b] = ({7{survive[c]}} & head_data[c][b]) | ({7{from_spill & up_mask[b]}} & up_data[b]);
+        for (int x = 0; x < 3; x++) begin
+          next_data[c][b] = next_data[c][b] |
+                            ({7{entered[x] & column_mask[x][c][b]}} & run_plane[x][c % PLANES][b]);
+        end
+      end
+    end
+  end
+
+  // WORDS LEFT
+  logic [2:0][WORDS-1:0] word_left;
+  logic [2:0][WORDS-1:0] at_young;       // the word is for the youngest entry's column
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      for (int k = 0; k < WORDS; k++) begin
+        word_left[x][k] = word_valid[x][k] & (|(word_column[x][k] & left[x]));
+        at_young[x][k]  = word_valid[x][k] & (|(word_column[x][k] & young_here));
       end
     end
   end
@@ -202,143 +222,164 @@ module rdm_ws_slot #(
   // YOUNGEST SPILL ENTRY
   // A word that found no head merges into the youngest spill entry when that holds its word, so
   // a word split over beats takes one entry.
-  logic [2:0]         young_column;
-  logic               join_a;
-  logic               join_b;
-  logic               join_c;
-  logic [7:0]         young_mask;
-  logic [63:0]        young_data;
-
-  assign young_column = spill_column[0];
+  logic [2:0]       join_run;
+  logic [7:0]       young_mask;
+  logic [7:0][6:0]  young_data;
 
   always_comb begin
-    logic [7:0] mask;
+    logic [7:0]            mask;
+    logic [7:0]            filled;
+    logic [2:0][7:0]       word_bytes;
+    logic [2:0][7:0][6:0]  word_data;
 
     mask   = spill_mask[0];
-    join_a = kept[0] & left_a[young_column] & (a_key[young_column] == spill_key[0]) &
-             ~(spill_rmw[0] & (|(mask & a_mask[young_column])));
-    if (join_a) begin
-      mask = mask | a_mask[young_column];
-    end
-    join_b = kept[0] & left_b[young_column] & (b_key[young_column] == spill_key[0]) &
-             ~(spill_rmw[0] & (|(mask & b_mask[young_column])));
-    if (join_b) begin
-      mask = mask | b_mask[young_column];
-    end
-    join_c = kept[0] & left_c[young_column] & (c_key[young_column] == spill_key[0]) &
-             ~(spill_rmw[0] & (|(mask & c_mask[young_column])));
-    if (join_c) begin
-      mask = mask | c_mask[young_column];
+    filled = '0;
+    for (int x = 0; x < 3; x++) begin
+      logic       candidate;
+      logic [7:0] key;
+
+      candidate     = 1'b0;
+      key           = '0;
+      word_bytes[x] = '0;
+      word_data[x]  = '0;
+      for (int k = 0; k < WORDS; k++) begin
+        logic here;
+
+        here          = |(word_column[x][k] & young_here);
+        candidate     = candidate | (here & word_left[x][k]);
+        key           = key | ({8{here}} & word_key[x][k]);
+        word_bytes[x] = word_bytes[x] | ({8{here}} & word_mask[x][k]);
+      end
+      for (int q = 0; q < PLANES; q++) begin
+        if (32'(spill_column[0]) % PLANES == q) begin
+          word_data[x] = run_plane[x][q];
+        end
+      end
+      join_run[x] = kept[0] & candidate & (key == spill_key[0]) & ~(spill_rmw[0] & (|(mask & word_bytes[x])));
+      if (join_run[x]) begin
+        mask   = mask | word_bytes[x];
+        filled = filled | word_bytes[x];
+      end
     end
     young_mask = mask;
 
-    young_data = spill_data[0];
+    // the joining words never share a byte
     for (int b = 0; b < 8; b++) begin
-      if (join_a && a_mask[young_column][b]) begin
-        young_data[8*b +: 8] = a_plane[32'(young_column) % PLANES][8*b +: 8];
-      end
-      if (join_b && b_mask[young_column][b]) begin
-        young_data[8*b +: 8] = b_plane[32'(young_column) % PLANES][8*b +: 8];
-      end
-      if (join_c && c_mask[young_column][b]) begin
-        young_data[8*b +: 8] = c_plane[32'(young_column) % PLANES][8*b +: 8];
+      young_data[b] = {7{~filled[b]}} & spill_data[0][b];
+      for (int x = 0; x < 3; x++) begin
+        young_data[b] = young_data[b] | ({7{join_run[x] & word_bytes[x][b]}} & word_data[x][b]);
       end
     end
   end
 
   // APPENDS
-  // Words left over go to the spill store by run, then by column, and the further run in run order.
-  logic [CANDIDATES-1:0]     pending;
-  logic [APPENDS-1:0][2:0]   new_column;
-  logic [APPENDS-1:0][7:0]   new_key;
-  logic [APPENDS-1:0]        new_rmw;
-  logic [APPENDS-1:0][7:0]   new_mask;
-  logic [APPENDS-1:0][63:0]  new_data;
-  logic [1:0]                new_count;
-  logic                      too_many;
+  // Words left over go to the spill store by run, the first three runs by column and the fourth
+  // in run order. The word with e words behind it becomes entry e, so the last is the youngest.
+  // A run that passes column 7 is taken from the word after the pass.
+  logic [3:0][WORDS-1:0]            pending;
+  logic [3:0][WORDS-1:0][1:0]       after;       // pending words behind, saturating at 3
+  logic [2:0]                       new_count;   // pending words, saturating at APPENDS + 1
+  logic [1:0]                       shift;       // entries taken, at most APPENDS
+  logic [APPENDS-1:0][2:0]          new_column;
+  logic [APPENDS-1:0][7:0]          new_key;
+  logic [APPENDS-1:0]               new_rmw;
+  logic [APPENDS-1:0][7:0]          new_mask;
+  logic [APPENDS-1:0][7:0][6:0]     new_data;
+
+  function automatic logic [1:0] add_saturated(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+
+    sum = {1'b0, a} + {1'b0, b};
+    return (sum > 3'd3) ? 2'd3 : sum[1:0];
+  endfunction
 
   always_comb begin
-    logic [CANDIDATES-1:0] left;
+    logic [3:0][2:0]       run_count;
+    logic [3:0][1:0]       runs_behind;
+    logic [3:0][WORDS-1:0][2:0] rank;     // place of the word in its run's order
+    logic [3:0]                 total;
 
-    for (int c = 0; c < 8; c++) begin
-      pending[c]      = left_a[c] & ~(join_a & (young_column == 3'(c)));
-      pending[c + 8]  = left_b[c] & ~(join_b & (young_column == 3'(c)));
-      pending[c + 16] = left_c[c] & ~(join_c & (young_column == 3'(c)));
-    end
-    for (int j = 0; j < WORDS; j++) begin
-      pending[24 + j] = d_valid[j];
+    for (int x = 0; x < 4; x++) begin
+      logic [2:0] turn;
+
+      turn = (x < 3) ? run_turn[x] : 3'd0;
+      for (int k = 0; k < WORDS; k++) begin
+        pending[x][k] = (x < 3) ? word_left[x][k] & ~(join_run[x] & at_young[x][k]) : word_valid[x][k];
+        rank[x][k]    = (3'(k) >= turn) ? 3'(k) - turn : 3'(k + WORDS) - turn;
+      end
     end
 
-    left       = pending;
+    total = '0;
+    for (int x = 3; x >= 0; x--) begin
+      run_count[x]   = '0;
+      runs_behind[x] = '0;
+      if (x < 3) begin
+        runs_behind[x] = add_saturated(runs_behind[x + 1],
+                                       (run_count[x + 1] > 3'd3) ? 2'd3 : run_count[x + 1][1:0]);
+      end
+      for (int k = 0; k < WORDS; k++) begin
+        run_count[x] = run_count[x] + 3'(pending[x][k]);
+      end
+      total = total + 4'(run_count[x]);
+    end
+    new_count = (total > 4'(APPENDS)) ? 3'(APPENDS + 1) : total[2:0];
+    shift     = (total > 4'(APPENDS)) ? 2'(APPENDS) : total[1:0];
+
+    for (int x = 0; x < 4; x++) begin
+      for (int k = 0; k < WORDS; k++) begin
+        logic [1:0] inner;
+
+        inner = '0;
+        for (int m = 0; m < WORDS; m++) begin
+          if (pending[x][m] && rank[x][m] > rank[x][k]) begin
+            inner = add_saturated(inner, 2'd1);
+          end
+        end
+        after[x][k] = add_saturated(runs_behind[x], inner);
+      end
+    end
+
     new_column = '0;
     new_key    = '0;
     new_rmw    = '0;
     new_mask   = '0;
     new_data   = '0;
-    new_count  = '0;
-    for (int p = 0; p < APPENDS; p++) begin
-      logic [CANDIDATES-1:0] chosen;
-      logic                  found;
-      logic [PLANES-1:0]     from_a;
-      logic [PLANES-1:0]     from_b;
-      logic [PLANES-1:0]     from_c;
-      logic [PLANES-1:0]     from_d;
+    for (int e = 0; e < APPENDS; e++) begin
+      logic [3:0][PLANES-1:0] from_plane;
 
-      // lowest word left
-      chosen = '0;
-      found  = 1'b0;
-      for (int k = 0; k < CANDIDATES; k++) begin
-        if (left[k] && !found) begin
-          found     = 1'b1;
-          chosen[k] = 1'b1;
-          left[k]   = 1'b0;
+      from_plane = '0;
+      for (int x = 0; x < 4; x++) begin
+        for (int k = 0; k < WORDS; k++) begin
+          logic chosen;
+
+          chosen = pending[x][k] & (after[x][k] == 2'(e));
+          for (int c = 0; c < 8; c++) begin
+            new_column[e] = new_column[e] | ({3{chosen & word_column[x][k][c]}} & 3'(c));
+          end
+          new_key[e]    = new_key[e] | ({8{chosen}} & word_key[x][k]);
+          new_mask[e]   = new_mask[e] | ({8{chosen}} & word_mask[x][k]);
+          new_rmw[e]    = new_rmw[e] | (chosen & run_rmw[x]);
+          for (int q = 0; q < PLANES; q++) begin
+            for (int c = q; c < 8; c += PLANES) begin
+              from_plane[x][q] = from_plane[x][q] | (chosen & word_column[x][k][c]);
+            end
+          end
         end
       end
-      if (found) begin
-        new_count = new_count + 2'd1;
-      end
-
-      from_a = '0;
-      from_b = '0;
-      from_c = '0;
-      from_d = '0;
-      for (int c = 0; c < 8; c++) begin
-        if (chosen[c] || chosen[c + 8] || chosen[c + 16]) begin
-          new_column[p] = new_column[p] | 3'(c);
-        end
-        new_key[p]  = new_key[p] | ({8{chosen[c]}} & a_key[c]) | ({8{chosen[c + 8]}} & b_key[c]) |
-                      ({8{chosen[c + 16]}} & c_key[c]);
-        new_mask[p] = new_mask[p] | ({8{chosen[c]}} & a_mask[c]) | ({8{chosen[c + 8]}} & b_mask[c]) |
-                      ({8{chosen[c + 16]}} & c_mask[c]);
-        from_a[c % PLANES] = from_a[c % PLANES] | chosen[c];
-        from_b[c % PLANES] = from_b[c % PLANES] | chosen[c + 8];
-        from_c[c % PLANES] = from_c[c % PLANES] | chosen[c + 16];
-      end
-      for (int j = 0; j < WORDS; j++) begin
-        new_column[p] = new_column[p] | ({3{chosen[24 + j]}} & d_column[j]);
-        new_key[p]    = new_key[p] | ({8{chosen[24 + j]}} & d_key[j]);
-        new_mask[p]   = new_mask[p] | ({8{chosen[24 + j]}} & d_mask[j]);
-        for (int q = 0; q < PLANES; q++) begin
-          from_d[q] = from_d[q] | (chosen[24 + j] & (32'(d_column[j]) % PLANES == q));
-        end
-      end
-      new_rmw[p] = ((|chosen[7:0]) & a_rmw) | ((|chosen[15:8]) & b_rmw) | ((|chosen[23:16]) & c_rmw) |
-                   ((|chosen[CANDIDATES-1:24]) & d_rmw);
-
       // the word's bytes sit in the plane of its column in its run
-      for (int q = 0; q < PLANES; q++) begin
-        new_data[p] = new_data[p] | ({64{from_a[q]}} & a_plane[q]) | ({64{from_b[q]}} & b_plane[q]) |
-                      ({64{from_c[q]}} & c_plane[q]) | ({64{from_d[q]}} & d_plane[q]);
+      for (int x = 0; x < 4; x++) begin
+        for (int q = 0; q < PLANES; q++) begin
+          new_data[e] = new_data[e] | ({56{from_plane[x][q]}} & run_plane[x][q]);
+        end
       end
     end
-    too_many = |left;
   end
 
-  // The entry that a shift by the new words would push out must be free.
+  // More words than append ports, or a shift that would push out a kept entry.
   always_comb begin
-    overflow = too_many;
+    overflow = new_count > 3'(APPENDS);
     for (int n = 1; n <= APPENDS; n++) begin
-      if (new_count == 2'(n) && kept[SPILL - n]) begin
+      if (n <= SPILL && shift == 2'(n) && kept[SPILL - n]) begin
         overflow = 1'b1;
       end
     end
@@ -351,7 +392,7 @@ module rdm_ws_slot #(
     for (int e = 0; e < SPILL; e++) begin
       shifted_valid[e] = 1'b0;
       for (int n = 0; n <= APPENDS; n++) begin
-        if (new_count == 2'(n)) begin
+        if (shift == 2'(n)) begin
           if (e < n) begin
             shifted_valid[e] = 1'b1;
           end else begin
@@ -372,29 +413,67 @@ module rdm_ws_slot #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    head_key  <= next_key;
+    head_rmw  <= next_rmw;
+    head_age  <= next_age;
+    head_mask <= next_mask;
+    head_data <= next_data;
+    for (int e = 0; e < SPILL; e++) begin
+      for (int n = 0; n <= APPENDS; n++) begin
+        if (shift == 2'(n)) begin
+          if (e < n) begin
+            spill_column[e] <= new_column[e];
+            spill_key[e]    <= new_key[e];
+            spill_rmw[e]    <= new_rmw[e];
+            spill_age[e]    <= 4'd0;
+            spill_mask[e]   <= new_mask[e];
+            spill_data[e]   <= new_data[e];
+          end else if (e == n) begin
+            spill_column[e] <= spill_column[0];
+            spill_key[e]    <= spill_key[0];
+            spill_rmw[e]    <= spill_rmw[0];
+            spill_age[e]    <= older_by_one(spill_age[0]);
+            spill_mask[e]   <= young_mask;
+            spill_data[e]   <= young_data;
+          end else begin
+            spill_column[e] <= spill_column[e - n];
+            spill_key[e]    <= spill_key[e - n];
+            spill_rmw[e]    <= spill_rmw[e - n];
+            spill_age[e]    <= older_by_one(spill_age[e - n]);
+            spill_mask[e]   <= spill_mask[e - n];
+            spill_data[e]   <= spill_data[e - n];
+          end
+        end
+      end
+    end
+  end
+
   // HELD FLAGS
-  // held and held_buffers are registered from the next entries, so they equal
-  // what the valid entries give while they leave the stream from flops for the
-  // branch gate and the pending flags.
+  // Every word of the beat lands in an entry, and every spill entry stays or moves up, so the
+  // flags after the edge follow from the surviving heads, the spill store and the new words
+  // alone. They leave the stream from flops for the branch gate and the pending flags.
+  logic       next_held;
   logic [3:0] next_buffers;
 
   always_comb begin
+    next_held    = (|survive) | spill_valid[0];
     next_buffers = '0;
     for (int c = 0; c < 8; c++) begin
-      if (next_valid[c]) begin
-        next_buffers[next_key[c][5:4]] = 1'b1;
+      if (survive[c]) begin
+        next_buffers[head_key[c][5:4]] = 1'b1;
       end
     end
     for (int e = 0; e < SPILL; e++) begin
-      for (int n = 0; n <= APPENDS; n++) begin
-        if (new_count == 2'(n) && shifted_valid[e]) begin
-          if (e < n) begin
-            next_buffers[new_key[n - 1 - e][5:4]] = 1'b1;
-          end else if (e == n) begin
-            next_buffers[spill_key[0][5:4]] = 1'b1;
-          end else begin
-            next_buffers[spill_key[e - n][5:4]] = 1'b1;
-          end
+      if (spill_valid[e]) begin
+        next_buffers[spill_key[e][5:4]] = 1'b1;
+      end
+    end
+    for (int x = 0; x < 4; x++) begin
+      for (int k = 0; k < WORDS; k++) begin
+        if (word_valid[x][k]) begin
+          next_held                         = 1'b1;
+          next_buffers[word_key[x][k][5:4]] = 1'b1;
         end
       end
     end
@@ -405,7 +484,7 @@ module rdm_ws_slot #(
       held         <= 1'b0;
       held_buffers <= '0;
     end else begin
-      held         <= (|next_valid) | (|shifted_valid);
+      held         <= next_held;
       held_buffers <= next_buffers;
     end
   end
@@ -414,15 +493,18 @@ module rdm_ws_slot #(
 
   always_comb begin
     valid_buffers = '0;
+    held_rmw      = 1'b0;
     for (int c = 0; c < 8; c++) begin
       if (head_valid[c]) begin
         valid_buffers[head_key[c][5:4]] = 1'b1;
       end
+      held_rmw = held_rmw | (head_valid[c] & head_rmw[c]);
     end
     for (int e = 0; e < SPILL; e++) begin
       if (spill_valid[e]) begin
         valid_buffers[spill_key[e][5:4]] = 1'b1;
       end
+      held_rmw = held_rmw | (spill_valid[e] & spill_rmw[e]);
     end
   end
 
@@ -430,53 +512,6 @@ module rdm_ws_slot #(
     if (!core_reset) begin
       assert (held == ((|head_valid) | (|spill_valid)));
       assert (held_buffers == valid_buffers);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_key  <= next_key;
-    head_rmw  <= next_rmw;
-    head_age  <= next_age;
-    head_mask <= next_mask;
-    head_data <= next_data;
-    for (int e = 0; e < SPILL; e++) begin
-      for (int n = 0; n <= APPENDS; n++) begin
-        if (new_count == 2'(n)) begin
-          if (e < n) begin
-            spill_column[e] <= new_column[n - 1 - e];
-            spill_key[e]    <= new_key[n - 1 - e];
-            spill_rmw[e]    <= new_rmw[n - 1 - e];
-            spill_age[e]    <= 4'd0;
-            spill_mask[e]   <= new_mask[n - 1 - e];
-            spill_data[e]   <= new_data[n - 1 - e];
-          end else if (e == n) begin
-            spill_column[e] <= spill_column[0];
-            spill_key[e]    <= spill_key[0];
-            spill_rmw[e]    <= spill_rmw[0];
-            spill_age[e]    <= (spill_age[0] == 4'd15) ? 4'd15 : spill_age[0] + 4'd1;
-            spill_mask[e]   <= young_mask;
-            spill_data[e]   <= young_data;
-          end else begin
-            spill_column[e] <= spill_column[e - n];
-            spill_key[e]    <= spill_key[e - n];
-            spill_rmw[e]    <= spill_rmw[e - n];
-            spill_age[e]    <= (spill_age[e - n] == 4'd15) ? 4'd15 : spill_age[e - n] + 4'd1;
-            spill_mask[e]   <= spill_mask[e - n];
-            spill_data[e]   <= spill_data[e - n];
-          end
-        end
-      end
-    end
-  end
-
-  // OUTPUTS
-  always_comb begin
-    held_rmw = 1'b0;
-    for (int c = 0; c < 8; c++) begin
-      held_rmw = held_rmw | (head_valid[c] & head_rmw[c]);
-    end
-    for (int e = 0; e < SPILL; e++) begin
-      held_rmw = held_rmw | (spill_valid[e] & spill_rmw[e]);
     end
   end
 
