@@ -128,8 +128,9 @@ def build(case):
         title, groups, first = search.listed_cases()[argument]
         options.update(lane_pattern=first_beat(first, lanes))
     else:
-        # every fourth case may hold repetition blocks, as in the search's repetition section
-        repetition = argument % 4 == 3
+        # every fourth case may hold repetition blocks, as in the search's repetition section;
+        # the three-append case is the search's own random case, without repetition
+        repetition = argument % 4 == 3 and argument != THREE_APPENDS
         if kind == "random" and lanes == 32:
             groups, pattern, lead, _ = search.random_case(argument, repetition)
         else:
