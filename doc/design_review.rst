@@ -184,10 +184,11 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        times and then rv 2. Position 2040 of block 1 reads 0. The schedule
        search did not reach this sequence.
      - serious
-     - None yet. The model needs four spill entries on this sequence. The
-       search must take sequences of groups with changed rv, and the spill
-       depth or an input hold follows from it.
-     - ``+test=spill_overflow`` (fails, kept out of the listed runs); run 14
+     - A stream has four spill entries, which the model needs on this
+       sequence back to back. The search does not yet take sequences of
+       groups with changed rv.
+     - ``+test=spill_overflow`` passes with four entries (run by hand, kept
+       out of the listed runs); run 14
    * - S7
      - A repetition block with fillers from position 1 (BG1, Zc 12, Ncb 792,
        F 239, Qm 2, E 2208) gives one row three runs past its second in a

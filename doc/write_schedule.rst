@@ -61,7 +61,7 @@ valid lane. A head's bytes outside its mask are 0, as are those of ``wr_data``.
    * - streams, heads a stream
      - 8, 8
    * - spill entries a stream
-     - 3
+     - 4
    * - spill entries a stream takes at one edge
      - 3
    * - head entry
@@ -238,7 +238,9 @@ Input hold
 ----------
 
 Blocks without repetition never hold the input. The search below confirms that
-the heads and three spill entries a stream are enough without a hold.
+the heads and four spill entries a stream are enough without a hold. Three
+were enough in the search, and the fourth is for the sequence of groups of
+design review S6, which the search does not build.
 
 A repetition block can stall any bank for several cycles (``wr_ready`` low
 while an add waits), and the hold reaches the input too late to protect the
@@ -291,7 +293,8 @@ value of a block without repetition, the most spill entries any stream needed,
 the most words any stream appended at one edge, and any error (a run past the
 allowed windows, a byte given twice, a run that did not finish). A case fails
 on a wait over 7, a need of more than three spill entries or two appends, or
-an error. It takes about 11 minutes with four worker processes
+an error (the results below were taken with these limits, before a stream
+had its fourth entry). It takes about 11 minutes with four worker processes
 (``python3 model/schedule_search.py --workers 4``). The sections are these.
 
 - Listed: the design review's cases R1 (Qm 8 with E 2048, 2040, 2056, 2064
@@ -405,11 +408,13 @@ for repetition blocks.
 The testbench later found two cases that the search did not reach (run 14,
 design review S6 and S7). A sequence of four groups of BG1, Zc 54, Ncb 3564,
 F 128, Qm 8 with two blocks of E 2048 each, rv 1 three times and then rv 2,
-overflows a spill store of three entries at full rate. A repetition block of
-BG1, Zc 12, Ncb 792, F 239 (fillers from position 1), Qm 2 and E 2208 gives a
-row three runs past its second in one beat. The model, given the first
-sequence back to back, needs four spill entries in one stream. The second
-has not been run in the model. Both stay open.
+overflows a spill store of three entries at full rate. The model, given the
+sequence back to back, needs four spill entries in one stream, so a stream now
+has four, and ``+test=spill_overflow`` passes. Back to back with rv 2, 2, 2
+and 1 the model still waits 9 cycles once (a write latency of 16), which
+stays a listed miss. A repetition block of BG1, Zc 12, Ncb 792, F 239
+(fillers from position 1), Qm 2 and E 2208 gives a row three runs past its
+second in one beat. It has not been run in the model and stays open.
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 // Write schedule: stream slots, bank rotation and the eight-way bank arbitration.
 module rdm_write_sched #(
   parameter int LANES   = 32,
-  parameter int SPILL   = 3,      // spill entries a stream
+  parameter int SPILL   = 4,      // spill entries a stream
   parameter int APPENDS = 3       // spill entries a stream takes at one edge
 ) (
   input  logic                    clk,
