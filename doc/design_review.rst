@@ -217,10 +217,12 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        decoder reading that bank's class every cycle, block 0's last values
        wait 12 and 13 cycles in the model, a write latency of 19 and 20.
      - serious
-     - None yet. Each bank grants plain heads before repetition heads, oldest
-       first within each kind, and the search gets groups whose short and
-       long blocks differ in repetition.
-     - Not yet
+     - Each bank grants plain heads before repetition heads, oldest first
+       within each kind and the lower stream on ties. The kind is the top bit
+       of each pair's age compare. The case's worst wait is then 3 cycles
+       over 200 ready draws, where the oldest-first order gave up to 12.
+     - Mixed section of the schedule search; model test of the case; S9 and
+       mixed schedule traces, on which the RTL before the fix differs
    * - S10
      - The model's ready count for a bank after an add included the grant
        cycle, so it drew one low cycle fewer than the bank gives and let a

@@ -172,25 +172,37 @@ Arbitration
 ~~~~~~~~~~~
 
 Bank X looks at the heads of the eight slots ``(s, X mod 8)`` whose entry is
-for bank X. With ``wr_ready[X]`` high it grants the oldest head, and the lower
-stream among equal ages. The grant drives ``wr_valid``, and ``wr_addr``,
-``wr_byte_en``, ``wr_data``, ``wr_rmw`` and ``wr_buf`` carry the oldest head
-whatever ``wr_ready`` is, so the bank's ready stays off the data path. The bank
-registers them at the next edge while its ready is high, and uses them only
-with ``wr_valid``. A head made at edge 5 and granted in the
-cycle after edge ``5 + w`` is in the bank's write register at edge ``6 + w``
-and in the macro at ``7 + w``, so the write latency is ``7 + w`` and ``w`` is
-the head's age when it is granted. A spill entry keeps its age when it moves
-up, so ``w`` counts its time in the spill store too.
+for bank X. With ``wr_ready[X]`` high it grants a plain head (of a block
+without repetition) before an add, the oldest head within each kind, and the
+lower stream among equal keys. An add holds the bank's ready low for 1 to 5
+cycles after its grant, one for the add and up to four more while decoder
+reads delay its read, so a plain word that let two adds go first waited 12
+cycles in the model (design review S9). Each pair of streams in a column has
+one compare of ``{!rmw, age}``, with the kind as the top bit, so the kind
+widens the compare by one bit and adds no stage behind it on the slot cycle's
+path. Its timing has not been measured in synthesis.
+
+The grant drives ``wr_valid``, and ``wr_addr``, ``wr_byte_en``, ``wr_data``,
+``wr_rmw`` and ``wr_buf`` carry the chosen head whatever ``wr_ready`` is, so
+the bank's ready stays off the data path. The bank registers them at the next
+edge while its ready is high, and uses them only with ``wr_valid``. A head
+made at edge 5 and granted in the cycle after edge ``5 + w`` is in the bank's
+write register at edge ``6 + w`` and in the macro at ``7 + w``, so the write
+latency is ``7 + w`` and ``w`` is the head's age when it is granted. A spill
+entry keeps its age when it moves up, so ``w`` counts its time in the spill
+store too.
 
 Inside one block a stream writes consecutive banks and holds at most one head
 for each bank, so a bank never has more than eight heads. Oldest-first service
-then bounds the wait of a word by the number of older heads present when it
-arrives, at most seven. Merging does not break the bound, because a merged
-value takes the age of the older entry and leaves with it. The bound can fail
-only where a stream's run jumps, at a wrap, a filler skip or a block boundary,
-or where a word waits in the spill store. The rotation rule below covers the
-boundary, and the search covers the rest.
+then bounds the wait of a plain word by the number of older plain heads
+present when it arrives, at most seven, since adds on its bank wait behind it.
+Merging does not break the bound, because a merged value takes the age of the
+older entry and leaves with it. The bound can fail where a stream's run jumps,
+at a wrap, a filler skip or a block boundary, where a word waits in the spill
+store, or where an add granted before the word arrived still holds the bank's
+ready low. The rotation rule below covers the boundary, and the search covers
+the rest. An add waits only while a plain head of its bank is present, and no
+target applies to its wait.
 
 Bank rotation
 -------------
@@ -290,9 +302,10 @@ and no limit on appends, and records, for each case, the worst wait of any
 value of a block without repetition, the most spill entries any stream needed,
 the most words any stream appended at one edge, and any error (a run past the
 allowed windows, a byte given twice, a run that did not finish). A case fails
-on a wait over 7, a need of more than three spill entries or two appends, or
-an error. It takes about 11 minutes with four worker processes
-(``python3 model/schedule_search.py --workers 4``). The sections are these.
+on a wait over 7, a need of more than three spill entries or more than three
+appends, or an error, in every section. A run with four worker processes
+(``python3 model/schedule_search.py --workers 4``) took 31 minutes on a shared
+machine. The sections are these.
 
 - Listed: the design review's cases R1 (Qm 8 with E 2048, 2040, 2056, 2064
   and Qm 6 with E 1536, 1542), R2 (Qm 2, E 530, Ncb 2640, rv0, and the Qm 8
@@ -318,15 +331,27 @@ an error. It takes about 11 minutes with four worker processes
   (E up to three times ``N'``), with every repetition grant followed by 1 to
   5 cycles of ``wr_ready`` low at its bank (the bank holds it low for one
   cycle of each add, and up to four more while decoder reads delay the add's
-  read). The check is that nothing is lost
-  or overflows and every case finishes.
+  read). Nothing may be lost or overflow, every case must finish, and the
+  values of blocks without repetition must meet the wait of 7 (1,422 of the
+  cases hold such blocks).
+- Mixed: groups whose blocks differ in repetition, with the ready model of the
+  repetition section. The design review's S9 case (BG1, Zc 32, Ncb 2112,
+  F 102, rv2, Qm 8, E 2008 and 2016) runs with 200 ready draws. Then 2,000
+  random cases take one of four forms at equal odds: a split group (short
+  blocks of the longest E without repetition, long blocks that repeat, two to
+  four blocks with at least one of each), a split group before or after a
+  random group, a group without repetition followed by one with repetition,
+  and the reverse. Lane patterns and the announcement lead are drawn as in the
+  random section.
 
 Results
 ~~~~~~~
 
-The search gave these figures. A case's worst wait is taken over all values of
-its blocks without repetition. The spill columns count the cases by the most
-entries one stream needed.
+The figures below come from one run of the whole search on the model with
+plain words granted first (design review S9). It took 31 min 22 s with four
+workers, on a machine shared with the schedule traces and the testbench. A
+case's worst wait is taken over all values of its blocks without repetition.
+The spill columns count the cases by the most entries one stream needed.
 
 .. list-table::
    :header-rows: 1
@@ -374,19 +399,30 @@ entries one stream needed.
    * - repetition
      - 2,000
      - 24.2 million
-     - no target
-     - 
+     - 7
+     - 9
      - 621, 27, 2
      - 2
      - 0
+   * - mixed
+     - 2,200
+     - 21.0 million
+     - 8
+     - 35
+     - 564, 16, 0
+     - 2
+     - 1
 
-No case held the input outside repetition blocks, and every repetition case
-finished with nothing lost. The repetition section was run again with the
-bank's present ready timing (1 to 5 low cycles after each repetition grant,
-which the model's count gives as a draw of 2 to 6 because it counts the grant
-cycle) and gave the row above. The other sections do not depend on it. No run went past the two windows of a beat. The
-one failing case is listed under Misses below. Three appends at one edge were
-needed once (random case 1005055, below), which is why the store takes three.
+The first four sections hold no adds, so their rows are the same as with the
+oldest head first. No case of them held the input, and every case with
+repetition finished with nothing lost. The ready model is the bank's present
+timing (1 to 5 low cycles after each repetition grant, which the model's count
+gives as a draw of 2 to 6 because it counts the grant cycle). Every one of the
+200 draws of the S9 case has a worst wait of 3, where the oldest-first order
+gave up to 12. No run went past the two windows of a beat. The two failing
+cases are listed under Misses below, and neither comes from an add. Three
+appends at one edge were needed once (random case 1005055, below), which is
+why the store takes three.
 
 Coverage
 ~~~~~~~~
@@ -415,14 +451,15 @@ Verification
 ------------
 
 ``tests/test_schedule.py`` checks the position function against the cases of
-the design review, runs every listed case and a slice of the sweep, random
-and repetition cases, and checks that every value is written exactly once at
-its own bank, address and byte with its own value. It also checks that the
-model's front end presents values in rank order and that the beat with three
-runs of one row uses set 2. Three of its tests run a deliberately broken
+the design review, runs every listed case and a slice of the sweep, random,
+repetition and mixed cases, and checks that every value is written exactly
+once at its own bank, address and byte with its own value. It also checks that
+the model's front end presents values in rank order and that the beat with
+three runs of one row uses set 2. Three of its tests run a deliberately broken
 schedule and expect the checks to catch it: the plan's fixed rotation (R1
 returns, wait 14), heads without a spill store (R2 overflows) and a wrong
-rotation in the routing check.
+rotation in the routing check. The test of the S9 case (ready draws 0 and 126)
+was run once with the oldest-first order and failed with waits of 10 and 12.
 
 ``make schedule-trace`` compares the RTL with the model cycle by cycle. The
 model writes traces (``tests/schedule_traces.py``), and the testbench
@@ -431,8 +468,10 @@ them and compares ``wr_*`` (data under the byte mask, where ``wr_valid`` is
 high), ``ws_hold``, ``ws_pending``, ``ws_busy`` and ``rot`` in every cycle, in
 one simulator run a lane count. The front-end lanes in the traces are in rank
 order, and the load toggle holds its level between announcements, as the front
-end holds it. Every set also holds the listed cases of the search and random
-case 1005055. Every fourth random case may hold repetition blocks.
+end holds it. Every set also holds the listed cases of the search, random
+case 1005055, the S9 case with 8 or 64 ready draws and the first 48 or 400
+cases of the mixed section. Every fourth random case may hold repetition
+blocks.
 
 .. list-table::
    :header-rows: 1
@@ -443,24 +482,27 @@ case 1005055. Every fourth random case may hold repetition blocks.
      - writes compared
      - run time
    * - quick (in ``make test``)
-     - 48, 491, 48
-     - 582,743
-     - 1,142,253
-     - 1 min 18 s
+     - 48, 547, 48
+     - 776,031
+     - 1,277,630
+     - 2 min 12 s
    * - large (``TRACE_SET=large``)
-     - 400, 4,511, 400
-     - 5,102,499
-     - 9,864,370
-     - 7 min 34 s
+     - 400, 4,975, 400
+     - 6,672,558
+     - 11,064,207
+     - 14 min 37 s
 
-No output differed on the RTL of commit 14c099b. A trace with one wrong data
-byte was seen to fail. A missing simulator, a generator crash, an empty trace
-list and a cut trace fail the target too. The traces still carry every lane's
-position, row and column, of which the schedule now takes the row of lane 0
-only. An earlier trace writer gave the load toggle as 0 between
-announcements, and four repetition traces then differed on ``ws_busy`` at an
-announcement after idle cycles. The RTL was right for the real front end, and
-the writer was corrected.
+The large set ran while the search ran on the same machine. No output
+differed on the RTL with plain words granted first. The RTL before that change
+differed on 10 of the 547 quick traces at 32 lanes (the eight S9 traces and
+mixed cases 1700011 and 1700015). A trace with one wrong data byte was seen to
+fail. A missing simulator, a generator crash, an empty trace list and a cut
+trace fail the target too. The traces still carry every lane's position, row
+and column, of which the schedule now takes the row of lane 0 only. An earlier
+trace writer gave the load toggle as 0 between announcements, and four
+repetition traces then differed on ``ws_busy`` at an announcement after idle
+cycles. The RTL was right for the real front end, and the writer was
+corrected.
 
 The row state assertion compared lane 0's position from the front end with
 its row's next position. The front end no longer computes lane positions, so
@@ -610,14 +652,24 @@ the append choice out of the path behind the grant.
 Misses
 ~~~~~~
 
-One value in the whole search waits 8 cycles, so its write latency is 15:
-random case 1007752, a group of BG1, Zc 52, Ncb 3432, F 1016, rv0, Qm 8 with
+Two cases of the whole search wait 8 cycles, a write latency of 15. The first
+is random case 1007752, a group of BG1, Zc 52, Ncb 3432, F 1016, rv0, Qm 8 with
 E 2040 and 2048 (lanes with random counts), followed by a group with Qm 4. All
 eight rows are aligned, and row 0 of the second block skips the filler range
 at column 24. The skip is 127 words, one bank back, so row 0 puts two words on
 bank 4 within one beat and bank 4 takes nine words in the window of the
 aligned rows. The value is block 1's index 199 (row 7), the last of the nine.
 No rotation can help here, because the skip lies inside the block.
+
+The second is mixed case 1700631, a group of BG1, Zc 24, Ncb 1584, rv3, Qm 8
+with two blocks of E 1544, followed by a group of BG1, Zc 72, Ncb 4096, rv3,
+Qm 8 with E 4096 and 4104 (the announcement early, lanes at random counts).
+Block 2, the first of the new group, has no repetition, and its indices 7 and
+15 (row 7) wait 8 on bank 21. That bank also takes the last words of rows 3
+and 7 of block 1 at the boundary. The same wait comes with ``wr_ready`` always
+high, with the repetition block left out and with the oldest-first order, so it
+is a miss of the rotation rule at a group boundary. It has not been looked at
+further.
 
 Random case 1005055 is the one that needs three appends: a group of BG1, Zc
 26, Ncb 1716, rv1 (full buffer), Qm 2, E 614, followed by a group of BG2,

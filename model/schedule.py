@@ -310,6 +310,11 @@ class Schedule:
             words.sort(key=lambda entry: entry.set)
         return streams
 
+    @staticmethod
+    def priority(entry):
+        # plain words go ahead of adds, which can hold the bank for several cycles
+        return (not entry.rmw, entry.age)
+
     def arbitrate(self, ready):
         grants = [None] * BANKS       # bank -> stream
         for column in range(COLUMNS):
@@ -319,7 +324,7 @@ class Schedule:
                 if entry is None or not ready[entry.bank]:
                     continue
                 current = best.get(entry.bank)
-                if current is None or entry.age > self.heads[current][column].age:
+                if current is None or self.priority(entry) > self.priority(self.heads[current][column]):
                     best[entry.bank] = stream
             for bank, stream in best.items():
                 grants[bank] = stream
@@ -459,6 +464,7 @@ class Result:
     cycles: int = 0
     values: int = 0
     max_wait: int = 0
+    plain_wait: int = 0          # over values of blocks without repetition
     max_latency: int = 0
     max_spill: int = 0
     max_appends: int = 0
@@ -547,8 +553,10 @@ def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, ke
                 latency = commit - accept_edge[vid]
                 result.max_wait = max(result.max_wait, wait)
                 result.max_latency = max(result.max_latency, latency)
-                if wait > WAIT_LIMIT and not source.blocks[vid[0]].rmw:
-                    result.late.append((vid, wait))
+                if not source.blocks[vid[0]].rmw:
+                    result.plain_wait = max(result.plain_wait, wait)
+                    if wait > WAIT_LIMIT:
+                        result.late.append((vid, wait))
                 outstanding[vid[0]] -= 1
             if keep_writes:
                 result.writes.append((cycle, bank, entry.addr, entry.mask, list(entry.data), entry.rmw,

@@ -13,6 +13,7 @@ import schedule as model  # noqa: E402
 QMS = (2, 4, 6, 8)
 LIFTING = sorted({a * 2 ** j for a in (2, 3, 5, 7, 9, 11, 13, 15) for j in range(8) if a * 2 ** j <= 384})
 FULL = (1 << 32) - 1
+REVIEW_DRAWS = 200     # ready seeds of the design review S9 case in the mixed section
 
 
 def full_buffers():
@@ -123,17 +124,17 @@ def random_block(rng, allow_repetition=False):
             return candidate
 
 
-def random_case(seed, allow_repetition=False):
-    rng = random.Random(seed)
-    groups = []
-    for _ in range(rng.randrange(1, 4)):
-        first = random_block(rng, allow_repetition)
-        blocks = rng.randrange(1, 4)
-        short = rng.randrange(0, blocks + 1)
-        longer = block(first.bg, first.zc, first.ncb, first.fcount, first.rv, first.qm, first.e + first.qm)
-        if longer.rmw != first.rmw:
-            longer = first
-        groups.append([first] * short + [longer] * (blocks - short))
+def group_like(rng, first):
+    """One to three blocks of the first block's length and Qm more, alike in repetition."""
+    blocks = rng.randrange(1, 4)
+    short = rng.randrange(0, blocks + 1)
+    longer = block(first.bg, first.zc, first.ncb, first.fcount, first.rv, first.qm, first.e + first.qm)
+    if longer.rmw != first.rmw:
+        longer = first
+    return [first] * short + [longer] * (blocks - short)
+
+
+def lane_style(rng, seed):
     style = rng.randrange(3)
     first_lanes = rng.randrange(1, 33)
     density = rng.uniform(0.3, 1.0)
@@ -147,7 +148,50 @@ def random_case(seed, allow_repetition=False):
         return FULL if lane_rng.random() < 0.8 else lane_rng.randrange(FULL + 1)
 
     lead = 2 if rng.random() < 0.7 else None
+    return pattern, lead, style
+
+
+def random_case(seed, allow_repetition=False):
+    rng = random.Random(seed)
+    groups = [group_like(rng, random_block(rng, allow_repetition)) for _ in range(rng.randrange(1, 4))]
+    pattern, lead, style = lane_style(rng, seed)
     return groups, pattern, lead, style
+
+
+def repetition_block(rng):
+    while True:
+        candidate = random_block(rng, allow_repetition=True)
+        if candidate.rmw:
+            return candidate
+
+
+def split_group(rng):
+    """Short blocks of the longest E without repetition, then long blocks, Qm longer, that repeat."""
+    base = random_block(rng)
+    e = base.nprime // base.qm * base.qm
+    short = block(base.bg, base.zc, base.ncb, base.fcount, base.rv, base.qm, e)
+    longer = block(base.bg, base.zc, base.ncb, base.fcount, base.rv, base.qm, e + base.qm)
+    blocks = rng.randrange(2, 5)
+    count = rng.randrange(1, blocks)
+    return [short] * count + [longer] * (blocks - count)
+
+
+def mixed_case(seed):
+    """A group whose short and long blocks differ in repetition, or a pair of groups that do."""
+    rng = random.Random(seed)
+    kind = rng.randrange(4)
+    if kind == 0:
+        groups = [split_group(rng)]
+    elif kind == 1:
+        groups = [split_group(rng), group_like(rng, random_block(rng, allow_repetition=True))]
+        if rng.random() < 0.5:
+            groups.reverse()
+    elif kind == 2:
+        groups = [group_like(rng, random_block(rng)), group_like(rng, repetition_block(rng))]
+    else:
+        groups = [group_like(rng, repetition_block(rng)), group_like(rng, random_block(rng))]
+    pattern, lead, style = lane_style(rng, seed)
+    return groups, pattern, lead, kind
 
 
 # RUNS
@@ -169,37 +213,60 @@ def run_random(seed):
     return summary("random %d" % seed, groups, result)
 
 
+def ready_after_add(rng):
+    # 1 to 5 low cycles after the grant
+    return rng.randrange(2, 7)
+
+
 def run_repetition(seed):
     groups, pattern, lead, style = random_case(seed, allow_repetition=True)
     result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, spill=16, appends=16,
-                       ready_model=lambda rng: rng.randrange(2, 7), cycle_limit=400000)
+                       ready_model=ready_after_add, cycle_limit=400000)
     return summary("repetition %d" % seed, groups, result)
+
+
+def review_groups():
+    """Design review S9: two blocks of E 2008 and 2016 where N' is 2010, so the second repeats."""
+    return [[block(1, 32, 2112, 102, 2, 8, 2008), block(1, 32, 2112, 102, 2, 8, 2016)]]
+
+
+def run_mixed(case):
+    kind, seed = case
+    if kind == "S9":
+        groups, pattern, lead = review_groups(), (lambda index: FULL), 2
+    else:
+        groups, pattern, lead, _ = mixed_case(seed)
+    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, spill=16, appends=16,
+                       ready_model=ready_after_add, cycle_limit=400000)
+    return summary("%s %d" % (kind, seed), groups, result)
 
 
 def summary(name, groups, result):
     repetition = any(b.rmw for group in groups for b in group)
-    return dict(name=name, groups=describe(groups), wait=result.max_wait, latency=result.max_latency,
+    plain = not all(b.rmw for group in groups for b in group)
+    return dict(name=name, groups=describe(groups), wait=result.max_wait, plain=plain, plain_wait=result.plain_wait,
+                latency=result.max_latency,
                 spill=result.max_spill, appends=result.max_appends, late=len(result.late), errors=[list(map(str, e)) for e in result.errors[:3]],
                 repetition=repetition, values=result.values, cycles=result.cycles, holds=result.hold_cycles,
                 rate=round(model.rate(result), 3))
 
 
 def report(title, results):
-    waits = Counter(r["wait"] for r in results if not r["repetition"])
+    waits = Counter(r["plain_wait"] for r in results if r["plain"])
     spills = Counter(r["spill"] for r in results)
     appends = Counter(r["appends"] for r in results)
     print("%s: %d cases, %d values" % (title, len(results), sum(r["values"] for r in results)))
-    print("  wait (cases by worst wait): %s" % dict(sorted(waits.items())))
+    print("  wait without repetition (cases by worst wait): %s" % dict(sorted(waits.items())))
     print("  spill entries needed: %s" % dict(sorted(spills.items())))
     print("  spill appends at one edge: %s" % dict(sorted(appends.items())))
-    failures = [r for r in results if r["errors"] or (not r["repetition"] and r["wait"] > model.WAIT_LIMIT)
+    failures = [r for r in results if r["errors"] or (r["plain"] and r["plain_wait"] > model.WAIT_LIMIT)
                 or r["spill"] > model.SPILL or r["appends"] > model.APPENDS]
     late = sum(r["late"] for r in results)
     if late:
         print("  values of blocks without repetition over the wait limit: %d" % late)
     print("  failing cases: %d" % len(failures))
     for r in failures[:12]:
-        print("   ", r["name"], r["groups"], "wait", r["wait"], "spill", r["spill"], "appends", r["appends"], r["errors"])
+        print("   ", r["name"], r["groups"], "wait", r["plain_wait"], "spill", r["spill"], "appends", r["appends"], r["errors"])
     return failures
 
 
@@ -208,6 +275,7 @@ def main():
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--random", type=int, default=20000)
     parser.add_argument("--repetition", type=int, default=2000)
+    parser.add_argument("--mixed", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--skip-dense", action="store_true")
     parser.add_argument("--stride", type=int, default=1, help="take every n-th sweep and dense case")
@@ -222,6 +290,9 @@ def main():
     sections.append(("random", run_random, range(args.seed * 10 ** 6, args.seed * 10 ** 6 + args.random)))
     sections.append(("repetition", run_repetition,
                      range(args.seed * 10 ** 6 + 500000, args.seed * 10 ** 6 + 500000 + args.repetition)))
+    mixed = [("S9", seed) for seed in range(REVIEW_DRAWS)]
+    mixed += [("mixed", seed) for seed in range(args.seed * 10 ** 6 + 700000, args.seed * 10 ** 6 + 700000 + args.mixed)]
+    sections.append(("mixed", run_mixed, mixed))
 
     results = {}
     failed = 0

@@ -399,17 +399,20 @@ module rdm_write_sched #(
     );
   end
 
-  // AGE ORDER PER COLUMN
-  // Equal ages go to the lower stream, so one compare serves each pair.
-  logic [7:0][7:0][7:0] older;    // [column][s][t]
+  // GRANT ORDER PER COLUMN
+  // A plain head goes ahead of an add, which can hold its bank for up to
+  // five cycles. The kind is the top bit of the age compare rather than a
+  // second stage, to keep it off the grant path. Equal keys go to the lower
+  // stream, so one compare serves each pair.
+  logic [7:0][7:0][7:0] ahead;    // [column][s][t]
 
   always_comb begin
-    older = '0;
+    ahead = '0;
     for (int c = 0; c < 8; c++) begin
       for (int s = 0; s < 8; s++) begin
         for (int t = s + 1; t < 8; t++) begin
-          older[c][s][t] = head_age[8*s+c] >= head_age[8*t+c];
-          older[c][t][s] = !older[c][s][t];
+          ahead[c][s][t] = {!head_rmw[8*s+c], head_age[8*s+c]} >= {!head_rmw[8*t+c], head_age[8*t+c]};
+          ahead[c][t][s] = !ahead[c][s][t];
         end
       end
     end
@@ -441,7 +444,7 @@ module rdm_write_sched #(
       .head_rmw   (column_rmw),
       .head_mask  (column_mask),
       .head_data  (column_data),
-      .older      (older[x%8]),
+      .ahead      (ahead[x%8]),
       .wr_ready   (wr_ready[x]),
       .grant      (bank_grant[x]),
       .wr_valid   (wr_valid[x]),

@@ -1,4 +1,4 @@
-// Oldest-first choice among the eight streams' head slots for one bank.
+// Choice among the eight streams' head slots for one bank, plain words before adds and oldest first.
 module rdm_ws_arbiter #(
   parameter int BANK = 0
 ) (
@@ -7,7 +7,7 @@ module rdm_ws_arbiter #(
   input  logic [7:0]        head_rmw,
   input  logic [7:0][7:0]   head_mask,
   input  logic [7:0][55:0]  head_data,      // seven bits a byte
-  input  logic [7:0][7:0]   older,          // older[s][t]: stream s goes ahead of stream t
+  input  logic [7:0][7:0]   ahead,          // ahead[s][t]: stream s goes before stream t
   input  logic              wr_ready,
 
   output logic [7:0]        grant,
@@ -22,10 +22,10 @@ module rdm_ws_arbiter #(
   localparam logic [1:0] BANK_HIGH = 2'(BANK >> 3);
 
   logic [7:0] request;
-  logic [7:0] choice;                       // one-hot oldest request, ready or not
+  logic [7:0] choice;                       // one-hot first request in order, ready or not
 
   // GRANT
-  // Every request carries the same wr_ready, so the oldest request is chosen
+  // Every request carries the same wr_ready, so the first request is chosen
   // without it and the ready only gates the grant and wr_valid. The word
   // fields follow the choice alone: the bank loads them only while it is
   // ready, so they are not cleared when it is not, and the bank's register
@@ -38,7 +38,7 @@ module rdm_ws_arbiter #(
       choice[s] = request[s];
       for (int t = 0; t < 8; t++) begin
         if (t != s) begin
-          choice[s] = choice[s] & (~request[t] | older[s][t]);
+          choice[s] = choice[s] & (~request[t] | ahead[s][t]);
         end
       end
     end

@@ -9,13 +9,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 import schedule as model  # noqa: E402
 import schedule_search as search  # noqa: E402
 
-# cases a set: random at 32 lanes, small fs at 32 lanes, random at 16 and at 40 lanes
+# cases a set: random, small fs, the S9 case and mixed at 32 lanes, random at 16 and at 40 lanes
 SIZES = {
-    "quick": dict(random=240, small_fs=240, lanes16=48, lanes40=48),
-    "large": dict(random=1500, small_fs=3000, lanes16=400, lanes40=400),
+    "quick": dict(random=240, small_fs=240, lanes16=48, lanes40=48, review=8, mixed=48),
+    "large": dict(random=1500, small_fs=3000, lanes16=400, lanes40=400, review=64, mixed=400),
 }
 RANDOM_SEED = 1000000          # the first seed of the search's random section
 SMALL_FS_SEED = 3000000
+MIXED_SEED = 1700000           # the first seed of the search's mixed section
 LANE_SEED = {16: 4000000, 40: 5000000}
 THREE_APPENDS = 1005055        # the random case that takes three spill entries at one edge
 
@@ -105,6 +106,10 @@ def case_list(size):
             cases.append(("random_%d" % seed, 32, "random", seed))
     for index in range(counts["small_fs"]):
         cases.append(("small_fs_%d" % (SMALL_FS_SEED + index), 32, "small_fs", SMALL_FS_SEED + index))
+    for seed in range(counts["review"]):
+        cases.append(("review_s9_%d" % seed, 32, "review", seed))
+    for index in range(counts["mixed"]):
+        cases.append(("mixed_%d" % (MIXED_SEED + index), 32, "mixed", MIXED_SEED + index))
     for lanes in (16, 40):
         for index in range(counts["lanes%d" % lanes]):
             seed = LANE_SEED[lanes] + index
@@ -127,6 +132,14 @@ def build(case):
     if kind == "listed":
         title, groups, first = search.listed_cases()[argument]
         options.update(lane_pattern=first_beat(first, lanes))
+    elif kind in ("review", "mixed"):
+        if kind == "review":
+            title, groups, pattern, lead = "design review S9", search.review_groups(), None, 2
+        else:
+            groups, pattern, lead, _ = search.mixed_case(argument)
+            title = "mixed %d" % argument
+        options.update(lane_pattern=pattern, announce_lead=lead, seed=argument,
+                       ready_model=search.ready_after_add, cycle_limit=400000)
     else:
         # every fourth case may hold repetition blocks, as in the search's repetition section;
         # the three-append case is the search's own random case, without repetition

@@ -170,6 +170,27 @@ def test_repetition_completes(seed):
     check_routing(result)
 
 
+@pytest.mark.parametrize("seed", (0, 126))
+def test_plain_words_before_adds(seed):
+    # design review S9: with the oldest head first, block 0's last words wait 10 (seed 0) and 12 (seed 126)
+    result = model.run(search.review_groups(), ready_model=search.ready_after_add, seed=seed, keep_writes=True,
+                       cycle_limit=400000)
+    assert result.errors == []
+    assert result.late == []
+    assert result.plain_wait <= model.WAIT_LIMIT
+    check_routing(result)
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_mixed_groups(seed):
+    groups, pattern, lead, _ = search.mixed_case(seed + 1700000)
+    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, keep_writes=True,
+                       ready_model=search.ready_after_add, cycle_limit=400000)
+    assert result.errors == []
+    assert result.plain_wait <= model.WAIT_LIMIT
+    check_routing(result)
+
+
 def test_repetition_throttle_holds_input():
     block = model.Block(1, 13, 858, 0, 1, 2, 1200)
     result = model.run([[block]], ready_model=lambda rng: 4, keep_writes=True)
