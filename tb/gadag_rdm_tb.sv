@@ -1313,6 +1313,12 @@ module gadag_rdm_tb;
     pattern = PATTERN_FULL;
     cb_policy = CB_ALWAYS;
     measure_write_latency = 1;
+
+    // The spill sequence goes first, so that it meets the buffers and
+    // rotations that it meets alone after the start-up reset.
+    spill_sequence();
+    wait_done(5000);
+
     for (int i = 0; i < 4; i++)
       push_group(new_group(lengths(r1, 2, 0, cases[i], cases[i])));
     r1.qm = 6;
@@ -1436,19 +1442,23 @@ module gadag_rdm_tb;
   endtask
 
   // Three groups at rv1 set up the bank rotation, and block 1 of the rv2
-  // group then overflows a stream's spill store and loses position 2040.
-  // This run fails on the present schedule and stays out of the listed runs.
-  task automatic test_spill_overflow();
+  // group then needs four spill entries in one stream. With fewer it loses
+  // position 2040.
+  task automatic spill_sequence();
     rdm_params p = code(1, 54, 3564, 128, 8, 1);
-    pattern = PATTERN_FULL;
-    cb_policy = CB_ALWAYS;
-    measure_write_latency = 1;
     for (int g = 0; g < 3; g++) begin
       push_group(new_group(lengths(p, 2, 0, 2048, 2048)));
       wait_done(5000);
     end
     p.rv = 2;
     push_group(new_group(lengths(p, 2, 0, 2048, 2048)));
+  endtask
+
+  task automatic test_spill_overflow();
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    measure_write_latency = 1;
+    spill_sequence();
   endtask
 
   task automatic measure_short(string name, rdm_params p, int count);
