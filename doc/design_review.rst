@@ -187,8 +187,9 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
      - A stream has four spill entries, which the model needs on this
        sequence back to back. The search does not yet take sequences of
        groups with changed rv.
-     - ``+test=spill_overflow`` passes with four entries (run by hand, kept
-       out of the listed runs); run 14
+     - The listed ``boundaries`` run starts with the sequence and passes with
+       four entries; a build with three stops on the overflow assertion.
+       ``+test=spill_overflow`` runs the sequence alone; run 14
    * - S7
      - A repetition block with fillers from position 1 (BG1, Zc 12, Ncb 792,
        F 239, Qm 2, E 2208) gives one row three runs past its second in a
