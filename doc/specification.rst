@@ -65,8 +65,12 @@ reloads the Gold window from its ``c_init``.
 
 The Gold generator keeps a window of ``2*LANES`` bits of ``c(n)`` and steps it
 ``LANES`` bits whenever the beat's values pass the middle of the window. The
-1,600-step advance from ``c_init`` is a constant GF(2) matrix, so a new group
-starts without a gap.
+1,600-step advance from ``c_init`` is a constant GF(2) matrix. Its result, the
+seed, is formed in three registered steps beside the window: a copy of
+``c_init``, the 31 bits of ``x2`` at 1,600 as parities of that copy, and the
+seed stepped on from them by the recurrence of ``x2``. The seed settles while
+the next group's row starts are prepared, and the group's first beat reads it
+in place of the window, so a new group starts without a gap.
 
 Block preparation computes the row starts of the next block while the
 current one streams, and announces them (``next_valid``) with the position of
@@ -183,8 +187,9 @@ Each buffer keeps the positions of its block's first and last value, which it
 takes from the announcement when the block takes the buffer. The first is
 row 0's start and the last is the position of index ``E - 1``. Block
 preparation finds the last from row ``Qm - 1``'s start plus ``E/Qm - 1``
-modulo ``N'``, with the filler skip, in the cycle in which that row's start is
-finished, so the announcement keeps its timing. A block writes the compact
+modulo ``N'`` in the cycle in which that row's start is finished, and applies
+the filler skip to the stored value in the next cycle, before ``next_ready``
+rises, so the announcement keeps its timing. A block writes the compact
 indices between those two circularly, so its dirty rows run from the row of
 the first value to the row of the last, past row 127 when the last position
 lies below the first. Every row is dirty in a repetition block, and its last
@@ -949,11 +954,14 @@ Long paths
 ~~~~~~~~~~
 
 These paths are expected to set the clock, and each is given a cycle of its
-their own or a place in the floorplan.
+own or a place in the floorplan.
 
 - The running offset, a one-cycle loop that compares the beat count with the
   values left in the block, takes small values modulo Qm and feeds every
-  lane.
+  lane. The loop reads its own copies of the beat count and of the values
+  left, apart from those of the lane flags and the ready logic. It keeps the
+  upper bits of the values left, less one, in a register, so that the borrow
+  of the low bits only selects.
 - The decode and merge from edge 4 into the stream slots, which the first
   trial synthesis found to be the longest path of the design.
 - The 8:1 bank mux with its oldest-first grant, over up to 150 um from the
@@ -961,6 +969,8 @@ their own or a place in the floorplan.
 - The read address from the request register at the east edge to the banks
   at the west end, through the row compare in each bank.
 - The read-add-write beside each macro (above).
+- The row map of a clear, 128 bits from buffer control to every bank, which
+  each bank selects from in the second cycle of ``clr_active``.
 
 Verification
 ------------

@@ -33,8 +33,9 @@ Pipeline
        gaps (ungated root)
      - ``rdm_front``
    * - 1
-     - values packed within each group of four, group shifts, beat count,
-       running offset
+     - values packed within each group of four, group shifts (bits 3 and 4
+       of groups 5 to 7 as two parts and a carry, added in stage 1 for the
+       later compaction levels), beat count, running offset
      - ``rdm_front``
    * - 2
      - values in rank order with their Gold bit and block slot, block flags,
@@ -225,8 +226,8 @@ while ``wr_ready`` is high.
    * - read capture (two valid bits, data)
      - 66
      - the valid bits every cycle, the data after a decoder read
-   * - clear (row offset, two state bits, pending addresses)
-     - 21
+   * - clear (rotation, two state bits, pending addresses)
+     - 23
      - every cycle
    * - reset-clear counter, with ``init_done`` as its top bit
      - 7

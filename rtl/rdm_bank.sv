@@ -52,8 +52,11 @@ module rdm_bank #(
   logic          clear_loaded;
   logic [15:0]   clear_pending;
   logic [15:0]   clear_rows_selected;
+  logic          clear_take;            // the cycle that takes the rows
+  (* keep *) logic [7:0] clear_take_row; // clear_take on the bank's row offset
   logic [3:0]    clear_index;
   logic [15:0]   clear_index_onehot;
+  logic [4:0]    clear_rotation;        // clr_rot, taken beside the bank
   logic [2:0]    clear_row;
 
   logic [6:0]    init_count;            // bit 6 is init_done
@@ -165,15 +168,23 @@ module rdm_bank #(
 
   // CLEAR OF A FREED BUFFER
   // Row 8a + base div 4 of the buffer decides whether address a is zeroed.
-  // The row offset is registered and the rows are taken in the second cycle
-  // of clr_active, to keep the subtraction off the selection.
+  // The rotation is registered beside the bank and the rows are taken in the
+  // second cycle of clr_active. The row offset is then formed from a register,
+  // long before the rows arrive from across the die.
   always_ff @(posedge clk) begin
-    clear_row <= 3'((BANK_INDEX - clr_rot) >> 2);
+    clear_rotation <= clr_rot;
   end
+
+  assign clear_row = 3'((BANK_INDEX - clear_rotation) >> 2);
+
+  // The row offset and the take cycle are decoded into eight kept terms, so
+  // that each bit of the row map, which arrives last, meets one AND-OR.
+  assign clear_take     = clear_started & ~clear_loaded;
+  assign clear_take_row = {8{clear_take}} & (8'd1 << clear_row);
 
   always_comb begin
     for (int address = 0; address < 16; address++) begin
-      clear_rows_selected[address] = clr_rows[8*address + 32'(clear_row)];
+      clear_rows_selected[address] = |(clear_take_row & clr_rows[8*address +: 8]);
     end
   end
 
@@ -202,11 +213,7 @@ module rdm_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (clear_started && !clear_loaded) begin
-      clear_pending <= clear_rows_selected;
-    end else begin
-      clear_pending <= clear_pending & ~clear_index_onehot;
-    end
+    clear_pending <= clear_rows_selected | (clear_pending & ~clear_index_onehot & {16{~clear_take}});
   end
 
   assign clr_done = clr_active & clear_loaded & ~(|clear_pending);

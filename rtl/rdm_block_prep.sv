@@ -62,7 +62,8 @@ module rdm_block_prep (
   logic [12:0]      next_fs;
   logic [12:0]      next_fcount;
   logic [12:0]      next_nprime;
-  logic [13:0]      next_fill_end;     // fs + F
+  logic             next_k0_early;     // k0 below fs
+  logic [13:0]      next_k0_less;      // k0 - F, negative below 0
   logic [11:0]      next_qk0;
   logic [7:0][11:0] next_pos_short;    // position of each row's first value
   logic [7:0][11:0] next_pos_long;
@@ -72,14 +73,17 @@ module rdm_block_prep (
   logic             next_rmw_long;
 
   // PREPARATION SEQUENCE
+  // SETTLE gives the filler skip of the last position a cycle of its own
+  // before next_ready rises. The offset is formed with the columns, so the
+  // sequence keeps its length.
   typedef enum logic [2:0] {
     IDLE,
     CONSTANTS,
-    OFFSET,
     COLUMNS,
     THIRD,
     REDUCE,
     ROWS,
+    SETTLE,
     FINISH
   } prep_state_t;
 
@@ -102,16 +106,23 @@ module rdm_block_prep (
   assign last_row  = {next_qm, 1'b1};
 
   // SPLIT SUMS
-  // The wide sums are split after bit 6, and the upper part is formed with and
-  // without the carry, so that no carry runs through all bits.
+  // The wide sums are split after bits 4 and 9, and each upper part is formed
+  // with and without its carry, so that no carry runs through more than six
+  // bits before two selects.
   function automatic logic [15:0] add_split(input logic [15:0] a, input logic [15:0] b, input logic carry);
-    logic [7:0] low;
-    logic [8:0] high;
-    logic [8:0] high_carry;
-    low        = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry);
-    high       = a[15:7] + b[15:7];
-    high_carry = a[15:7] + b[15:7] + 1'b1;
-    add_split  = {low[7] ? high_carry : high, low[6:0]};
+    logic [5:0] low;
+    logic [5:0] middle;
+    logic [5:0] middle_carry;
+    logic [5:0] high;
+    logic [5:0] high_carry;
+    logic [5:0] middle_taken;
+    low          = {1'b0, a[4:0]} + {1'b0, b[4:0]} + 6'(carry);
+    middle       = {1'b0, a[9:5]} + {1'b0, b[9:5]};
+    middle_carry = {1'b0, a[9:5]} + {1'b0, b[9:5]} + 6'd1;
+    high         = a[15:10] + b[15:10];
+    high_carry   = a[15:10] + b[15:10] + 6'd1;
+    middle_taken = low[5] ? middle_carry : middle;
+    add_split    = {middle_taken[5] ? high_carry : high, middle_taken[4:0], low[4:0]};
   endfunction
 
   function automatic logic [15:0] sub_split(input logic [15:0] a, input logic [15:0] b);
@@ -131,6 +142,13 @@ module rdm_block_prep (
 
   assign reduce_diff = sub_split({1'b0, columns}, {1'b0, divisor[14:0]});
   assign reduce_take = divisor[17:15] == '0 && !reduce_diff[15];
+
+  // Differences for the offset, whose sign bits are read
+  logic [15:0] k0_from_fs;        // k0 - fs
+  logic [15:0] k0_less_from_fs;   // k0 - F - fs, for k0 - F at or above 0
+
+  assign k0_from_fs      = sub_split(16'(next_k0), 16'(next_fs));
+  assign k0_less_from_fs = sub_split(16'(next_k0_less[12:0]), 16'(next_fs));
 
   // The last reduction step divides by N' itself, and sets columns_less for the
   // value that columns takes there. A taken step leaves columns - N', whose low
@@ -168,10 +186,7 @@ module rdm_block_prep (
         end
         CONSTANTS: begin
           use_long <= next_short_count == 5'd0;
-          state    <= OFFSET;
-        end
-        OFFSET: begin
-          state <= COLUMNS;
+          state    <= COLUMNS;
         end
         COLUMNS: begin
           state   <= (next_qm == 2'd2) ? THIRD : REDUCE;
@@ -196,11 +211,14 @@ module rdm_block_prep (
           if (counter == last_row) begin
             use_long <= 1'b1;
             if (use_long || all_short) begin
-              state <= FINISH;
+              state <= SETTLE;
             end else begin
               state <= COLUMNS;
             end
           end
+        end
+        SETTLE: begin
+          state <= FINISH;
         end
         FINISH: begin
           state      <= IDLE;
@@ -231,22 +249,24 @@ module rdm_block_prep (
           next_k0          <= desc_k0;
           next_fs          <= desc_fs;
           next_fcount      <= desc_fcount;
+          next_first_len   <= (desc_short_count != 5'd0) ? desc_e_short : desc_e_long;
         end
       end
+      // A k0 at or above fs lies in the filler range when k0 - F is below fs,
+      // so both terms of the offset are formed here and COLUMNS compares once.
       CONSTANTS: begin
-        next_nprime   <= next_ncb - next_fcount;
-        next_fill_end <= {1'b0, next_fs} + {1'b0, next_fcount};
-      end
-      OFFSET: begin
-        if ({1'b0, next_k0} < next_fs) begin
-          next_qk0 <= next_k0;
-        end else if ({2'd0, next_k0} < next_fill_end) begin
-          next_qk0 <= next_fs[11:0];
-        end else begin
-          next_qk0 <= next_k0 - next_fcount[11:0];
-        end
+        next_nprime   <= 13'(sub_split(16'(next_ncb), 16'(next_fcount)));
+        next_k0_early <= k0_from_fs[15];
+        next_k0_less  <= 14'(sub_split(16'(next_k0), 16'(next_fcount)));
       end
       COLUMNS: begin
+        if (next_k0_early) begin
+          next_qk0 <= next_k0;
+        end else if (next_k0_less[13] || k0_less_from_fs[15]) begin
+          next_qk0 <= next_fs[11:0];
+        end else begin
+          next_qk0 <= next_k0_less[11:0];
+        end
         case (next_qm)
           2'd1:    columns <= {1'b0, length[15:2]};
           2'd3:    columns <= {2'b0, length[15:3]};
@@ -263,9 +283,9 @@ module rdm_block_prep (
       // built from x*5, x*0x55 and x*0x5555, because E is a multiple of Qm.
       THIRD: begin
         case (counter)
-          3'd0:    product <= columns + (columns << 2);
-          3'd1:    product <= product + (product << 4);
-          3'd2:    product <= product + (product << 8);
+          3'd0:    product <= 15'(add_split(16'(columns), 16'({columns[12:0], 2'd0}), 1'b0));
+          3'd1:    product <= 15'(add_split(16'(product), 16'({product[10:0], 4'd0}), 1'b0));
+          3'd2:    product <= 15'(add_split(16'(product), 16'({product[6:0], 8'd0}), 1'b0));
           default: columns <= 15'(add_split(16'(columns), 16'(product << 1), 1'b0));
         endcase
       end
@@ -327,34 +347,63 @@ module rdm_block_prep (
     end
   end
 
-  assign next_first_len = (next_short_count != 5'd0) ? next_e_short : next_e_long;
+  // LAST POSITIONS
+  // The end is kept as a compact index and skips the fillers a cycle later,
+  // in SETTLE for the last length prepared, so the announcement only chooses
+  // between registers.
+  logic [11:0] next_last_short;
+  logic [11:0] next_last_long;
+
+  always_ff @(posedge clk) begin
+    next_last_short <= ({1'b0, next_end_short} >= next_fs) ? 12'(add_split(16'(next_end_short), 16'(next_fcount[11:0]), 1'b0))
+                                                            : next_end_short;
+    next_last_long  <= ({1'b0, next_end_long} >= next_fs) ? 12'(add_split(16'(next_end_long), 16'(next_fcount[11:0]), 1'b0))
+                                                           : next_end_long;
+  end
 
   // CURRENT GROUP
+  // The fields that the front-end stages read load at the group start. Those
+  // that only the announcement of a later block reads load at the next edge,
+  // which keeps the wide load off group_start. That announcement comes when
+  // the first block reaches edge 3, three cycles after the group start at the
+  // earliest, and the record of the next group loads at that next edge at
+  // the earliest.
+  logic             group_started;
   logic [12:0]      current_ncb;
   logic [12:0]      current_fs;
   logic [12:0]      current_fcount;
   logic [7:0][11:0] current_pos_short;
   logic [7:0][11:0] current_pos_long;
-  logic [11:0]      current_end_short;
-  logic [11:0]      current_end_long;
+  logic [11:0]      current_last_short;
+  logic [11:0]      current_last_long;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      group_started <= 1'b0;
+    end else begin
+      group_started <= group_start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (group_start) begin
       current_tag         <= next_tag;
       current_blocks_m1   <= next_blocks_m1;
       current_short_count <= next_short_count;
+      current_qm          <= next_qm;
+      current_rmw_short   <= next_rmw_short;
+      current_rmw_long    <= next_rmw_long;
+    end
+    if (group_started) begin
       current_e_short     <= next_e_short;
       current_e_long      <= next_e_long;
-      current_qm          <= next_qm;
       current_ncb         <= next_ncb;
       current_fs          <= next_fs;
       current_fcount      <= next_fcount;
       current_pos_short   <= next_pos_short;
       current_pos_long    <= next_pos_long;
-      current_end_short   <= next_end_short;
-      current_end_long    <= next_end_long;
-      current_rmw_short   <= next_rmw_short;
-      current_rmw_long    <= next_rmw_long;
+      current_last_short  <= next_last_short;
+      current_last_long   <= next_last_long;
     end
   end
 
@@ -373,7 +422,6 @@ module rdm_block_prep (
   logic [15:0]      source_len;
   logic             source_rmw;
   logic [7:0][11:0] source_pos;
-  logic [11:0]      source_end;
   logic [11:0]      source_last_pos;
   logic [1:0]       source_qm;
   logic [12:0]      source_ncb;
@@ -392,7 +440,7 @@ module rdm_block_prep (
       source_len         = source_short ? current_e_short : current_e_long;
       source_rmw         = source_short ? current_rmw_short : current_rmw_long;
       source_pos         = source_short ? current_pos_short : current_pos_long;
-      source_end         = source_short ? current_end_short : current_end_long;
+      source_last_pos    = source_short ? current_last_short : current_last_long;
       source_qm          = current_qm;
       source_ncb         = current_ncb;
       source_fs          = current_fs;
@@ -405,17 +453,13 @@ module rdm_block_prep (
       source_len         = source_short ? next_e_short : next_e_long;
       source_rmw         = source_short ? next_rmw_short : next_rmw_long;
       source_pos         = source_short ? next_pos_short : next_pos_long;
-      source_end         = source_short ? next_end_short : next_end_long;
+      source_last_pos    = source_short ? next_last_short : next_last_long;
       source_qm          = next_qm;
       source_ncb         = next_ncb;
       source_fs          = next_fs;
       source_fcount      = next_fcount;
     end
   end
-
-  // The end is kept as a compact index and skips the fillers here, once.
-  assign source_last_pos = ({1'b0, source_end} >= source_fs) ? 12'(add_split(16'(source_end), 16'(source_fcount[11:0]), 1'b0))
-                                                              : source_end;
 
   // The toggle stays level while this branch's clock is stopped, so the
   // write schedule can tell a new announcement from one it has taken.

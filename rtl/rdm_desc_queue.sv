@@ -201,17 +201,25 @@ module rdm_desc_queue (
 
   // READ POINTER
   // The front end pops only a valid head (checked below), so the late pop
-  // alone moves the pointer.
+  // alone moves the pointer. Both of its next values are formed ahead of the
+  // pop, which then only selects.
+  logic [2:0] read_count_step;
+  logic [2:0] read_count_popped;
+  logic [2:0] read_gray_popped;
+  logic [2:0] read_count_kept;
+  logic [2:0] read_gray_kept;
+
   assign desc_valid = ~core_blocked & (read_gray != write_gray_c);
 
+  assign read_count_step   = read_count + 3'd1;
+  assign read_count_popped = core_clear ? 3'd0 : read_count_step;
+  assign read_gray_popped  = core_clear ? 3'd0 : read_count_step ^ (read_count_step >> 1);
+  assign read_count_kept   = core_clear ? 3'd0 : read_count;
+  assign read_gray_kept    = core_clear ? 3'd0 : read_gray;
+
   always_ff @(posedge clk) begin
-    if (core_clear) begin
-      read_count <= 3'd0;
-      read_gray  <= 3'd0;
-    end else if (desc_pop) begin
-      read_count <= read_count + 3'd1;
-      read_gray  <= (read_count + 3'd1) ^ ((read_count + 3'd1) >> 1);
-    end
+    read_count <= desc_pop ? read_count_popped : read_count_kept;
+    read_gray  <= desc_pop ? read_gray_popped : read_gray_kept;
   end
 
   // CHECKS

@@ -21,22 +21,26 @@ module rdm_input #(
 );
 
   logic accept_ready;                       // in_ready, for the input register's own loads
+  logic valid_ready;                        // in_ready, for beat_valid alone
   logic accept;
 
   assign accept = in_valid & accept_ready;
 
   // READY AND VALID
   // in_ready has a second flop for the enables of the input register, so that
-  // the pin and the ready loop of the front end do not carry those loads.
+  // the pin and the ready loop of the front end do not carry those loads, and
+  // a third for beat_valid, which then sees in_valid through one gate.
   always_ff @(posedge clk_root) begin
     if (core_reset) begin
       in_ready     <= 1'b0;
       accept_ready <= 1'b0;
+      valid_ready  <= 1'b0;
       beat_valid   <= 1'b0;
     end else begin
       in_ready     <= ready_next;
       accept_ready <= ready_next;
-      beat_valid   <= accept;
+      valid_ready  <= ready_next;
+      beat_valid   <= in_valid & valid_ready;
     end
   end
 

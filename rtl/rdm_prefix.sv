@@ -3,11 +3,14 @@ module rdm_prefix #(
   parameter int LANES  = 32,
   parameter int CW     = $clog2(LANES + 1),
   parameter int GW     = $clog2(LANES),
-  parameter int GROUPS = (LANES + 3) / 4
+  parameter int GROUPS = (LANES + 3) / 4,
+  parameter int SPLIT  = 3                 // lowest shift bit left open in the last level
 ) (
   input  logic [GROUPS-1:0][2:0]    group_empty,
-  output logic [GROUPS-1:0][GW-1:0] shift,
-  output logic [CW-1:0]             count
+  output logic [GROUPS-1:0][GW-1:0]       shift,        // bits from SPLIT up still lack shift_add and shift_carry
+  output logic [GROUPS-1:0][GW-SPLIT-1:0] shift_add,
+  output logic [GROUPS-1:0]               shift_carry,  // carry into bit SPLIT
+  output logic [CW-1:0]                   count
 );
 
   localparam int LEVELS = $clog2(GROUPS);
@@ -28,12 +31,34 @@ module rdm_prefix #(
 
   // EXCLUSIVE SHIFTS
   // Group g has at most 4g empty lanes below it. The upper bits are cut off
-  // here so that synthesis drops their registers and shift levels.
-  assign shift[0] = '0;
+  // here so that synthesis drops their registers and shift levels. The last
+  // level is left open from bit SPLIT up: its two upper parts and the carry
+  // into that bit are registered, and stage 1 adds them, because only the
+  // later levels of the compaction read those bits.
+  localparam int LAST = 1 << (LEVELS - 1);
+
+  assign shift[0]       = '0;
+  assign shift_add[0]   = '0;
+  assign shift_carry[0] = 1'b0;
 
   for (genvar g = 1; g < GROUPS; g++) begin : g_shift
     localparam int USED = $clog2(4 * g + 1);
-    assign shift[g] = GW'(partial[LEVELS][g-1][USED-1:0]);
+    if (g - 1 >= LAST) begin : g_open
+      logic [CW-1:0]  upper;
+      logic [CW-1:0]  lower;
+      logic [SPLIT:0] low_sum;
+
+      assign upper          = partial[LEVELS-1][g-1];
+      assign lower          = partial[LEVELS-1][g-1-LAST];
+      assign low_sum        = {1'b0, upper[SPLIT-1:0]} + {1'b0, lower[SPLIT-1:0]};
+      assign shift[g]       = GW'({upper[USED-1:SPLIT], low_sum[SPLIT-1:0]});
+      assign shift_add[g]   = (GW-SPLIT)'(lower[USED-1:SPLIT]);
+      assign shift_carry[g] = low_sum[SPLIT];
+    end else begin : g_closed
+      assign shift[g]       = GW'(partial[LEVELS][g-1][USED-1:0]);
+      assign shift_add[g]   = '0;
+      assign shift_carry[g] = 1'b0;
+    end
   end
 
   // BEAT COUNT

@@ -34,7 +34,7 @@ module rdm_segment #(
   output logic                     s1_fresh,      // the block has no value yet
   output logic                     s1_last,       // last block of the group
   output logic [15:0]              s1_remain,     // values left in the block
-  output logic                     gold_load,
+  output logic                     gold_load,     // the beat is the first of its group
   output logic                     gold_step,
   output logic [CW-1:0]            gold_offset,
 
@@ -60,19 +60,49 @@ module rdm_segment #(
     endcase
   endfunction
 
+  // Sums and differences of two rows, each below Qm
+  function automatic logic [2:0] add_rows(input logic [2:0] a, input logic [2:0] b, input logic [1:0] qm);
+    logic [3:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    case (qm)
+      2'd0:    add_rows = {2'd0, sum[0]};
+      2'd1:    add_rows = {1'b0, sum[1:0]};
+      2'd2:    add_rows = (sum >= 4'd6) ? 3'(sum - 4'd6) : sum[2:0];
+      default: add_rows = sum[2:0];
+    endcase
+  endfunction
+
+  function automatic logic [2:0] sub_rows(input logic [2:0] a, input logic [2:0] b, input logic [1:0] qm);
+    logic [3:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    case (qm)
+      2'd0:    sub_rows = {2'd0, difference[0]};
+      2'd1:    sub_rows = {1'b0, difference[1:0]};
+      2'd2:    sub_rows = difference[3] ? 3'(difference + 4'd6) : difference[2:0];
+      default: sub_rows = difference[2:0];
+    endcase
+  endfunction
+
   // STAGE 0 PREFIX
   localparam int GROUPS = (LANES + 3) / 4;
+  localparam int SPLIT  = 3;
+  localparam int HW     = 16 - CW;
 
-  logic [GROUPS-1:0][GW-1:0] shift;
+  logic [GROUPS-1:0][GW-1:0]       shift;
+  logic [GROUPS-1:0][GW-SPLIT-1:0] shift_add;
+  logic [GROUPS-1:0]               shift_carry;
   logic [CW-1:0]             count;
 
   rdm_prefix #(
     .LANES (LANES),
     .CW    (CW),
-    .GW    (GW)
+    .GW    (GW),
+    .SPLIT (SPLIT)
   ) u_prefix (
     .group_empty (in_group_empty),
     .shift       (shift),
+    .shift_add   (shift_add),
+    .shift_carry (shift_carry),
     .count       (count)
   );
 
@@ -107,115 +137,155 @@ module rdm_segment #(
   end
 
   // STAGE 1 REGISTERS
+  // The count, the remain, the valid and the flags that the ready logic reads
+  // have copies of their own, so that the offset loop, the lane flags and the
+  // ready logic each drive short wires.
   logic [LANES-1:0]          s1_lane_valid;  // packed in each group
   logic [GROUPS-1:0][GW-1:0] s1_shift;       // empty lanes below each group, the shift to rank order
+  logic [GROUPS-1:0][GW-SPLIT-1:0] s1_shift_add; // still to be added from bit SPLIT up
+  logic [GROUPS-1:0]         s1_shift_carry;
   logic [LANES-1:0][5:0]     s1_soft;
-  logic [CW-1:0]             s1_count;
+  logic [CW-1:0]             s1_count;       // lane flags
+  logic [CW-1:0]             beat_count;     // offset loop
+  logic [CW-1:0]             window_count;   // Gold window
+  logic                      stage_valid;
   logic [2:0]                s1_row;         // row i of the beat's first value
   logic [3:0]                s1_block;
   logic                      s1_short;       // slot 0 block takes E_short
   logic                      s1_next_short;  // slot 1 block takes E_short
-  logic                      s1_remain_small; // the block ends within a beat's reach
+  logic [15:0]               remain;         // values left in the block
+  logic [HW-1:0]             remain_high_less; // remain[15:CW] less one
+  logic                      remain_small;   // the block ends within a beat's reach
+  logic [CW-1:0]             slot_remain;    // remain[CW-1:0] and remain_small for the lane flags
+  logic                      slot_small;
+  logic                      group_done;
+  logic                      block_fresh;
+  logic                      block_last;
+  logic [15:0]               following_len;  // length of the next block, a cycle behind
+  logic [HW-1:0]             following_high_less;
 
   // OFFSET LOOP
+  logic            active;
   logic            crossing;
   logic [CW-1:0]   spill;            // values of the next block in the beat
+  logic [2:0]      count_row;        // beat count modulo Qm
+  logic [2:0]      remain_row;       // remain[CW-1:0] modulo Qm
   logic [2:0]      advance_row;
   logic [2:0]      spill_row;
-  logic [15:0]     following_len;
   logic [CW:0]     gold_sum;
 
   logic            after_done;
   logic            after_fresh;
   logic [15:0]     after_remain;
+  logic [HW-1:0]   after_high_less;
   logic [2:0]      after_row;
   logic [3:0]      after_block;
   logic            after_new_block;
-  logic            after_remain_small;
+  logic            after_small;
   logic            later_short;      // the block after the next one takes E_short
   logic            remain_near;      // remain - count stays below 2^CW
 
-  assign later_short = {1'b0, s1_block} + 5'd2 < current_short_count;
-  assign remain_near = (s1_remain[15:CW+1] == '0) && (s1_remain[CW:0] < (CW+1)'(1 << CW) + (CW+1)'(s1_count));
+  // Both rows are formed from the count and the remain modulo Qm, which come
+  // straight from registers, so no sum reaches the row in series.
+  assign active        = !group_done && beat_count != '0;
+  assign crossing      = remain_small & (beat_count >= remain[CW-1:0]);
+  assign spill         = beat_count - remain[CW-1:0];
+  assign later_short   = {1'b0, s1_block} + 5'd2 < current_short_count;
+  assign remain_near   = (remain[15:CW+1] == '0) && (remain[CW:0] < (CW+1)'(1 << CW) + (CW+1)'(beat_count));
+  assign count_row     = row_of(TW'(beat_count), current_qm);
+  assign remain_row    = row_of(TW'(remain[CW-1:0]), current_qm);
+  assign advance_row   = add_rows(s1_row, count_row, current_qm);
+  assign spill_row     = sub_rows(count_row, remain_row, current_qm);
 
-  assign s1_last       = s1_block == current_blocks_m1;
-  assign crossing      = s1_remain_small & (s1_count >= s1_remain[CW-1:0]);
-  assign spill         = s1_count - s1_remain[CW-1:0];
-  assign advance_row   = row_of(TW'(s1_row) + TW'(s1_count), current_qm);
-  assign spill_row     = row_of(TW'(spill), current_qm);
-  assign following_len = s1_next_short ? current_e_short : current_e_long;
-  assign gold_sum      = {1'b0, gold_offset} + {1'b0, s1_count};
+  // Both new remains take at most 2^CW from their length, so only the low bits
+  // are summed. The high part then picks itself or its registered decrement,
+  // and the decrement that follows picks the same way from values formed
+  // ahead. Those are kept nets, because synthesis would otherwise fold each
+  // choice into a decrement that waits for the late borrow.
+  logic [CW:0]     remain_low;
+  logic [CW:0]     following_low;
+  logic [15:0]     remain_less;       // remain less count
+  logic [15:0]     following_less;    // following length less spill
+  (* keep *) logic [HW-1:0] remain_high_twice;     // remain[15:CW] less two
+  (* keep *) logic [HW-1:0] following_high_twice;
+  logic [HW-1:0]   following_next;        // following length of this cycle, high part
 
-  // Both new remains are formed apart from the crossing test. Each takes at
-  // most 2^CW, so only its low bits are summed and the high part picks itself
-  // or its decrement.
-  logic [CW:0]    remain_low;
-  logic [CW:0]    following_low;
-  logic [15:0]    remain_less;       // remain less count
-  logic [15:0]    following_less;    // following length less spill
-  logic [15-CW:0] remain_high_less;
-  logic [15-CW:0] following_high_less;
-
-  assign remain_low          = {1'b0, s1_remain[CW-1:0]} - {1'b0, s1_count};
-  assign remain_high_less    = s1_remain[15:CW] - 1'b1;
-  assign remain_less         = {remain_low[CW] ? remain_high_less : s1_remain[15:CW], remain_low[CW-1:0]};
-  assign following_low       = {1'b0, following_len[CW-1:0]} - {1'b0, spill};
-  assign following_high_less = following_len[15:CW] - 1'b1;
-  assign following_less      = {following_low[CW] ? following_high_less : following_len[15:CW], following_low[CW-1:0]};
+  assign remain_low           = {1'b0, remain[CW-1:0]} - {1'b0, beat_count};
+  assign remain_less          = {remain_low[CW] ? remain_high_less : remain[15:CW], remain_low[CW-1:0]};
+  assign following_low        = {1'b0, following_len[CW-1:0]} - {1'b0, spill};
+  assign following_less       = {following_low[CW] ? following_high_less : following_len[15:CW], following_low[CW-1:0]};
+  assign remain_high_twice    = remain_high_less - 1'b1;
+  assign following_high_twice = following_high_less - 1'b1;
+  assign following_next       = s1_next_short ? current_e_short[15:CW] : current_e_long[15:CW];
 
   always_comb begin
-    after_done        = s1_done;
-    after_fresh       = s1_fresh;
-    after_remain      = s1_remain;
-    after_row         = s1_row;
-    after_block       = s1_block;
-    after_new_block   = 1'b0;
-    after_remain_small = s1_remain_small;
-    if (!s1_done && s1_count != '0) begin
+    after_done      = group_done;
+    after_fresh     = block_fresh;
+    after_remain    = remain;
+    after_high_less = remain_high_less;
+    after_row       = s1_row;
+    after_block     = s1_block;
+    after_new_block = 1'b0;
+    after_small     = remain_small;
+    if (active) begin
       if (!crossing) begin
-        after_remain_small = remain_near;
-        after_fresh       = 1'b0;
-        after_remain      = remain_less;
-        after_row         = advance_row;
-      end else if (s1_last) begin
+        after_small     = remain_near;
+        after_fresh     = 1'b0;
+        after_remain    = remain_less;
+        after_high_less = remain_low[CW] ? remain_high_twice : remain_high_less;
+        after_row       = advance_row;
+      end else if (block_last) begin
         after_done = 1'b1;
       end else begin
         // E is at least 256, so a block that starts here is far from its end.
-        after_remain_small = 1'b0;
-        after_fresh       = spill == '0;
-        after_remain      = following_less;
-        after_row         = spill_row;
-        after_block       = s1_block + 4'd1;
-        after_new_block   = 1'b1;
+        after_small     = 1'b0;
+        after_fresh     = spill == '0;
+        after_remain    = following_less;
+        after_high_less = following_low[CW] ? following_high_twice : following_high_less;
+        after_row       = spill_row;
+        after_block     = s1_block + 4'd1;
+        after_new_block = 1'b1;
       end
     end
   end
 
   assign group_start = in_beat & (in_lane_valid != '0) & after_done;
-  assign gold_load   = group_start;
-  assign gold_step   = !group_start & (gold_sum >= (CW+1)'(LANES));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       s1_valid       <= 1'b0;
+      stage_valid    <= 1'b0;
       s1_lane_valid  <= '0;
       s1_count       <= '0;
+      beat_count     <= '0;
+      window_count   <= '0;
       s1_done        <= 1'b1;
+      group_done     <= 1'b1;
       s1_fresh       <= 1'b0;
+      block_fresh    <= 1'b0;
       s1_short       <= 1'b0;
       s1_next_short  <= 1'b0;
+      gold_load      <= 1'b0;
     end else begin
       s1_valid      <= in_beat;
+      stage_valid   <= in_beat;
       s1_lane_valid <= pack_valid[2];
       s1_count      <= count;
+      beat_count    <= count;
+      window_count  <= count;
+      gold_load     <= group_start;
       if (group_start) begin
         s1_done        <= 1'b0;
+        group_done     <= 1'b0;
         s1_fresh       <= 1'b1;
+        block_fresh    <= 1'b1;
         s1_short       <= next_short_count != 5'd0;
         s1_next_short  <= next_short_count > 5'd1;
       end else begin
         s1_done        <= after_done;
+        group_done     <= after_done;
         s1_fresh       <= after_fresh;
+        block_fresh    <= after_fresh;
         if (after_new_block) begin
           s1_short      <= s1_next_short;
           s1_next_short <= later_short;
@@ -224,53 +294,99 @@ module rdm_segment #(
     end
   end
 
+  // The last-block flag is registered from compares formed ahead. After a
+  // group start it compares with the old group's count of blocks for one
+  // cycle, in which the first block is far from its end and the flag is not
+  // used.
+  logic block_last_now;
+  logic block_last_next;
+
+  assign block_last_now  = s1_block == current_blocks_m1;
+  assign block_last_next = s1_block + 4'd1 == current_blocks_m1;
+
   always_ff @(posedge clk) begin
-    s1_shift          <= shift;
-    s1_soft           <= pack_soft[2];
+    s1_shift            <= shift;
+    s1_shift_add        <= shift_add;
+    s1_shift_carry      <= shift_carry;
+    s1_soft             <= pack_soft[2];
+    following_len       <= s1_next_short ? current_e_short : current_e_long;
+    following_high_less <= following_next - 1'b1;
     if (group_start) begin
-      s1_remain       <= next_first_len;
-      s1_remain_small <= next_first_len < 16'(1 << CW);
-      s1_row          <= '0;
-      s1_block        <= '0;
-      gold_offset     <= '0;
+      remain           <= next_first_len;
+      s1_remain        <= next_first_len;
+      remain_high_less <= next_first_len[15:CW] - 1'b1;
+      remain_small     <= next_first_len < 16'(1 << CW);
+      slot_remain      <= next_first_len[CW-1:0];
+      slot_small       <= next_first_len < 16'(1 << CW);
+      s1_row           <= '0;
+      s1_block         <= '0;
+      block_last       <= 4'd0 == current_blocks_m1;
+      s1_last          <= 4'd0 == current_blocks_m1;
     end else begin
-      s1_remain       <= after_remain;
-      s1_remain_small <= after_remain_small;
-      s1_row          <= after_row;
-      s1_block        <= after_block;
-      gold_offset     <= gold_step ? CW'(gold_sum - (CW+1)'(LANES)) : gold_sum[CW-1:0];
+      remain           <= after_remain;
+      s1_remain        <= after_remain;
+      remain_high_less <= after_high_less;
+      remain_small     <= after_small;
+      slot_remain      <= after_remain[CW-1:0];
+      slot_small       <= after_small;
+      s1_row           <= after_row;
+      s1_block         <= after_block;
+      block_last       <= after_new_block ? block_last_next : block_last_now;
+      s1_last          <= after_new_block ? block_last_next : block_last_now;
     end
+  end
+
+  // GOLD WINDOW
+  // The window takes the first beat of a group from its seed at offset 0, so
+  // the offset is not reset at the group start.
+  assign gold_sum  = {1'b0, gold_load ? CW'(0) : gold_offset} + {1'b0, window_count};
+  assign gold_step = gold_sum >= (CW+1)'(LANES);
+
+  always_ff @(posedge clk) begin
+    gold_offset <= gold_step ? CW'(gold_sum - (CW+1)'(LANES)) : gold_sum[CW-1:0];
   end
 
   // COMPACTION BY RANK
   // A value moves down by its group's shift, one bit of it a level, lowest bit
   // first. Moving values keep their order at every level, so no two meet in a
-  // lane.
+  // lane. Before level k a value of lane j sits at j less its shift modulo 2^k,
+  // so the select of each level is decoded from the registered shifts alone,
+  // instead of being passed along the levels.
+  // The upper bits of the shifts of the last groups are completed here, in
+  // time for the levels that read them.
   localparam int LEVELS = $clog2(LANES);
 
-  logic [LEVELS-1:0][LANES-1:0]         move_valid;
-  logic [LEVELS-1:0][LANES-1:0][GW-1:0] move_gap;
-  logic [LEVELS:0][LANES-1:0][5:0]      move_soft;
+  logic [GROUPS-1:0][GW-1:0]       group_shift;
+  logic [LEVELS-1:0][LANES-1:0]    move_take;
+  logic [LEVELS:0][LANES-1:0][5:0] move_soft;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_shift[g] = {(GW-SPLIT)'(s1_shift[g][GW-1:SPLIT] + s1_shift_add[g] + (GW-SPLIT)'(s1_shift_carry[g])),
+                        s1_shift[g][SPLIT-1:0]};
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LEVELS; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        move_take[k][l] = 1'b0;
+        for (int j = l + (1 << k); j < l + (2 << k) && j < LANES; j++) begin
+          if (group_shift[j / 4][k] && GW'(group_shift[j / 4] & GW'((1 << k) - 1)) == GW'(j - l - (1 << k))) begin
+            move_take[k][l] = move_take[k][l] | s1_lane_valid[j];
+          end
+        end
+      end
+    end
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_compact
-    assign move_valid[0][l] = s1_lane_valid[l];
-    assign move_gap[0][l]   = s1_shift[l / 4];
-    assign move_soft[0][l]  = s1_soft[l];
+    assign move_soft[0][l] = s1_soft[l];
     for (genvar k = 0; k < LEVELS; k++) begin : g_level
       if (l + (1 << k) < LANES) begin : g_take
-        logic take;
-        assign take              = move_valid[k][l + (1 << k)] & move_gap[k][l + (1 << k)][k];
-        assign move_soft[k+1][l] = take ? move_soft[k][l + (1 << k)] : move_soft[k][l];
-        if (k + 1 < LEVELS) begin : g_next
-          assign move_valid[k+1][l] = take | (move_valid[k][l] & !move_gap[k][l][k]);
-          assign move_gap[k+1][l]   = take ? move_gap[k][l + (1 << k)] : move_gap[k][l];
-        end
+        assign move_soft[k+1][l] = move_take[k][l] ? move_soft[k][l + (1 << k)] : move_soft[k][l];
       end else begin : g_keep
         assign move_soft[k+1][l] = move_soft[k][l];
-        if (k + 1 < LEVELS) begin : g_next
-          assign move_valid[k+1][l] = move_valid[k][l] & !move_gap[k][l][k];
-          assign move_gap[k+1][l]   = move_gap[k][l];
-        end
       end
     end
   end
@@ -278,7 +394,8 @@ module rdm_segment #(
   assign s1_lane_soft = move_soft[LEVELS];
 
   // LANE FLAGS
-  // From here on lane m holds the beat's m-th value.
+  // From here on lane m holds the beat's m-th value. The row of lane 0 is 0
+  // when lane 0 opens a block, and the stored row otherwise.
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_slot;
   logic [2:0]       first_row;
@@ -286,17 +403,16 @@ module rdm_segment #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_valid[l] = CW'(l) < s1_count;
-      lane_slot[l]  = s1_remain_small & (CW'(l) >= s1_remain[CW-1:0]);
+      lane_slot[l]  = slot_small & (CW'(l) >= slot_remain);
     end
   end
 
-  assign first_row = lane_slot[0] ? row_of(TW'(CW'(0) - s1_remain[CW-1:0]), current_qm)
-                                  : row_of(TW'(s1_row), current_qm);
+  assign first_row = lane_slot[0] ? 3'd0 : s1_row;
 
   // STAGE 2 REGISTERS
   logic beat_holds;
 
-  assign beat_holds = s1_valid & (s1_count != '0);
+  assign beat_holds = stage_valid & (beat_count != '0);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -308,8 +424,8 @@ module rdm_segment #(
     end else begin
       s2_valid      <= beat_holds;
       s2_lane_valid <= lane_valid;
-      s2_second     <= beat_holds & crossing & (spill != '0) & !s1_last;
-      s2_first      <= beat_holds & s1_fresh;
+      s2_second     <= beat_holds & crossing & (spill != '0) & !block_last;
+      s2_first      <= beat_holds & block_fresh;
       s2_last       <= beat_holds & crossing;
     end
   end
@@ -319,7 +435,7 @@ module rdm_segment #(
     s2_first_row    <= first_row;
     s2_blk_rmw[0]   <= s1_short ? current_rmw_short : current_rmw_long;
     s2_blk_rmw[1]   <= s1_next_short ? current_rmw_short : current_rmw_long;
-    s2_first_index  <= s1_fresh ? s1_block : s1_block + 4'd1;
+    s2_first_index  <= block_fresh ? s1_block : s1_block + 4'd1;
   end
 
 endmodule
