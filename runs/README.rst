@@ -138,3 +138,11 @@ through the macro rest on its typical-only view and are estimates.
      - 125% of routing resources (M2 183%)
      - not routed
      - 36,385 cells and macros (176,478 cells at synthesis)
+   * - `16 <16_schedule_faults.rst>`_: review faults S6, S9, S12, read-port rotation, shorter front-end paths (CI rehearsal of 9a82bc5)
+     - clock tree
+     - -1,356 (-1,307 placed)
+     - -8,889
+     - +1.8
+     - not run
+     - not routed
+     - 34,540 cells and macros (161,945 cells at synthesis)

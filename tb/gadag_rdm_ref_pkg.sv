@@ -272,6 +272,13 @@ package gadag_rdm_ref_pkg;
       end
     endfunction
 
+    function bit row_has_values(int row);
+      for (int p = 32 * row; p < 32 * row + 32; p++)
+        if (hits[p] > 0)
+          return 1;
+      return 0;
+    endfunction
+
     function int last_row();
       return (group.params.ncb + 31) / 32 - 1;
     endfunction

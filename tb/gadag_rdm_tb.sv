@@ -242,6 +242,7 @@ module gadag_rdm_tb;
   bit decoder_random_order;
   bit read_all_rows;
   bit read_written_rows;                 // no row past the block's last
+  bit read_value_rows;                   // only the rows that hold values
   int req_gap_percent;
   int stray_percent;                     // reads of buffers whose data is not defined
   int free_delay_max;
@@ -492,7 +493,8 @@ module gadag_rdm_tb;
     else
       last = block.last_row() + ((block.last_row() < ROWS - 1) ? 1 : 0);
     for (int r = 0; r <= last; r++)
-      order.push_back(r);
+      if (!read_value_rows || block.row_has_values(r))
+        order.push_back(r);
     if (decoder_random_order)
       for (int r = order.size() - 1; r > 0; r--) begin
         int other = random.range(0, r);
@@ -1359,6 +1361,15 @@ module gadag_rdm_tb;
       push_group(new_group(lengths(r1, 3, 1, 2080, 2016)));
       push_group(new_group(lengths(r1, 2, 1, 2096, 2000)));
     end
+
+    // rows that meet on one bank, with uneven beats, fill the spill stores
+    wait_done(8000);
+    pattern = PATTERN_RANDOM;
+    for (int lift = 32; lift <= 62; lift += 2) begin
+      push_group(new_group(lengths(code(1, lift, 66 * lift, 0, 8, lift % 4), 1, 0, 2048, 2048)));
+      push_group(new_group(lengths(code(1, lift, 66 * lift, 0, 2, (lift / 2) % 4), 1, 0, 1024, 1024)));
+      push_group(new_group(lengths(code(1, lift, 66 * lift, 0, 4, (lift / 2 + 1) % 4), 1, 0, 2048, 2048)));
+    end
   endtask
 
   task automatic test_boundaries_mixed();
@@ -1428,6 +1439,16 @@ module gadag_rdm_tb;
     // column, so the end word waits in the spill store. Row 4's first value,
     // written long before into the same word, must keep its value.
     push_group(new_group(lengths(code(1, 30, 1980, 57, 8, 0), 1, 0, 1088, 1088)));
+
+    // short blocks that end inside a beat, with the filler skip and the wrap,
+    // put a row's third run into the heads at many block edges
+    wait_done(8000);
+    for (int rv = 0; rv < 4; rv++) begin
+      rdm_params tight = code(1, 32, 648, 96, 8, rv);
+      push_group(new_group(lengths(tight, 16, 8, 264, 280)));
+      tight.qm = 4;
+      push_group(new_group(lengths(tight, 16, 5, 268, 276)));
+    end
   endtask
 
   // Row 1 of the repetition block meets the wrap and the filler skip in the
@@ -1502,6 +1523,14 @@ module gadag_rdm_tb;
     wait_cycles(100);
     full_rate(lengths(code(1, 8, 512, 0, 8, 0), 16, 0, 512, 512));
     read_written_rows = 0;
+
+    // E = 512 in a buffer of Ncb = 4096 holds the full rate
+    // The decoder reads the 16 rows that hold values, so the clear of each
+    // block must zero only those rows, not the whole buffer.
+    read_value_rows = 1;
+    wait_cycles(100);
+    full_rate(lengths(code(1, 64, 4096, 0, 8, 0), 16, 0, 512, 512));
+    read_value_rows = 0;
   endtask
 
   task automatic full_rate(rdm_params p);
@@ -1851,6 +1880,7 @@ module gadag_rdm_tb;
     decoder_random_order = 0;
     read_all_rows = 0;
     read_written_rows = 0;
+    read_value_rows = 0;
     req_gap_percent = 0;
     stray_percent = 0;
     free_delay_max = 0;
