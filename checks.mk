@@ -135,3 +135,19 @@ schedule-trace: $(TRACE_SOURCES) tests/schedule_traces.py model/schedule.py mode
 	    test $$status -eq 0 && grep -q '^schedule trace PASS' $(TRACE_DIR)/lanes$$lanes.log || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# BLOCK PREPARATION
+# The model writes the row starts and last positions of each group, and block preparation is run
+# alone on them.
+.PHONY: prep-check
+
+PREP_DIR     := $(CHECK_DIR)/block_prep
+PREP_SOURCES := rtl/rdm_block_prep.sv tests/block_prep_tb.sv
+
+prep-check: $(PREP_SOURCES) tests/block_prep_cases.py model/schedule.py model/schedule_search.py
+	rm -rf $(PREP_DIR)
+	@mkdir -p $(PREP_DIR)
+	$(PYTHON) tests/block_prep_cases.py $(PREP_DIR)/cases.txt
+	timeout 900 $(call simulate,block_prep_tb,$(PREP_SOURCES) +cases=$(PREP_DIR)/cases.txt,,$(PREP_DIR)/block_prep.log); \
+	    status=$$?; grep -E '^(MISMATCH|block preparation)|rror|FAIL' $(PREP_DIR)/block_prep.log | head -40; \
+	    test $$status -eq 0 && grep -q '^block preparation PASS' $(PREP_DIR)/block_prep.log

@@ -206,11 +206,24 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        cycles, about 3.4 values a cycle. A group of E 4096 and 4098 at Ncb
        4096 loses its first block's rate the same way.
      - serious
-     - None yet. Start the throttle only once the repetition block's first
-       value is among the beats in flight, which the front end already
-       knows for its clean-buffer check.
-     - Not yet; the bench's repetition runs take repetition before
-       non-repetition only
+     - The throttle starts when a beat past edge 2 holds a value of a
+       repetition block (``rmw_in_flight``, from the front end's stage 2
+       and 3 registers) and no longer reads the announcement. The first
+       repetition beat and the four behind it arrive before the hold, as
+       they did where the announcement came two cycles ahead. The model
+       takes the first block of the case, and that of the group of E 4096
+       and 4098, at 32 values a cycle, where it took 3.39.
+     - Model test of the case, which failed with the old throttle.
+       Repetition and mixed sections of the schedule search (2,000 and
+       2,200 cases, run in full): no overflow,
+       no loss, at most three spill entries, plain waits within 7 but for
+       mixed case 1700631 (a listed miss). Quick and large schedule traces
+       match; the old throttle differs in 31 of the 547 quick traces at 32
+       lanes. In the
+       ``repetition_groups`` run (seed 1, random lanes) the block without
+       repetition before the repetition group rose from 2.07 to 18.79 values
+       a cycle, as fast as the block before it. The listed bench runs pass.
+       No bench run checks this rate yet
    * - S9
      - A plain word waits behind adds on its bank. In a group whose short
        blocks do not repeat and whose long blocks do (BG1, Zc 32, Ncb 2112,
@@ -239,9 +252,15 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        opens every seven cycles. Run 11 measured that condition at 19% of
        full load against 15%. The idle run has no descriptor queued.
      - minor
-     - None yet. Keep the repetition term of ``ws_busy`` only while
-       ``in_valid`` is offered, from a register on the root clock.
-     - Not yet
+     - The repetition term of ``ws_busy`` is removed, because the throttle
+       no longer reads the announcement (S8). ``rmw_in_flight`` is a term
+       of ``ws_busy`` instead and starts the branch in the cycle before the
+       hold rises. The register on the root clock is not needed.
+     - Model test of a repetition announcement waiting 40 cycles (branch on
+       for three, no hold), which failed on the old model. ``ws_busy`` in
+       the quick and large schedule traces; the old term differs in 19 of
+       the 547 quick traces at 32 lanes. The listed bench runs pass with the branch
+       gated. Idle power with such a descriptor queued has not been measured
    * - S12
      - A wrapped dirty range runs to row 127, past Ncb. BG1, Zc 8, Ncb 512,
        rv1, E 512 starts at row 4 and ends at row 3, so all 128 rows are
@@ -258,6 +277,13 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        127 for nothing, and the schedule's handling of a row that starts at
        its wrap has not been traced.
      - minor
-     - None yet. Reduce the compact start modulo N' in block preparation and
-       add the case to the model tests.
-     - Not yet
+     - Block preparation takes the compact start as 0 where it equals
+       ``N'``. With row 0 announced at Ncb the RTL schedule wrote the same
+       words as with 0 in three traces of the case (Qm 2 and 8, after
+       another block too), because its row state gives that row a distance
+       of 0 to the wrap and every value falls in the run behind it. The model takes positions from the block and uses the row
+       starts only for the rotation, which is the same for both at Ncb 1280.
+     - ``make prep-check``, block preparation alone against the model on
+       408 groups (786 blocks), 15 of them with k0 among fillers that end
+       the buffer. The RTL before the fix announced row 0 at Ncb in all 15.
+       Model tests of the case against py3gpp and in the schedule model

@@ -371,6 +371,17 @@ the next group's descriptor at each group start, and no earlier beat is held by
 the write schedule. The specification derives the decoder turnover and APB rate
 that keep buffers clean and the queue ahead.
 
+A repetition block is taken one beat at a time, and the hold starts from its
+first value. Take the beat that holds that value accepted at edge a, with no
+value of an earlier repetition block still on its way to the banks. Beats may
+then still be accepted at edges a+1 to a+4, and none is accepted at edges a+5
+to a+10. After that, and from edge a on where an earlier repetition block
+still had values on their way, at most one beat is accepted in any seven
+consecutive cycles until the block's values have reached the banks. A block
+before a repetition block therefore keeps the full rate up to the beat that
+holds the repetition block's first value, unless an earlier repetition block
+still holds the input.
+
 - Write latency. A value accepted at edge t is committed to the memory by edge
   t+14. ``write_latency_max`` is measured from the edge that accepts a block's
   last value to the edge at which ``dec_cb_valid`` rises for it, with the

@@ -97,8 +97,10 @@ reset clear and the flush, and it drops when any of these holds:
 - A block could start within the beats in flight and no buffer is clean.
 - A group could start and its descriptor or the next block's row starts are
   not ready.
-- The write schedule holds the input (``ws_hold``, only around repetition
-  blocks).
+- The write schedule holds the input (``ws_hold``). It does so only from the
+  edge after a repetition block's first value passes edge 2 until the
+  block's last word has left the schedule, and lets one beat in at a time
+  meanwhile.
 - An add of a repetition block waits for its bank's read port.
 
 Codeword memory
@@ -564,7 +566,12 @@ within two ``pclk`` cycles of any register write.
 
 A start inside the filler range is legal (for example BG1, ``Zc = 16``,
 ``K = 352``, ``F = 80``, rv1 puts ``k0 = 272`` in [240, 320)). The first value
-then goes to ``fs + F``, as in the compact-index rule.
+then goes to ``fs + F``, as in the compact-index rule. Where the fillers run to
+the end of the buffer (``fs + F = Ncb``), that position is ``Ncb`` and wraps
+to 0. The compact start ``fs`` then equals ``N'``, and block preparation takes
+it modulo ``N'`` (design review S13: BG1, ``Zc = 64``, ``K = 1408``,
+``Ncb = 1280``, ``F = 256`` and rv3 give ``k0 = fs = 1024``, and row 0 starts
+at position 0).
 
 The core derives the rest per block from the queued fields: ``N' = Ncb - F``,
 the repetition flag ``E > N'`` and the row length ``E/Qm`` of the
@@ -1091,6 +1098,10 @@ checks cover the rest.
      - a monitor on the bank write ports of the RTL, over the testbench
        runs without repetition
      - each value committed at most 14 edges after it was accepted
+   * - block preparation
+     - runs ``rdm_block_prep`` alone on groups drawn from the model, among
+       them starts in fillers that end the buffer (``make prep-check``)
+     - each block's row starts and last position equal the model's
    * - utilization
      - core area against cell and macro area of the placed block
      - 60% at the start, at most 72% placed

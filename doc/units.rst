@@ -124,7 +124,10 @@ value's position from the rank order, the row of lane 0 and its own row state
 The write schedule asks the front end to hold with ``ws_hold``. ``in_ready``
 is a register, so with ``ws_hold`` high in the cycle after edge c no beat is
 accepted at edge c+2 or later while it stays high. The beats accepted at edges
-c-3 to c+1 are already in flight and still reach the schedule.
+c-3 to c+1 are already in flight and still reach the schedule. The front end
+drives ``rmw_in_flight`` high while a beat in its stage 2 or stage 3 registers
+holds a value of a repetition block, and the schedule starts its hold from it
+(write schedule note).
 
 Write schedule to banks (bank X, 0 to 31)
 -----------------------------------------

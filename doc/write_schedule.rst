@@ -260,8 +260,10 @@ slots: with ``ws_hold`` high in the cycle after edge c, the beats accepted at
 edges c-3 to c+1 still arrive. ``ws_hold`` is a register, and the schedule
 therefore lets repetition blocks in one beat at a time.
 
-- The throttle is on while an announced block, the beat at edge 4, an open
-  block or any entry is of a repetition block.
+- The throttle is on while a beat between edges 2 and 4 holds a value of a
+  repetition block (``rmw_in_flight`` from the front end's stage 2 and 3
+  registers), while the beat at edge 4 holds one, while a repetition block
+  is open and while any head or spill entry is of a repetition block.
 - While it is on, ``ws_hold`` opens for one cycle only when it has been high
   for the last six cycles, every head and spill entry is empty and no beat is
   at edge 4.
@@ -269,10 +271,27 @@ therefore lets repetition blocks in one beat at a time.
 A beat let in by a window in the cycle after edge h is accepted at edge h+2,
 is at edge 4 at h+6 and in the slots at h+7. The next window needs ``ws_hold``
 high in the cycles after edges h+1 to h+6, so it sees that beat either at
-edge 4 or in the slots, and a beat always finds the slots empty. Up to five
-beats accepted before the throttle took effect arrive at full rate. The search
-found that they fit in the heads and the spill stores. A repetition block then
-takes at most one beat in seven cycles, and no target applies to it.
+edge 4 or in the slots, and a beat always finds the slots empty. A repetition
+block then takes at most one beat in seven cycles, and no target applies to
+it.
+
+The announcement is not a term of the throttle, because a block is announced
+for the whole of the block before it. With that term a block without
+repetition followed by one with repetition took about 3.4 values a cycle
+(design review S8). The throttle now starts from the first value in flight.
+Where that value is accepted at edge a with the throttle off, the throttle is
+on in the cycle after edge a+2, ``ws_hold`` is high from edge a+3 and
+``in_ready`` is low from edge a+4. The beats accepted at edges a to a+4, the
+first repetition beat and the four behind it, therefore arrive at full rate.
+``ws_hold`` first opens in the cycle after edge a+9 at the earliest, so no beat
+is accepted at edges a+5 to a+10. Between two repetition blocks the throttle
+drops once the earlier block's last word has been granted and nothing of the
+next is in flight, and the next block then starts the same way. Where the next
+block's first value comes in one beat with the earlier block's last, the
+earlier block is still open at the window that lets that beat in, so the
+throttle stays on and the windows go on. The search found that the five
+beats fit in the heads and the spill stores behind the words of the block
+before them (Results below).
 
 Pending and busy
 ----------------
@@ -286,15 +305,20 @@ The buffer control then finds the buffer full and ``dec_cb_valid`` rises on
 the edge that commits the word.
 
 ``ws_busy`` is high while a beat is at edge 4, a block is open, a head or
-spill entry is valid or ``ws_hold`` is high. An announcement keeps it high
-only for the cycle in which it is new and the two after, which is enough for
-its two register stages to load. The front end flips ``next_toggle`` at each
-load of the announcement, and the schedule counts an announcement as new
-while the toggle differs from its own copy. A repetition announcement keeps
-``ws_busy`` high for as long as it is present, because the input hold must
-rise again after each opening. Without that rule the schedule branch ran
-through every idle period with an announcement waiting, and idle power was
-19% of full load (run 11).
+spill entry is valid, ``ws_hold`` is high or ``rmw_in_flight`` is high. An
+announcement keeps it high only for the cycle in which it is new and the two
+after, which is enough for its two register stages to load. The front end
+flips ``next_toggle`` at each load of the announcement, and the schedule
+counts an announcement as new while the toggle differs from its own copy.
+
+Every term of the throttle is also a term of ``ws_busy``, so the branch runs
+in each cycle in which the hold can change. ``rmw_in_flight`` starts the
+branch in the cycle after edge a+2, and ``ws_hold`` rises at edge a+3 as it
+does with the branch running. A repetition announcement used to keep
+``ws_busy`` high for as long as it was present, because the throttle read it.
+During idle with such a descriptor queued the branch then ran and ``ws_hold``
+opened every seven cycles (design review S11). The announcement now keeps the
+branch running for three edges like any other.
 
 Search
 ------
@@ -308,7 +332,8 @@ on a wait over 7, a need of more than three spill entries or more than three
 appends, or an error, in every section (the results below were taken with
 these limits, before a stream had its fourth spill entry). A run with four
 worker processes (``python3 model/schedule_search.py --workers 4``) took 31
-minutes on a shared machine. The sections are these.
+minutes on a shared machine, and ``--sections`` runs some sections alone. The
+sections are these.
 
 - Listed: the design review's cases R1 (Qm 8 with E 2048, 2040, 2056, 2064
   and Qm 6 with E 1536, 1542), R2 (Qm 2, E 530, Ncb 2640, rv0, and the Qm 8
@@ -352,7 +377,11 @@ Results
 
 The figures below come from one run of the whole search on the model with
 plain words granted first (design review S9). It took 31 min 22 s with four
-workers, on a machine shared with the schedule traces and the testbench. A
+workers, on a machine shared with the schedule traces and the testbench. The
+repetition and mixed rows come from a later run of those two sections alone
+(``--sections repetition,mixed``, 6 min 48 s with four workers) on the model
+whose throttle starts from the values in flight (design review S8). The other
+sections hold no repetition block, so the throttle never acts in them. A
 case's worst wait is taken over all values of its blocks without repetition.
 The spill columns count the cases by the most entries one stream needed.
 
@@ -404,7 +433,7 @@ The spill columns count the cases by the most entries one stream needed.
      - 24.2 million
      - 7
      - 9
-     - 621, 27, 2
+     - 628, 30, 3
      - 2
      - 0
    * - mixed
@@ -412,7 +441,7 @@ The spill columns count the cases by the most entries one stream needed.
      - 21.0 million
      - 8
      - 35
-     - 564, 16, 0
+     - 574, 18, 0
      - 2
      - 1
 
@@ -425,7 +454,10 @@ gives as a draw of 2 to 6 because it counts the grant cycle). Every one of the
 gave up to 12. No run went past the two windows of a beat. The two failing
 cases are listed under Misses below, and neither comes from an add. Three
 appends at one edge were needed once (random case 1005055, below), which is
-why the store takes three.
+why the store takes three. With the throttle started from the values in
+flight, three repetition cases (1500124, 1500230 and 1500652) needed three
+spill entries, against two cases before, and the mixed section's worst wait,
+its failing case and the S9 draws are unchanged.
 
 Coverage
 ~~~~~~~~
@@ -465,6 +497,12 @@ schedule and expect the checks to catch it: the plan's fixed rotation (R1
 returns, wait 14), heads without a spill store (R2 overflows) and a wrong
 rotation in the routing check. The test of the S9 case (ready draws 0 and 126)
 was run once with the oldest-first order and failed with waits of 10 and 12.
+The test of the S8 case (a block of E 4096 without repetition, then a group
+that repeats, at BG1, Zc 64, Ncb 4096, Qm 2, with the announcement early)
+checks that the first block takes a beat a cycle and that the first five
+repetition beats come before the hold. The test of S11 checks that a waiting
+repetition announcement runs the branch for three edges and never raises the
+hold. Both failed on the model with the announcement in the throttle.
 
 ``make schedule-trace`` compares the RTL with the model cycle by cycle. The
 model writes traces (``tests/schedule_traces.py``), and the testbench
@@ -488,21 +526,25 @@ blocks.
      - run time
    * - quick (in ``make test``)
      - 48, 547, 48
-     - 776,031
-     - 1,277,630
-     - 2 min 12 s
+     - 759,126
+     - 1,276,224
+     - 2 min 4 s
    * - large (``TRACE_SET=large``)
      - 400, 4,975, 400
-     - 6,672,558
-     - 11,064,207
-     - 14 min 37 s
+     - 6,547,251
+     - 11,051,831
+     - 12 min 44 s
 
-The large set ran while the search ran on the same machine. No output
-differed on the RTL with plain words granted first. The RTL before that change
-differed on 10 of the 547 quick traces at 32 lanes (the eight S9 traces and
-mixed cases 1700011 and 1700015). A trace with one wrong data byte was seen to
-fail. A missing simulator, a generator crash, an empty trace list and a cut
-trace fail the target too. The traces still carry every lane's position, row
+Both rows come from the RTL and model whose throttle starts from the values
+in flight (design review S8), on a machine shared with other runs, and no
+output differed. In 157 of the 643 quick traces ``rmw_in_flight`` is high in
+some cycle. With the announcement put back into the throttle the RTL differed
+on 31 of the 547 quick traces at 32 lanes, and with the repetition
+announcement put back into ``ws_busy`` on 19. The RTL before plain words were
+granted first differed on 10 of the 547 quick traces at 32 lanes (the eight S9
+traces and mixed cases 1700011 and 1700015). A trace with one wrong data byte
+was seen to fail. A missing simulator, a generator crash, an empty trace list
+and a cut trace fail the target too. The traces still carry every lane's position, row
 and column, of which the schedule now takes the row of lane 0 only. An earlier
 trace writer gave the load toggle as 0 between announcements, and four
 repetition traces then differed on ``ws_busy`` at an announcement after idle
@@ -699,7 +741,8 @@ not been shown that the merge cannot happen.
 Inputs not used
 ~~~~~~~~~~~~~~~
 
-The schedule does not use ``next_qm`` or ``next_len``, and the front end sends
-it no lane positions, rows or columns, only the row of lane 0. The rank
-order, the announced row starts and filler range, and the row state carry
-what it needs.
+The schedule does not use ``next_qm``, ``next_rmw`` or ``next_len``, and the
+front end sends it no lane positions, rows or columns, only the row of lane 0.
+The rank order, the announced row starts and filler range, and the row state
+carry what it needs. The throttle takes repetition from ``rmw_in_flight`` and
+the block fields of the beat, not from the announcement.

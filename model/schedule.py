@@ -41,7 +41,7 @@ class Block:
         self.fs = self.klen - 2 * self.zc - self.fcount
         self.nprime = self.ncb - self.fcount
         self.k0 = k0_of(self.bg, self.zc, self.ncb, self.rv)
-        self.q0 = self.compact(self.k0)
+        self.q0 = self.compact(self.k0) % self.nprime     # fs is N' where the fillers end the buffer
         self.rmw = self.e > self.nprime
         self.rows = self.e // self.qm
 
@@ -344,10 +344,10 @@ class Schedule:
                 entry.data[byte] = word.data[byte]
         entry.meta.extend(word.meta)
 
-    def busy(self, beat, announce):
-        # a new announcement keeps the branch running for three edges, a repetition one throughout
+    def busy(self, beat, announce, flight):
+        # a new announcement keeps the branch running for three edges, repetition values in flight throughout
         new = announce is not None and (announce.serial & 1) != self.toggle_seen
-        return int(beat is not None or new or any(self.settle) or bool(announce is not None and announce.rmw)
+        return int(beat is not None or new or any(self.settle) or flight
                    or any(self.open) or bool(self.rmw_open) or bool(self.hold)
                    or any(True for _ in self.entries()))
 
@@ -392,12 +392,13 @@ class Schedule:
             self.errors.append(("overflow", cycle, stream))
             del spill[self.spill_size:]
 
-    def step(self, cycle, beat, announce, ready):
+    def step(self, cycle, beat, announce, ready, flight=False):
         """One clock cycle: outputs in this cycle, then the edge at its end.
 
+        flight: a beat between edges 2 and 4 holds values of a repetition block.
         Returns (writes, ws_hold, ws_pending), writes a list of (bank, entry)."""
         ws_hold = self.hold
-        self.outputs = dict(rot=list(self.rot), busy=self.busy(beat, announce))
+        self.outputs = dict(rot=list(self.rot), busy=self.busy(beat, announce, flight))
         grants = self.arbitrate(ready)
         writes = []
         for bank, stream in enumerate(grants):
@@ -416,9 +417,9 @@ class Schedule:
                 if blk is not None:
                     pending[blk["buf"]] = 1
 
-        # hold for repetition blocks: one beat in flight at a time
+        # hold for repetition blocks: one beat in flight at a time, from the first repetition value past edge 2
         beat_rmw = beat is not None and any(b is not None and b["rmw"] for b in beat.blk)
-        throttle = (announce is not None and announce.rmw) or beat_rmw or self.rmw_open or any_rmw_entry
+        throttle = flight or beat_rmw or self.rmw_open or any_rmw_entry
         history_full = ws_hold and self.hold_history == (1 << (HOLD_HISTORY - 1)) - 1
         window = history_full and not any_entry and beat is None
         hold_next = int(bool(throttle) and not window)
@@ -533,7 +534,11 @@ def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, ke
             for bank in range(BANKS):
                 ready[bank] = 0 if not_ready[bank] > 0 else 1
 
-        writes, ws_hold, pending = schedule.step(cycle, beat_here, announce, ready)
+        # beats accepted at edges cycle-3 and cycle-2 lie between edges 2 and 4
+        flight = any(edge in front and any(b is not None and b["rmw"] for b in front[edge].blk)
+                     for edge in (cycle + 1, cycle + 2))
+
+        writes, ws_hold, pending = schedule.step(cycle, beat_here, announce, ready, flight)
         if keep_writes and beat_here is not None:
             for blk in beat_here.blk:
                 if blk is not None and blk["first"]:
@@ -541,7 +546,7 @@ def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, ke
         if trace is not None:
             trace.append((beat_here, announce, ready, [(bank, entry.addr, entry.mask, list(entry.data), entry.rmw)
                                                        for bank, entry in writes],
-                          ws_hold, pending, schedule.outputs))
+                          ws_hold, pending, schedule.outputs, int(flight)))
         if schedule.errors:
             break
         if ws_hold:
@@ -626,7 +631,7 @@ def write_trace(trace, path, lanes=32):
     toggle = 0
     with open(path, "w") as out:
         out.write(f"{lanes} {len(trace)}\n")
-        for beat, announce, ready, writes, hold, pending, outputs in trace:
+        for beat, announce, ready, writes, hold, pending, outputs, flight in trace:
             fields = [int(beat is not None)]
             for lane in range(lanes):
                 item = beat.lanes[lane] if beat is not None else None
@@ -648,7 +653,7 @@ def write_trace(trace, path, lanes=32):
                 toggle = announce.serial & 1
                 fields += [1, announce.qm, announce.rmw, announce.length, announce.ncb, announce.fs,
                            announce.fcount] + announce.row_start + [toggle]
-            fields += [sum(bit << bank for bank, bit in enumerate(ready))]
+            fields += [flight, sum(bit << bank for bank, bit in enumerate(ready))]
             out.write("I " + " ".join(str(f) for f in fields) + "\n")
             expect = [hold, sum(bit << b for b, bit in enumerate(pending)), outputs["busy"]] + outputs["rot"]
             expect += [len(writes)]

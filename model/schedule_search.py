@@ -279,6 +279,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--skip-dense", action="store_true")
     parser.add_argument("--stride", type=int, default=1, help="take every n-th sweep and dense case")
+    parser.add_argument("--sections", default="listed,sweep,dense,random,repetition,mixed",
+                        help="comma-separated sections to run")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -293,6 +295,11 @@ def main():
     mixed = [("S9", seed) for seed in range(REVIEW_DRAWS)]
     mixed += [("mixed", seed) for seed in range(args.seed * 10 ** 6 + 700000, args.seed * 10 ** 6 + 700000 + args.mixed)]
     sections.append(("mixed", run_mixed, mixed))
+    chosen = args.sections.split(",")
+    unknown = set(chosen) - {title for title, _, _ in sections} - {"dense"}
+    if unknown:
+        parser.error("unknown sections: %s" % ", ".join(sorted(unknown)))
+    sections = [section for section in sections if section[0] in chosen]
 
     results = {}
     failed = 0

@@ -136,6 +136,7 @@ module gadag_rdm #(
   logic [12:0]             next_fcount;
   logic [7:0][11:0]        next_row_start;
   logic [11:0]             next_last_pos;
+  logic                    rmw_in_flight;
   logic                    ws_hold;
   logic                    fe_busy;
 
@@ -373,6 +374,7 @@ module gadag_rdm #(
     .next_row_start   (next_row_start),
     .next_last_pos    (next_last_pos),
     .next_toggle      (next_toggle),
+    .rmw_in_flight    (rmw_in_flight),
     .fe_busy          (fe_busy)
   );
 
@@ -402,6 +404,7 @@ module gadag_rdm #(
     .next_fcount      (next_fcount),
     .next_row_start   (next_row_start),
     .next_toggle      (next_toggle),
+    .rmw_in_flight    (rmw_in_flight),
     .ws_hold          (ws_hold),
     .wr_valid         (wr_valid),
     .wr_addr          (wr_addr),

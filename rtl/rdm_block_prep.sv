@@ -254,6 +254,8 @@ module rdm_block_prep (
       end
       // A k0 at or above fs lies in the filler range when k0 - F is below fs,
       // so both terms of the offset are formed here and COLUMNS compares once.
+      // Such a k0 takes compact index fs, which is N' where the fillers run to
+      // the end of the buffer, so it is reduced to 0 there.
       CONSTANTS: begin
         next_nprime   <= 13'(sub_split(16'(next_ncb), 16'(next_fcount)));
         next_k0_early <= k0_from_fs[15];
@@ -263,7 +265,7 @@ module rdm_block_prep (
         if (next_k0_early) begin
           next_qk0 <= next_k0;
         end else if (next_k0_less[13] || k0_less_from_fs[15]) begin
-          next_qk0 <= next_fs[11:0];
+          next_qk0 <= (next_fs == next_nprime) ? 12'd0 : next_fs[11:0];
         end else begin
           next_qk0 <= next_k0_less[11:0];
         end

@@ -63,6 +63,7 @@ module rdm_front #(
   output logic [7:0][11:0]        next_row_start,
   output logic [11:0]             next_last_pos,
   output logic                    next_toggle,
+  output logic                    rmw_in_flight,  // a beat past edge 2 holds repetition values
 
   output logic                    fe_busy
 );
@@ -321,6 +322,12 @@ module rdm_front #(
   end
 
   assign block_taken = s3_first | s3_second;
+
+  // REPETITION AHEAD
+  // The write schedule starts its input hold from this, since a block is
+  // announced long before its first value is in flight.
+  assign rmw_in_flight = (s2_valid & (s2_blk_rmw[0] | (s2_second & s2_blk_rmw[1])))
+                       | (s3_valid & (s3_blk_rmw[0] | (s3_second & s3_blk_rmw[1])));
 
   // READY
   // Beats not yet counted in the stage 1 state: stage 1, the input register

@@ -29,6 +29,7 @@ module rdm_write_sched #(
   input  logic [12:0]             next_fcount,
   input  logic [7:0][11:0]        next_row_start,
   input  logic                    next_toggle,     // flips at each new announcement
+  input  logic                    rmw_in_flight,   // a beat past edge 2 holds repetition values
 
   output logic                    ws_hold,
 
@@ -515,8 +516,8 @@ module rdm_write_sched #(
   // An announcement needs three edges of this branch: the first stage, the
   // second stage and one to spare. After that the branch may stop while the
   // announcement waits for its first beat, which keeps the idle clock low.
-  // A repetition announcement keeps it running, because the input hold must
-  // rise again after each opening.
+  // Repetition values in flight start it, so that the input hold rises at the
+  // next edge.
   logic       toggle_seen;
   logic [1:0] settle;
   logic       announce_new;
@@ -533,19 +534,20 @@ module rdm_write_sched #(
     end
   end
 
-  assign ws_busy = beat_valid | announce_new | (|settle) | (next_valid & next_rmw) | (|open) | rmw_open |
-                   any_entry | ws_hold;
+  assign ws_busy = beat_valid | announce_new | (|settle) | rmw_in_flight | (|open) | rmw_open | any_entry |
+                   ws_hold;
 
   // INPUT HOLD
   // Repetition blocks are let in one beat at a time: the hold opens for one cycle once it has
   // been high for six cycles and every slot is empty, so the beat let in finds empty slots
-  // whatever the banks' add delays.
+  // whatever the banks' add delays. The throttle starts when a repetition value passes edge 2,
+  // not at the announcement, which would hold the whole block before it. The five beats
+  // accepted until the hold takes effect fit in the heads and spill stores.
   logic       throttle;
   logic       window;
   logic [4:0] hold_history;
 
-  assign throttle = (next_valid & next_rmw) | (beat_valid & |(blk_valid & blk_rmw)) | rmw_open |
-                    any_rmw_entry;
+  assign throttle = rmw_in_flight | (beat_valid & |(blk_valid & blk_rmw)) | rmw_open | any_rmw_entry;
   assign window   = ws_hold & (&hold_history) & ~any_entry & ~beat_valid;
 
   always_ff @(posedge clk) begin
@@ -571,10 +573,11 @@ module rdm_write_sched #(
     end
   end
 
-  // Rows and runs come from the rank order and the jumps, so these fields are not needed here.
+  // Rows and runs come from the rank order and the jumps, and the throttle from the values in
+  // flight, so these fields are not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_fields;
-  assign unused_fields = ^{next_qm, next_len, next_ncb[2:0], blk_qm[1], filler_end[12],
+  assign unused_fields = ^{next_qm, next_rmw, next_len, next_ncb[2:0], blk_qm[1], filler_end[12],
                            stage_start[11:8], stage_start[2:0], stage_nprime[12:8], virtual_tail[2:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 

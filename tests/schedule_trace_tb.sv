@@ -36,6 +36,7 @@ module schedule_trace_tb #(
   logic [12:0]             next_fcount;
   logic [7:0][11:0]        next_row_start;
   logic                    next_toggle;
+  logic                    rmw_in_flight;
   logic [31:0]             wr_ready;
 
   // SCHEDULE OUTPUTS
@@ -75,6 +76,7 @@ module schedule_trace_tb #(
     .next_fcount    (next_fcount),
     .next_row_start (next_row_start),
     .next_toggle    (next_toggle),
+    .rmw_in_flight  (rmw_in_flight),
     .ws_hold        (ws_hold),
     .wr_valid       (wr_valid),
     .wr_addr        (wr_addr),
@@ -135,6 +137,7 @@ module schedule_trace_tb #(
     next_fcount    = '0;
     next_row_start = '0;
     next_toggle    = 1'b0;
+    rmw_in_flight  = 1'b0;
     wr_ready       = '1;
   endtask
 
@@ -170,6 +173,7 @@ module schedule_trace_tb #(
     end
 
     next_toggle = 1'(field("next_toggle"));
+    rmw_in_flight = 1'(field("rmw_in_flight"));
     wr_ready = 32'(field("wr_ready"));
   endtask
 

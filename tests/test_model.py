@@ -111,6 +111,8 @@ def test_rate_matching_matches_reference(base_graph, zc, fillers, qm, rv, length
         (2, 24, 1000, 24, 6, 2, 900),
         (1, 8, 512, 0, 2, 0, 4098),
         (1, 48, 3000, 200, 4, 3, 6000),
+        (1, 64, 1280, 256, 8, 3, 1024),
+        (1, 64, 1280, 256, 2, 3, 2500),
     ],
 )
 def test_limited_buffer_matches_reference(base_graph, zc, ncb, fillers, qm, rv, length):
@@ -126,6 +128,15 @@ def test_start_inside_filler_range():
     descriptor = full_buffer(1, 16, 80, 2, 1, e_short=512)
     assert descriptor.fs <= descriptor.k0 < descriptor.fs + descriptor.fillers
     assert descriptor.position(0) == descriptor.fs + descriptor.fillers
+
+
+def test_start_in_fillers_that_end_the_buffer():
+    # design review S13: k0 lies in a filler range that runs to Ncb, so the first value is at 0
+    descriptor = Descriptor(1, 64, 1280, 1408, 256, 2, 3, e_short=1024)
+    assert descriptor.fs + descriptor.fillers == descriptor.ncb
+    assert descriptor.k0 == descriptor.fs == 1024
+    assert [descriptor.position(e) for e in range(3)] == [0, 1, 2]
+    assert descriptor.position(1023) == 1023
 
 
 # SEGMENTATION AND WHOLE GROUPS

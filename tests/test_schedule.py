@@ -64,6 +64,17 @@ def test_repetition_covers_every_position():
     assert len(positions) == block.nprime
 
 
+def test_start_in_fillers_that_end_the_buffer():
+    # design review S13: fs + F = Ncb and k0 in the filler range, so row 0 starts at 0, not at Ncb
+    block = model.Block(1, 64, 1280, 256, 3, 2, 1024, klen=1408)
+    assert (block.fs, block.k0, block.q0) == (1024, 1024, 0)
+    assert [block.row_start(i) for i in range(2)] == [0, 512]
+    result = model.run([[block] * 2], keep_writes=True)
+    assert result.errors == []
+    assert result.max_wait <= model.WAIT_LIMIT
+    check_routing(result)
+
+
 def test_predecessor():
     assert model.predecessor(0, 3960, 1200, 0) == 3959
     assert model.predecessor(1300, 3960, 1200, 100) == 1199
@@ -197,6 +208,53 @@ def test_repetition_throttle_holds_input():
     assert result.errors == []
     assert result.hold_cycles > 0
     check_routing(result)
+
+
+def edge4_cycles(trace):
+    """Cycles in which each block has values at edge 4."""
+    cycles = {}
+    for cycle, item in enumerate(trace):
+        if item[0] is not None:
+            for index in {lane[5][0] for lane in item[0].lanes if lane is not None}:
+                cycles.setdefault(index, []).append(cycle)
+    return cycles
+
+
+def test_plain_block_before_repetition_at_full_rate():
+    # design review S8: the repetition group is announced during the plain block, which must
+    # still take a beat a cycle; the hold starts from the first repetition value in flight
+    plain = model.Block(1, 64, 4096, 0, 0, 2, 4096)
+    repeating = model.Block(1, 64, 4096, 0, 0, 2, 4106)
+    trace = []
+    result = model.run([[plain], [repeating] * 2], announce_lead=None, trace=trace, keep_writes=True,
+                       ready_model=search.ready_after_add, cycle_limit=400000)
+    assert result.errors == []
+    assert result.plain_wait <= model.WAIT_LIMIT
+    check_routing(result)
+    cycles = edge4_cycles(trace)
+    assert cycles[0] == list(range(cycles[0][0], cycles[0][0] + 128))
+    # the first repetition beat and the four behind it arrive before the hold takes effect, and no
+    # beat comes in the six edges after them
+    first = cycles[1][0]
+    assert first == cycles[0][-1] + 1
+    assert cycles[1][:5] == list(range(first, first + 5))
+    assert cycles[1][5] >= first + 11
+
+
+def test_idle_with_repetition_announced():
+    # design review S11: a waiting repetition announcement runs the branch for three edges only
+    schedule = model.Schedule()
+    block = model.Block(1, 13, 858, 0, 1, 2, 1200)
+    announce = model.announce_of(block)
+    announce.serial = 1
+    busy = []
+    holds = []
+    for cycle in range(40):
+        _, hold, _ = schedule.step(cycle, None, announce, [1] * model.BANKS)
+        busy.append(schedule.outputs["busy"])
+        holds.append(hold)
+    assert busy == [1, 1, 1] + [0] * 37
+    assert not any(holds)
 
 
 def test_pending_follows_last_commit():
