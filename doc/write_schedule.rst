@@ -347,6 +347,13 @@ minutes on a shared machine. The sections are these.
   and the reverse. Lane patterns and the announcement lead are drawn as in the
   random section.
 
+Two more sections run only when named with ``--sections``: ``sequences``
+holds the 16 sequences of four groups from design review S6, and ``misses``
+holds the two cases listed under Misses below. ``--check-routing`` checks
+that every value is written exactly once at its own bank, address and byte
+with its own value. ``--queue`` runs the queue variant of run 17 in place of
+the heads and spill stores.
+
 Results
 ~~~~~~~
 

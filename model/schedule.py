@@ -8,6 +8,8 @@ AGE_MAX = 15
 WAIT_LIMIT = 7
 SPILL = 4            # spill entries a stream
 APPENDS = 3          # spill entries a stream can take at one edge
+QUEUE_DEPTH = 7      # entries of a stream queue (queue variant with three arbitrating slots)
+QUEUE_APPENDS = 4    # queue entries a stream can take at one edge (queue variant)
 ROT_GAP = 2          # least banks from the old block's row 0 tail to the new block's row 0 head
 HOLD_HISTORY = 6     # a hold window needs ws_hold high for this many cycles, the current one included
 QM_CODE = {2: 0, 4: 1, 6: 2, 8: 3}
@@ -92,7 +94,7 @@ def virtual_tail(announce):
     return start + spacing - 1
 
 
-def rotation_gap(ncb):
+def rotation_gap(ncb, least=ROT_GAP):
     """Banks between the old block's row 0 tail and the new block's row 0 head.
 
     Rows past the wrap sit `shift` banks off the others, in both blocks, so the gap must not
@@ -101,10 +103,10 @@ def rotation_gap(ncb):
     near = set()
     for centre in (0, shift, -shift):
         near.update((centre + delta) & 31 for delta in (-1, 0, 1))
-    for gap in range(ROT_GAP, 32):
+    for gap in range(least, 32):
         if gap not in near:
             return gap
-    return ROT_GAP
+    return least
 
 
 def stream_of(qm_code, row, bank):
@@ -112,6 +114,15 @@ def stream_of(qm_code, row, bank):
         return 4 * row + (bank >> 3)
     if qm_code == 1:
         return 2 * row + ((bank >> 3) & 1)
+    return row
+
+
+def stream_by_word(qm_code, row, bank):
+    # consecutive words of a row alternate between its streams
+    if qm_code == 0:
+        return 4 * row + (bank & 3)
+    if qm_code == 1:
+        return 2 * row + (bank & 1)
     return row
 
 
@@ -219,18 +230,22 @@ class Word(Entry):
 class Schedule:
     """One head entry a stream slot, which arbitrates, and a spill store a stream behind the heads."""
 
-    def __init__(self, spill=SPILL, appends=APPENDS):
+    assign = staticmethod(stream_of)
+
+    def __init__(self, spill=SPILL, appends=APPENDS, least_gap=ROT_GAP):
         self.spill_size = spill
         self.appends = appends
+        self.least_gap = least_gap
         self.max_spill = 0
         self.max_appends = 0
+        self.merges = 0              # words merged into an entry made at an earlier edge
         self.heads = [[None] * COLUMNS for _ in range(STREAMS)]
         self.spill = [[] for _ in range(STREAMS)]
         self.rot = [0] * 4
         self.announced = Announce(0, 0, 0, 0, 0, 0, [0] * 8)   # first stage, as received
         self.ann_start_word = 0      # row 0 first word of the announced block, low bits
         self.ann_tail_word = 31      # row 0 last word of the announced block, low bits
-        self.ann_gap = ROT_GAP
+        self.ann_gap = least_gap
         self.tail_bank = 31          # bank of row 0's last word in the current block
         self.open = [0] * 4
         self.rmw_open = 0
@@ -297,7 +312,7 @@ class Schedule:
                     if word not in words:
                         bank = (word + rot) & 31
                         entry = Word(bank, (blk["buf"] << 4) | (word >> 5), blk["rmw"])
-                        entry.stream = stream_of(blk["qm"], row, bank)
+                        entry.stream = self.assign(blk["qm"], row, bank)
                         entry.set = run_set
                         words[word] = entry
                     entry = words[word]
@@ -351,10 +366,14 @@ class Schedule:
                    or any(self.open) or bool(self.rmw_open) or bool(self.hold)
                    or any(True for _ in self.entries()))
 
+    def granted_entry(self, stream, bank):
+        return self.heads[stream][bank & 7]
+
     def update(self, stream, granted, words, cycle):
-        """Edge update of one stream's heads and spill store."""
+        """Edge update of one stream's heads and spill store, granted being the banks it won."""
         heads = self.heads[stream]
         spill = self.spill[stream]
+        granted = {bank & 7 for bank in granted}
         for column in range(COLUMNS):
             if column in granted:
                 heads[column] = None
@@ -368,15 +387,18 @@ class Schedule:
             del spill[0]
         waiting = {entry.bank & 7 for entry in spill}
         youngest = spill[-1] if spill else None
+        fresh = {id(word) for word in words}
         appended = []
         for word in words:
             column = word.bank & 7
             head = heads[column]
             if word.set < 3 and head is not None and self.mergeable(head, word):
+                self.merges += id(head) not in fresh
                 self.merge(head, word)
             elif word.set < 3 and head is None and column not in waiting:
                 heads[column] = word
             elif youngest is not None and youngest.bank & 7 == column and self.mergeable(youngest, word):
+                self.merges += 1
                 self.merge(youngest, word)
             else:
                 appended.append(word)
@@ -402,7 +424,7 @@ class Schedule:
         writes = []
         for bank, stream in enumerate(grants):
             if stream is not None:
-                writes.append((bank, self.heads[stream][bank & 7]))
+                writes.append((bank, self.granted_entry(stream, bank)))
 
         pending = list(self.open)
         any_entry = False
@@ -428,7 +450,7 @@ class Schedule:
         granted = [set() for _ in range(STREAMS)]
         for bank, stream in enumerate(grants):
             if stream is not None:
-                granted[stream].add(bank & 7)
+                granted[stream].add(bank)
         for stream in range(STREAMS):
             self.update(stream, granted[stream], words[stream], cycle)
 
@@ -445,7 +467,7 @@ class Schedule:
         # announcement in two register stages
         self.ann_start_word = (self.announced.row_start[0] >> 3) & 31
         self.ann_tail_word = (virtual_tail(self.announced) >> 3) & 31
-        self.ann_gap = rotation_gap(self.announced.ncb)
+        self.ann_gap = rotation_gap(self.announced.ncb, self.least_gap)
         if announce is not None:
             self.announced = announce
         toggle = announce.serial & 1 if announce is not None else self.toggle_seen
@@ -455,6 +477,127 @@ class Schedule:
         self.hold_history = ((self.hold_history << 1) | ws_hold) & ((1 << (HOLD_HISTORY - 1)) - 1)
         self.hold = hold_next
         return writes, ws_hold, pending
+
+
+# QUEUE VARIANT
+
+class QueueSchedule(Schedule):
+    """One queue of words a stream in age order, whose oldest entries alone arbitrate.
+
+    A beat's words of a stream go to the tail in run order, and a word merges into the tail
+    where the tail holds its word. With merge "after_grant" the tail must survive this cycle's
+    grant, and with "behind_head" it must not be an arbitrating entry at all. heads sets the
+    arbitrating entries. With ring, the queue is a ring of slots from the head pointer, the first
+    heads slots arbitrate, a granted slot behind the head stays empty until the head passes it,
+    and a word of the granted tail's word refills its slot. Without ring, the oldest heads
+    entries arbitrate and a granted entry leaves at once.
+
+    remainders gives each stream that many entries beside the queue, which arbitrate too. The
+    rest of a word whose entry was granted at the same edge takes a free one of them, so that it
+    does not hold up the words behind it in the queue."""
+
+    def __init__(self, depth=QUEUE_DEPTH, appends=QUEUE_APPENDS, merge="after_grant", assign=stream_of,
+                 heads=1, ring=True, remainders=0, least_gap=ROT_GAP):
+        super().__init__(0, appends, least_gap)
+        assert merge in ("behind_head", "after_grant")
+        self.depth = depth
+        self.merge_rule = merge
+        self.assign = assign
+        self.head_count = heads
+        self.ring = ring
+        self.remainder_count = remainders
+        self.queues = [[] for _ in range(STREAMS)]     # empty ring slots are None
+        self.rests = [[] for _ in range(STREAMS)]
+        self.chosen = [None] * BANKS
+        self.max_queue = 0
+        self.max_rests = 0
+
+    def entries(self):
+        for queue, rests in zip(self.queues, self.rests):
+            yield from (entry for entry in queue if entry is not None)
+            yield from rests
+
+    def arbitrating(self, queue):
+        if self.ring:
+            return [entry for entry in queue[:self.head_count] if entry is not None]
+        return queue[:self.head_count]
+
+    def arbitrate(self, ready):
+        self.chosen = [None] * BANKS
+        for stream, queue in enumerate(self.queues):
+            offered = {}
+            for entry in self.arbitrating(queue) + self.rests[stream]:
+                # a younger entry waits behind an older one of its bank
+                other = offered.get(entry.bank)
+                if other is None or entry.age > other.age:
+                    offered[entry.bank] = entry
+            for bank, entry in offered.items():
+                if not ready[bank]:
+                    continue
+                current = self.chosen[bank]
+                if current is None or self.priority(entry) > self.priority(current[1]) \
+                        or self.priority(entry) == self.priority(current[1]) and stream < current[0]:
+                    self.chosen[bank] = (stream, entry)
+        return [None if item is None else item[0] for item in self.chosen]
+
+    def granted_entry(self, stream, bank):
+        return self.chosen[bank][1]
+
+    def update(self, stream, granted, words, cycle):
+        """Edge update of one stream's queue, granted being the banks it won."""
+        queue = self.queues[stream]
+        rests = self.rests[stream]
+        tail = queue[-1] if queue else None
+        arbitrating = self.arbitrating(queue)
+        taken = [self.chosen[bank][1] for bank in granted]
+        queue[:] = [None if any(item is entry for entry in taken) else item for item in queue]
+        if not self.ring:
+            queue[:] = [item for item in queue if item is not None]
+        rests[:] = [item for item in rests if not any(item is entry for entry in taken)]
+        for entry in queue + rests:
+            if entry is not None:
+                entry.age = min(entry.age + 1, AGE_MAX)
+
+        tail_taken = tail is not None and any(tail is entry for entry in taken)
+        if tail is None:
+            target = None
+        elif self.merge_rule == "behind_head":
+            target = None if any(tail is entry for entry in arbitrating) else tail
+        else:
+            target = None if tail_taken else tail
+
+        appended = 0
+        for word in words:
+            rest = next((entry for entry in rests if self.mergeable(entry, word)), None)
+            if target is not None and self.mergeable(target, word):
+                self.merges += target is tail
+                self.merge(target, word)
+            elif rest is not None:
+                self.merges += 1
+                self.merge(rest, word)
+            elif tail_taken and word.key() == tail.key() and len(rests) < self.remainder_count:
+                rests.append(word)
+            elif self.ring and tail_taken and queue and queue[-1] is None and word.key() == tail.key():
+                # the granted tail's slot takes the rest of its word
+                queue[-1] = word
+                target = word
+            else:
+                queue.append(word)
+                appended += 1
+                target = word
+            tail_taken = False
+        while queue and queue[0] is None:
+            del queue[0]
+
+        self.max_appends = max(self.max_appends, appended)
+        if appended > self.appends:
+            self.errors.append(("appends", cycle, stream))
+        self.max_queue = max(self.max_queue, len(queue))
+        self.max_rests = max(self.max_rests, len(rests))
+        self.max_spill = self.max_queue
+        if len(queue) > self.depth:
+            self.errors.append(("overflow", cycle, stream))
+            del queue[self.depth:]
 
 
 # SIMULATION
@@ -468,6 +611,7 @@ class Result:
     max_latency: int = 0
     max_spill: int = 0
     max_appends: int = 0
+    merges: int = 0
     hold_cycles: int = 0
     errors: list = field(default_factory=list)
     late: list = field(default_factory=list)
@@ -481,14 +625,16 @@ class Result:
 
 
 def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, keep_writes=False,
-        cycle_limit=200000, lanes=32, trace=None, spill=SPILL, appends=APPENDS):
-    """Drive the schedule from a source, with in_valid held high."""
+        cycle_limit=200000, lanes=32, trace=None, spill=SPILL, appends=APPENDS, make_schedule=None):
+    """Drive the schedule from a source, with in_valid held high.
+
+    make_schedule, where given, returns the scheduler in place of Schedule(spill, appends)."""
     if lane_pattern is None:
         full = (1 << lanes) - 1
         lane_pattern = lambda index: full
     rng = random.Random(seed)
     source = Source(groups, lane_pattern, lanes)
-    schedule = Schedule(spill, appends)
+    schedule = make_schedule() if make_schedule is not None else Schedule(spill, appends)
     result = Result()
 
     # buffers: lowest clean, taken at the first value, freed at once after the last commit
@@ -613,6 +759,7 @@ def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, ke
     result.errors.extend(schedule.errors)
     result.max_spill = schedule.max_spill
     result.max_appends = schedule.max_appends
+    result.merges = schedule.merges
     return result
 
 

@@ -1,4 +1,5 @@
 import argparse
+import functools
 import json
 import multiprocessing
 import random
@@ -14,6 +15,11 @@ QMS = (2, 4, 6, 8)
 LIFTING = sorted({a * 2 ** j for a in (2, 3, 5, 7, 9, 11, 13, 15) for j in range(8) if a * 2 ** j <= 384})
 FULL = (1 << 32) - 1
 REVIEW_DRAWS = 200     # ready seeds of the design review S9 case in the mixed section
+MISSES = (("random", 1007752), ("mixed", 1700631))    # cases over the wait limit on the present schedule
+
+# scheduler of the worker processes: None for the present one, else the queue variant's options
+QUEUE = None
+CHECK_ROUTING = False
 
 
 def full_buffers():
@@ -194,7 +200,58 @@ def mixed_case(seed):
     return groups, pattern, lead, kind
 
 
+def sequence_cases():
+    """Design review S6: four groups of two blocks of E 2048 back to back, with rv changing."""
+    cases = []
+    for fcount in (0, 128, 448, 832):
+        for order in ((1, 1, 1, 2), (1, 2, 1, 2), (0, 1, 2, 3), (2, 2, 2, 1)):
+            groups = [[block(1, 54, 3564, fcount, rv, 8, 2048)] * 2 for rv in order]
+            cases.append(("S6 F %d rv %s" % (fcount, ",".join(map(str, order))), groups, 32))
+    return cases
+
+
 # RUNS
+
+def configure(queue, check_routing):
+    global QUEUE, CHECK_ROUTING
+    QUEUE = queue
+    CHECK_ROUTING = check_routing
+
+
+def engine():
+    """Keyword arguments of model.run for the scheduler under study."""
+    options = dict(keep_writes=CHECK_ROUTING)
+    if QUEUE is None:
+        options.update(spill=16, appends=16)
+    else:
+        settings = dict(QUEUE)
+        if settings.get("assign") == "word":
+            settings["assign"] = model.stream_by_word
+        elif "assign" in settings:
+            settings["assign"] = model.stream_of
+        options["make_schedule"] = functools.partial(model.QueueSchedule, **settings)
+    return options
+
+
+def routing_faults(result):
+    """Values lost, written twice, or written at another bank, address or byte or with another value."""
+    seen = Counter()
+    misplaced = 0
+    for _, bank, addr, mask, data, _, ids in result.writes:
+        for index, k in ids:
+            seen[(index, k)] += 1
+            block = result.blocks[index]
+            position = block.position(k)
+            word = position >> 3
+            if (bank != (word + result.rotations[index]) & 31 or addr != (result.buffers[index] << 4) | (word >> 5)
+                    or not mask >> (position & 7) & 1
+                    or data[position & 7] != result.values_by_id[(index, k)] & 0xFF):
+                misplaced += 1
+    expected = sum(block.e for block in result.blocks)
+    lost = expected - len(seen)
+    duplicated = sum(count - 1 for count in seen.values())
+    return dict(lost=lost, duplicated=duplicated, misplaced=misplaced)
+
 
 def describe(groups):
     return [[(b.bg, b.zc, b.ncb, b.fcount, b.rv, b.qm, b.e) for b in group] for group in groups]
@@ -203,13 +260,13 @@ def describe(groups):
 def run_fixed(case):
     name, groups, first = case
     pattern = (lambda index: FULL if index else (1 << first) - 1)
-    result = model.run(groups, lane_pattern=pattern, spill=16, appends=16)
+    result = model.run(groups, lane_pattern=pattern, **engine())
     return summary(name, groups, result)
 
 
 def run_random(seed):
     groups, pattern, lead, style = random_case(seed)
-    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, spill=16, appends=16)
+    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, **engine())
     return summary("random %d" % seed, groups, result)
 
 
@@ -220,8 +277,8 @@ def ready_after_add(rng):
 
 def run_repetition(seed):
     groups, pattern, lead, style = random_case(seed, allow_repetition=True)
-    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, spill=16, appends=16,
-                       ready_model=ready_after_add, cycle_limit=400000)
+    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, ready_model=ready_after_add,
+                       cycle_limit=400000, **engine())
     return summary("repetition %d" % seed, groups, result)
 
 
@@ -236,37 +293,56 @@ def run_mixed(case):
         groups, pattern, lead = review_groups(), (lambda index: FULL), 2
     else:
         groups, pattern, lead, _ = mixed_case(seed)
-    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, spill=16, appends=16,
-                       ready_model=ready_after_add, cycle_limit=400000)
+    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, ready_model=ready_after_add,
+                       cycle_limit=400000, **engine())
     return summary("%s %d" % (kind, seed), groups, result)
+
+
+def run_named(case):
+    kind, seed = case
+    return run_random(seed) if kind == "random" else run_mixed(case)
 
 
 def summary(name, groups, result):
     repetition = any(b.rmw for group in groups for b in group)
     plain = not all(b.rmw for group in groups for b in group)
+    faults = routing_faults(result) if CHECK_ROUTING and not result.errors else {}
     return dict(name=name, groups=describe(groups), wait=result.max_wait, plain=plain, plain_wait=result.plain_wait,
                 latency=result.max_latency,
                 spill=result.max_spill, appends=result.max_appends, late=len(result.late), errors=[list(map(str, e)) for e in result.errors[:3]],
                 repetition=repetition, values=result.values, cycles=result.cycles, holds=result.hold_cycles,
+                merges=result.merges, faults=faults, late_values=[[list(vid), wait] for vid, wait in result.late[:4]],
                 rate=round(model.rate(result), 3))
 
 
-def report(title, results):
+def report(title, results, entries=model.SPILL, appends_limit=model.APPENDS):
     waits = Counter(r["plain_wait"] for r in results if r["plain"])
     spills = Counter(r["spill"] for r in results)
     appends = Counter(r["appends"] for r in results)
+    store = "spill entries" if QUEUE is None else "queue entries"
     print("%s: %d cases, %d values" % (title, len(results), sum(r["values"] for r in results)))
     print("  wait without repetition (cases by worst wait): %s" % dict(sorted(waits.items())))
-    print("  spill entries needed: %s" % dict(sorted(spills.items())))
-    print("  spill appends at one edge: %s" % dict(sorted(appends.items())))
+    print("  %s needed: %s" % (store, dict(sorted(spills.items()))))
+    print("  %s taken at one edge: %s" % (store, dict(sorted(appends.items()))))
+    print("  merges into older entries: %d" % sum(r["merges"] for r in results))
+    plain_holds = sum(1 for r in results if not r["repetition"] and r["holds"])
+    print("  cases without repetition that held the input: %d" % plain_holds)
+    if CHECK_ROUTING:
+        faults = Counter()
+        for r in results:
+            faults.update(r["faults"])
+        print("  values lost, duplicated, misplaced: %d, %d, %d"
+              % (faults["lost"], faults["duplicated"], faults["misplaced"]))
     failures = [r for r in results if r["errors"] or (r["plain"] and r["plain_wait"] > model.WAIT_LIMIT)
-                or r["spill"] > model.SPILL or r["appends"] > model.APPENDS]
+                or r["spill"] > entries or r["appends"] > appends_limit or any(r["faults"].values())
+                or (not r["repetition"] and r["holds"])]
     late = sum(r["late"] for r in results)
     if late:
         print("  values of blocks without repetition over the wait limit: %d" % late)
     print("  failing cases: %d" % len(failures))
     for r in failures[:12]:
-        print("   ", r["name"], r["groups"], "wait", r["plain_wait"], "spill", r["spill"], "appends", r["appends"], r["errors"])
+        print("   ", r["name"], r["groups"], "wait", r["plain_wait"], "entries", r["spill"], "appends", r["appends"],
+              "late", r["late"], r["late_values"], r["errors"], r["faults"])
     return failures
 
 
@@ -279,31 +355,69 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--skip-dense", action="store_true")
     parser.add_argument("--stride", type=int, default=1, help="take every n-th sweep and dense case")
+    parser.add_argument("--sections", default="listed,sweep,dense,random,repetition,mixed",
+                        help="comma-separated, from listed, sequences, misses, sweep, dense, random, repetition, mixed")
+    parser.add_argument("--queue", action="store_true", help="run the queue variant in place of heads and spill stores")
+    parser.add_argument("--depth", type=int, default=model.QUEUE_DEPTH, help="queue entries a stream (queue variant)")
+    parser.add_argument("--queue-appends", type=int, default=model.QUEUE_APPENDS,
+                        help="queue entries a stream takes at one edge (queue variant)")
+    parser.add_argument("--merge", choices=("after_grant", "behind_head"), default="after_grant")
+    parser.add_argument("--assign", choices=("quarter", "word"), default="quarter",
+                        help="streams of Qm 2 and 4 by bank quarter, as now, or by word")
+    parser.add_argument("--heads", type=int, default=1, help="arbitrating entries a queue")
+    parser.add_argument("--compact", action="store_true",
+                        help="the oldest entries arbitrate and a granted one leaves at once, in place of ring slots")
+    parser.add_argument("--remainders", type=int, default=0,
+                        help="entries beside each queue for the rest of a word granted at the same edge")
+    parser.add_argument("--gap", type=int, default=model.ROT_GAP, help="least rotation gap")
+    parser.add_argument("--check-routing", action="store_true",
+                        help="check that every value is written once at its bank, address and byte")
     parser.add_argument("--out")
     args = parser.parse_args()
 
+    # the search records needs against large stores and checks them against the chosen sizes
+    if args.queue:
+        queue = dict(depth=64, appends=64, merge=args.merge, assign=args.assign, heads=args.heads,
+                     ring=not args.compact, remainders=args.remainders, least_gap=args.gap)
+        entries, appends = args.depth, args.queue_appends
+    else:
+        queue = None
+        entries, appends = model.SPILL, model.APPENDS
+        if args.gap != model.ROT_GAP:
+            parser.error("--gap needs --queue")
+    configure(queue, args.check_routing)
+
     started = time.time()
-    sections = [("listed", run_fixed, listed_cases()),
-                ("sweep", run_fixed, sweep_cases(args.seed)[::args.stride])]
-    if not args.skip_dense:
-        sections.append(("dense", run_fixed, dense_cases()[::args.stride]))
-    sections.append(("random", run_random, range(args.seed * 10 ** 6, args.seed * 10 ** 6 + args.random)))
-    sections.append(("repetition", run_repetition,
-                     range(args.seed * 10 ** 6 + 500000, args.seed * 10 ** 6 + 500000 + args.repetition)))
+    wanted = args.sections.split(",")
+    if args.skip_dense and "dense" in wanted:
+        wanted.remove("dense")
+    base = args.seed * 10 ** 6
     mixed = [("S9", seed) for seed in range(REVIEW_DRAWS)]
-    mixed += [("mixed", seed) for seed in range(args.seed * 10 ** 6 + 700000, args.seed * 10 ** 6 + 700000 + args.mixed)]
-    sections.append(("mixed", run_mixed, mixed))
+    mixed += [("mixed", seed) for seed in range(base + 700000, base + 700000 + args.mixed)]
+    known = dict(
+        listed=(run_fixed, listed_cases()),
+        sequences=(run_fixed, sequence_cases()),
+        misses=(run_named, list(MISSES)),
+        sweep=(run_fixed, sweep_cases(args.seed)[::args.stride]),
+        dense=(run_fixed, dense_cases()[::args.stride]) if "dense" in wanted else None,
+        random=(run_random, range(base, base + args.random)),
+        repetition=(run_repetition, range(base + 500000, base + 500000 + args.repetition)),
+        mixed=(run_mixed, mixed))
+    unknown = [title for title in wanted if title not in known]
+    if unknown:
+        parser.error("unknown sections: %s" % ", ".join(unknown))
+    sections = [(title,) + known[title] for title in wanted]
 
     results = {}
     failed = 0
-    with multiprocessing.Pool(args.workers) as pool:
+    with multiprocessing.Pool(args.workers, initializer=configure, initargs=(queue, args.check_routing)) as pool:
         for title, function, cases in sections:
-            chunk = 8 if title != "listed" else 1
+            chunk = 8 if title not in ("listed", "sequences", "misses") else 1
             results[title] = pool.map(function, cases, chunksize=chunk)
-            failed += len(report(title, results[title]))
+            failed += len(report(title, results[title], entries, appends))
             print("  elapsed %.0f s" % (time.time() - started), flush=True)
     if args.out:
-        Path(args.out).write_text(json.dumps(results))
+        Path(args.out).write_text(json.dumps(dict(options=vars(args), results=results)))
     return 1 if failed else 0
 
 

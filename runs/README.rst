@@ -146,3 +146,11 @@ through the macro rest on its typical-only view and are estimates.
      - not run
      - not routed
      - 34,540 cells and macros (161,945 cells at synthesis)
+   * - `17 <17_queue_schedule.rst>`_: one queue a write stream, in the schedule model
+     - model only
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - estimate only (4,568 stream flops against 7,624)

@@ -1,3 +1,4 @@
+import functools
 import random
 import sys
 from pathlib import Path
@@ -208,6 +209,65 @@ def test_pending_follows_last_commit():
     assert pending[last_write] == 1
     assert pending[last_write + 1] == 0
     assert not any(pending[last_write + 1:])
+
+
+# QUEUE VARIANT
+
+QUEUE_DEPTH = model.QUEUE_DEPTH
+
+
+def queue_schedule(depth=QUEUE_DEPTH, heads=3):
+    return functools.partial(model.QueueSchedule, depth=depth, assign=model.stream_by_word, heads=heads)
+
+
+@pytest.mark.parametrize("case", search.listed_cases(), ids=lambda case: case[0])
+def test_queue_listed_case_meets_bound(case):
+    name, groups, first = case
+    result = model.run(groups, lane_pattern=first_lanes(first), keep_writes=True, make_schedule=queue_schedule())
+    assert result.errors == []
+    assert result.max_wait <= model.WAIT_LIMIT
+    assert result.max_latency <= 14
+    assert result.max_spill <= QUEUE_DEPTH
+    assert result.max_appends <= model.QUEUE_APPENDS
+    assert result.hold_cycles == 0
+    check_routing(result)
+
+
+@pytest.mark.parametrize("seed", (0, 126))
+def test_queue_plain_words_before_adds(seed):
+    result = model.run(search.review_groups(), ready_model=search.ready_after_add, seed=seed, keep_writes=True,
+                       cycle_limit=400000, make_schedule=queue_schedule())
+    assert result.errors == []
+    assert result.plain_wait <= model.WAIT_LIMIT
+    check_routing(result)
+
+
+def test_single_head_queue_waits_behind_its_head():
+    # R1 at E 2040: a one-byte rest of row 1's word on bank 26 waits behind all seven other rows,
+    # and the row's next words wait behind it
+    groups = [[model.Block(1, 44, 2904, 0, 1, 8, 2040)] * 2]
+    result = model.run(groups, make_schedule=queue_schedule(heads=1))
+    assert result.errors == []
+    assert result.plain_wait == 8
+    assert ((0, 105), 8) in result.late
+
+
+def test_shallow_queue_overflows():
+    groups = [[model.Block(1, 44, 2904, 0, 1, 8, 2048)] * 2]
+    result = model.run(groups, make_schedule=queue_schedule(depth=4))
+    assert any(error[0] == "overflow" for error in result.errors)
+
+
+def test_search_routing_check_catches_lost_value():
+    search.configure(None, True)
+    try:
+        result = model.run([[model.Block(1, 44, 2904, 0, 1, 8, 2048)] * 2], **search.engine())
+    finally:
+        search.configure(None, False)
+    assert search.routing_faults(result) == dict(lost=0, duplicated=0, misplaced=0)
+    del result.writes[100]
+    faults = search.routing_faults(result)
+    assert faults["lost"] > 0
 
 
 def test_search_slice():
