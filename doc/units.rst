@@ -11,9 +11,11 @@ used synchronously in their own domains.
 Each core unit takes ``clk``, its branch of the clock tree behind a branch
 gate, and ``clk_root`` where it has registers on the ungated root (the input
 register and ``in_ready``, the decoder request register and
-``dec_req_ready``). The top computes each branch enable from the units'
-activity outputs (``fe_busy``, ``ws_busy``, ``bank_busy``, ``rd_busy``) and
-forces every enable on during ``core_reset``. The bank terms (``ws_pending``,
+``dec_req_ready``). The write schedule also takes the front end's branch
+(``clk_front``) for the registers that load a beat's control at edge 4. The
+top computes each branch enable from the units' activity outputs
+(``fe_busy``, ``ws_busy``, ``bank_busy``, ``rd_busy``) and forces every
+enable on during ``core_reset``. The bank terms (``ws_pending``,
 the beat at edge 4, ``rq_valid``, ``clr_busy``, ``init_active`` and the
 group's ``bank_busy``) are registered next to each group of eight banks, so
 each of them rises a cycle before a bank edge is needed. Only ``rq_valid``,
@@ -42,13 +44,15 @@ Pipeline
        row of lane 0
      - ``rdm_front``
    * - 3
-     - descrambled values
+     - descrambled values, lane flags, row of lane 0 and block fields (control
+       to the schedule)
      - ``rdm_front``
    * - 4
-     - lane values and flags (front-end output)
-     - ``rdm_front``
+     - lane values and beat flags (front-end output), the schedule's row state
+       and the words decoded from the control
+     - ``rdm_front``, ``rdm_write_sched``
    * - 5
-     - word decode and merge into stream slots
+     - values into the planes and merge into stream slots
      - ``rdm_write_sched``
    * - 6+w
      - bank write register, after w cycles of arbitration wait
@@ -59,16 +63,57 @@ Pipeline
 
 The write latency is therefore 7 + w, and the schedule keeps w at 7 or less.
 
-Front end to write schedule (edge 4)
-------------------------------------
+Front end to write schedule (edges 3 and 4)
+-------------------------------------------
 
 One beat a cycle at most. Lane fields are arrays over ``LANES``. A beat holds
 values of at most two blocks, slot 0 for the earlier one and slot 1 for the
 later one. From edge 2 on, lane m holds the m-th value of the beat (rank
-order), so ``lane_valid`` and ``lane_slot`` are both thermometers, with the
-valid lanes from lane 0 up and the slot 1 lanes above those of slot 0.
+order), so ``early_lane_valid`` and ``early_lane_slot`` are both thermometers,
+with the valid lanes from lane 0 up and the slot 1 lanes above those of
+slot 0.
 
-.. list-table::
+The control of a beat comes from the front end's edge 3 registers, a cycle
+before its values, so that the schedule can decode it into words at edge 4.
+
+.. list-table:: Control at edge 3
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``early_valid``
+     - 1
+     - the fields below hold a beat
+   * - ``early_lane_valid[l]``
+     - 1
+     - lane l holds a value
+   * - ``early_lane_slot[l]``
+     - 1
+     - block slot of the value
+   * - ``early_first_row``
+     - 3
+     - de-interleaver row i of lane 0
+   * - ``early_blk_valid[s]``
+     - 1
+     - slot s holds values
+   * - ``early_blk_buf[s]``
+     - 2
+     - buffer of the block
+   * - ``early_qm``
+     - 2
+     - modulation code of the beat (0: Qm 2 .. 3: Qm 8)
+   * - ``early_blk_rmw[s]``
+     - 1
+     - the block repeats positions (E > Ncb - F)
+   * - ``early_blk_first[s]``
+     - 1
+     - the block's first value is in this beat
+
+The values and the flags of the beat at edge 4 follow a cycle later. The
+buffer control takes the flags as well.
+
+.. list-table:: Values and flags at edge 4
    :header-rows: 1
 
    * - signal
@@ -76,34 +121,13 @@ valid lanes from lane 0 up and the slot 1 lanes above those of slot 0.
      - meaning
    * - ``beat_valid``
      - 1
-     - the fields below hold a beat
-   * - ``lane_valid[l]``
-     - 1
-     - lane l holds a value
-   * - ``lane_slot[l]``
-     - 1
-     - block slot of the value
+     - ``early_valid`` of the cycle before
    * - ``lane_value[l]``
      - 8
      - descrambled value, two's complement
-   * - ``first_row``
-     - 3
-     - de-interleaver row i of lane 0
-   * - ``blk_valid[s]``
-     - 1
-     - slot s holds values
-   * - ``blk_buf[s]``
-     - 2
-     - buffer of the block
-   * - ``blk_qm[s]``
-     - 2
-     - modulation code (0: Qm 2 .. 3: Qm 8)
-   * - ``blk_rmw[s]``
-     - 1
-     - the block repeats positions (E > Ncb - F)
-   * - ``blk_first[s]``
-     - 1
-     - the block's first value is in this beat
+   * - ``blk_valid[s]``, ``blk_buf[s]``, ``blk_rmw[s]``, ``blk_first[s]``
+     - 1, 2, 1, 1
+     - the control fields of the cycle before
    * - ``blk_last[s]``
      - 1
      - the block's last value is in this beat
@@ -115,7 +139,10 @@ stays high until it does. With it come ``next_qm``, ``next_rmw``, ``next_len``
 ``next_row_start[i]`` (12 bits, the position of row i's first value, for
 i < Qm) and ``next_last_pos`` (12 bits, the position of the block's last
 value, index E-1). ``next_toggle`` flips at each load of these fields, so the
-schedule can stop its clock once it has taken an announcement.
+schedule can stop its clock once it has taken an announcement. The schedule
+loads the announcement into its first stage at the edge the first beat
+reaches edge 3 and decodes that beat from it in the next cycle, so the lead
+of two cycles is needed in full.
 
 The front end computes no position for a lane. The schedule finds each
 value's position from the rank order, the row of lane 0 and its own row state

@@ -2,17 +2,17 @@ Write schedule
 ==============
 
 The write schedule (``rdm_write_sched``) takes one beat a cycle from the front
-end at edge 4, packs its values into masked 64-bit word writes and hands each
-bank at most one word a cycle. Word ``w`` of buffer ``b`` goes to bank
-``(w + rot[b]) mod 32`` at address ``{b, w div 32}``, as the unit boundaries
-note fixes. The schedule has to keep every value's arbitration wait at 7
-cycles or less, so that a value accepted at edge t is committed by edge t+14,
-and it has to do so at 32 values a cycle without holding the input. We reach
-both, but for the listed misses, with eight write streams, a bank rotation
-chosen at each block boundary, one head entry a stream slot and a small spill
-store a stream. The cycle model in ``model/schedule.py`` is the reference for
-the RTL, cycle by cycle, and ``model/schedule_search.py`` runs it over the
-parameter space.
+end, its control at edge 3 and its values at edge 4. It packs the values into
+masked 64-bit word writes and hands each bank at most one word a cycle. Word
+``w`` of buffer ``b`` goes to bank ``(w + rot[b]) mod 32`` at address
+``{b, w div 32}``, as the unit boundaries note fixes. The schedule has to keep
+every value's arbitration wait at 7 cycles or less, so that a value accepted
+at edge t is committed by edge t+14, and it has to do so at 32 values a cycle
+without holding the input. We reach both, but for the listed misses, with
+eight write streams, a bank rotation chosen at each block boundary, one head
+entry a stream slot and a small spill store a stream. The cycle model in
+``model/schedule.py`` is the reference for the RTL, cycle by cycle, and
+``model/schedule_search.py`` runs it over the parameter space.
 
 Streams and slots
 -----------------
@@ -51,7 +51,8 @@ repetition flag and an age, and a spill entry also its column. Each
 The values are descrambled 6-bit soft values, from -32 to +32, so bit 7 of
 ``lane_value`` repeats bit 6. The schedule keeps seven bits a byte, and the
 arbiter sign-extends them to ``wr_data``. An assertion checks bit 7 of every
-valid lane. A head's bytes outside its mask are 0, as are those of ``wr_data``.
+value that a run takes. A head's bytes outside its mask are 0, as are those of
+``wr_data``.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,18 @@ value, ``lane_valid`` is a thermometer, and the lanes of block slot 0 lie
 below those of block slot 1. A beat holds one group only, so both block slots
 have one Qm, and a block in slot 1 starts in the beat. Within a block slot the
 values of row i therefore sit Qm lanes apart. The decode (``rdm_ws_decode``)
-uses this in the cycle after edge 4.
+uses this in two cycles.
+
+The control of a beat (the lane thermometers, the row of lane 0 and the block
+fields) comes from the front end's edge 3 registers, a cycle ahead of its
+values. In the cycle before edge 4 the decode takes the steps below on the
+control and the row state alone, and registers at edge 4 every run's words
+(valid, column, key, mask and stream), its entries, its ring turn and the
+choice of slot and row behind each run. In the cycle after edge 4 only the
+values pass: they take the alignment and gather of step 1 with the registered
+amounts, are folded into each run's ring over its registered entries and
+turned onto the planes. The latency of every value and the cycle behaviour of
+the schedule are the same as with the whole decode after edge 4.
 
 1. Alignment. Slot 0's lanes move up by the row of lane 0 and slot 1's lanes
    move down to lane 0, so that row i of either slot sits at entries
@@ -123,6 +135,13 @@ where it has one. At each beat the block that will hold slot 0 next moves on
 by its values of each row in the beat, crossing at most two jumps. Only the
 thermometers, the row of lane 0 (``first_row``) and these registers then set
 the runs, the rotations and the word keys.
+
+The row state moves on at edge 4, with the control of the beat, a cycle before
+the beat's words reach the slots. The row registers, the jump lengths of the
+block in slot 0 and the decode's edge 4 registers are clocked by the front
+end's branch. The schedule's own branch follows ``ws_busy``, which covers the
+beat at edge 4 but not the one at edge 3, so it can still be stopped at the
+edge that loads them.
 
 Windows and sets
 ~~~~~~~~~~~~~~~~
@@ -239,6 +258,12 @@ so it uses the announcement of the cycle two before the block's first beat
 reaches edge 4. The unit boundaries note guarantees that lead. ``rot[b]`` and
 ``tail_bank`` are written at the edge after the first beat. After a core
 reset ``rot`` is 0 and ``tail_bank`` is 31.
+
+The decode needs the new rotation while the first beat is at edge 3, a cycle
+before the second stage holds it. It takes ``tail_bank + gap - start word``
+from the first stage, which that lead has loaded by then, and keeps the
+rotation of the block in slot 0 in a register of its own for the later beats.
+An assertion checks that this rotation equals the one written to ``rot``.
 
 We tried a gap of 1 with the row 0 tail taken as it is. That missed by one
 cycle (wait 8) between short and long blocks of one group, and by up to three
@@ -473,7 +498,11 @@ them and compares ``wr_*`` (data under the byte mask, where ``wr_valid`` is
 high), ``ws_hold``, ``ws_pending``, ``ws_busy`` and ``rot`` in every cycle, in
 one simulator run a lane count. The front-end lanes in the traces are in rank
 order, and the load toggle holds its level between announcements, as the front
-end holds it. Every set also holds the listed cases of the search, random
+end holds it. A trace gives every input of a cycle as the model sees it at
+edge 4, so the testbench reads one line ahead and drives the control of a beat
+(``early_*``) from the next cycle's line, as the front end presents it. The
+first line of a trace holds no beat, and the last reset cycle shows its
+control. Every set also holds the listed cases of the search, random
 case 1005055, the S9 case with 8 or 64 ready draws and the first 48 or 400
 cases of the mixed section. Every fourth random case may hold repetition
 blocks.
@@ -508,6 +537,12 @@ trace writer gave the load toggle as 0 between announcements, and four
 repetition traces then differed on ``ws_busy`` at an announcement after idle
 cycles. The RTL was right for the real front end, and the writer was
 corrected.
+
+With the control at edge 3, the quick set passed on all 643 traces (1 min 57 s
+with the trace writer) and the large set on all 5,775 (12 min 29 s). The
+testbench driving the control in the same cycle as the values differed on 40
+of 40 quick traces at 32 lanes. Runs with a rotation one bank off in the
+decode and with bit 7 of every value flipped each failed their assertion.
 
 The row state assertion compared lane 0's position from the front end with
 its row's next position. The front end no longer computes lane positions, so
@@ -631,22 +666,77 @@ arbiters take about 11,500 cells in their eight-way choice of 71 bits. Half the
 present size would need fewer entries or bytes, and the search's bounds and the
 cycle behaviour leave neither.
 
-Neither cycle comes near 620 ps by local changes. The latest path of the
-decode cycle runs from ``blk_qm`` through the gather, the runs and the windows
-to a stream's spill store at 2,626 ps, and 600 ps of it is the fan-out of
-``blk_qm``. The slot cycle reaches the spill store at 1,880 ps. The decode
-needs its lane counts a cycle earlier, and the slot cycle needs the merge and
-the append choice out of the path behind the grant.
+Neither cycle came near 620 ps by local changes. In the trial synthesis the
+latest path of the decode cycle ran from ``blk_qm`` through the gather, the
+runs and the windows to a stream's spill store at 2,626 ps, and 600 ps of it
+was the fan-out of ``blk_qm``. The slot cycle reached the spill store at
+1,880 ps.
 
-- The lane counts and the block fields (``blk_valid``, ``blk_first``,
-  ``blk_last``, ``blk_buf``, ``blk_rmw``, ``blk_qm``) and the row of lane 0
-  are needed at edge 3, one cycle before the beat, so that the runs, the
-  window choice and the word keys are registered at edge 4 and only the
-  values pass through the decode cycle. The front end holds these fields in
-  its stage 3 registers.
+The decode now takes the control of a beat at edge 3 and registers its words
+at edge 4 (Decode above). We synthesized and placed the whole design before
+(the RTL of 9a82bc5) and after that change, with four threads and otherwise
+the flow's own settings. The figures below come from those two runs. The run
+before gave the same cell count and worst slack as the CI rehearsal of
+9a82bc5. Placement reports the worst path for each endpoint, so the slot cycle
+stayed hidden before, behind the paths from the front end into the same spill
+stores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - cells at synthesis
+     - 161,945
+     - 166,240
+   * - registers
+     - 18,662
+     - 20,433
+   * - cells of the write schedule (streams, decode, rest)
+     - 99,022 (62,896, in the rest, 36,126)
+     - 103,278 (64,912, 9,609, 28,757)
+   * - worst slack, synthesis estimate
+     - -1,978 ps
+     - -1,063 ps
+   * - worst slack at placement
+     - -1,307 ps
+     - -727 ps
+   * - front end (edge 4) to the spill stores
+     - -1,307 ps
+     - -661 ps (values only)
+   * - decode registers to the spill stores
+     -
+     - -670 ps
+   * - front end (edge 3) to the decode registers
+     -
+     - -648 ps
+   * - front end to the row state
+     - -964 ps
+     - -572 ps
+   * - slot registers to the spill stores
+     - not reported
+     - -727 ps
+   * - area at placement
+     - 33,511 um2 (69%)
+     - 34,533 um2 (70%)
+
+The decode holds 1,835 registers for the words of the 18 runs with their
+streams, each run's entries and ring turn, and the steering of the values. The
+slot cycle now sets the clock. Its latest path runs from a head's age through
+the bank's grant, the head merge and the append order to a spill entry's data,
+and arrives at 1,380 ps. The decode cycle arrives at 1,331 ps, of which the
+value steering (alignment by the registered row of lane 0, gather, fold and
+ring turn) takes 860 ps and the buffers that carry a plane into its stream 280
+ps. The control cycle runs from the front end's ``first`` flag through the
+choice between the announced block and the row state, the run split, the
+window shift and the mask to a word's valid register, and arrives at 1,311 ps.
+These items are still open.
+
 - With registered control, the alignment, the gather and the rotation of one
-  window byte become one choice among the lanes of its row (at most
-  ``LANES/2 + 1``).
+  window byte could become one choice among the lanes of its row (at most
+  ``LANES/2 + 1``). The decode cycle keeps the three steps, with registered
+  amounts.
 - In the slot cycle the key compares no longer wait for the grant. The choice
   among their results, the append order and the spill store's shift do. A
   rule that takes a word into the spill store without regard to this cycle's

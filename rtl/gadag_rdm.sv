@@ -114,15 +114,22 @@ module gadag_rdm #(
   logic [7:0]   alloc_tag;
   logic [3:0]   alloc_index;
 
+  // FRONT END TO WRITE SCHEDULE (EDGE 3)
+  logic                    early_valid;
+  logic [LANES-1:0]        early_lane_valid;
+  logic [LANES-1:0]        early_lane_slot;
+  logic [2:0]              early_first_row;
+  logic [1:0]              early_blk_valid;
+  logic [1:0][1:0]         early_blk_buf;
+  logic [1:0]              early_qm;
+  logic [1:0]              early_blk_rmw;
+  logic [1:0]              early_blk_first;
+
   // FRONT END TO WRITE SCHEDULE (EDGE 4)
   logic                    beat_valid;
-  logic [LANES-1:0]        lane_valid;
-  logic [LANES-1:0]        lane_slot;
   logic [LANES-1:0][7:0]   lane_value;
-  logic [2:0]              first_row;
   logic [1:0]              blk_valid;
   logic [1:0][1:0]         blk_buf;
-  logic [1:0][1:0]         blk_qm;
   logic [1:0]              blk_rmw;
   logic [1:0]              blk_first;
   logic [1:0]              blk_last;
@@ -352,14 +359,19 @@ module gadag_rdm #(
     .desc_fs          (desc_fs),
     .desc_fcount      (desc_fcount),
     .desc_pop         (desc_pop),
+    .early_valid      (early_valid),
+    .early_lane_valid (early_lane_valid),
+    .early_lane_slot  (early_lane_slot),
+    .early_first_row  (early_first_row),
+    .early_blk_valid  (early_blk_valid),
+    .early_blk_buf    (early_blk_buf),
+    .early_qm         (early_qm),
+    .early_blk_rmw    (early_blk_rmw),
+    .early_blk_first  (early_blk_first),
     .beat_valid       (beat_valid),
-    .lane_valid       (lane_valid),
-    .lane_slot        (lane_slot),
     .lane_value       (lane_value),
-    .first_row        (first_row),
     .blk_valid        (blk_valid),
     .blk_buf          (blk_buf),
-    .blk_qm           (blk_qm),
     .blk_rmw          (blk_rmw),
     .blk_first        (blk_first),
     .blk_last         (blk_last),
@@ -381,15 +393,21 @@ module gadag_rdm #(
     .LANES (LANES)
   ) u_write_sched (
     .clk              (clk_sched),
+    .clk_front        (clk_front),
     .core_reset       (core_reset),
+    .early_valid      (early_valid),
+    .early_lane_valid (early_lane_valid),
+    .early_lane_slot  (early_lane_slot),
+    .early_first_row  (early_first_row),
+    .early_blk_valid  (early_blk_valid),
+    .early_blk_buf    (early_blk_buf),
+    .early_qm         (early_qm),
+    .early_blk_rmw    (early_blk_rmw),
+    .early_blk_first  (early_blk_first),
     .beat_valid       (beat_valid),
-    .lane_valid       (lane_valid),
-    .lane_slot        (lane_slot),
     .lane_value       (lane_value),
-    .first_row        (first_row),
     .blk_valid        (blk_valid),
     .blk_buf          (blk_buf),
-    .blk_qm           (blk_qm),
     .blk_rmw          (blk_rmw),
     .blk_first        (blk_first),
     .blk_last         (blk_last),

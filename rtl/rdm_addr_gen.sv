@@ -1,4 +1,4 @@
-// Lane values and flags, and the row of lane 0, from edge 2 to edge 4.
+// Lane values from edge 2 to edge 4, with their flags and the row of lane 0 at edge 3.
 module rdm_addr_gen #(
   parameter int LANES = 32
 ) (
@@ -12,11 +12,13 @@ module rdm_addr_gen #(
   input  logic [LANES-1:0]        s2_lane_flip,
   input  logic [2:0]              s2_first_row,
 
+  // edge 3
+  output logic [LANES-1:0]        early_lane_valid,
+  output logic [LANES-1:0]        early_lane_slot,
+  output logic [2:0]              early_first_row,
+
   // edge 4
-  output logic [LANES-1:0]        lane_valid,
-  output logic [LANES-1:0]        lane_slot,
-  output logic [LANES-1:0][7:0]   lane_value,
-  output logic [2:0]              first_row
+  output logic [LANES-1:0][7:0]   lane_value
 );
 
   // EDGE 3
@@ -42,19 +44,13 @@ module rdm_addr_gen #(
     s3_first_row <= s2_first_row;
   end
 
+  assign early_lane_valid = s3_lane_valid;
+  assign early_lane_slot  = s3_lane_slot;
+  assign early_first_row  = s3_first_row;
+
   // EDGE 4
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      lane_valid <= '0;
-    end else begin
-      lane_valid <= s3_lane_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lane_slot  <= s3_lane_slot;
     lane_value <= s3_lane_value;
-    first_row  <= s3_first_row;
   end
 
 endmodule

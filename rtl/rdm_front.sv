@@ -39,15 +39,22 @@ module rdm_front #(
   input  logic [12:0]             desc_fcount,
   output logic                    desc_pop,
 
-  // to the write schedule (edge 4)
+  // to the write schedule (edge 3)
+  output logic                    early_valid,
+  output logic [LANES-1:0]        early_lane_valid,
+  output logic [LANES-1:0]        early_lane_slot,
+  output logic [2:0]              early_first_row, // row i of lane 0
+  output logic [1:0]              early_blk_valid,
+  output logic [1:0][1:0]         early_blk_buf,
+  output logic [1:0]              early_qm,
+  output logic [1:0]              early_blk_rmw,
+  output logic [1:0]              early_blk_first,
+
+  // to the write schedule and buffer control (edge 4)
   output logic                    beat_valid,
-  output logic [LANES-1:0]        lane_valid,
-  output logic [LANES-1:0]        lane_slot,
   output logic [LANES-1:0][7:0]   lane_value,
-  output logic [2:0]              first_row,      // row i of lane 0
   output logic [1:0]              blk_valid,
   output logic [1:0][1:0]         blk_buf,
-  output logic [1:0][1:0]         blk_qm,
   output logic [1:0]              blk_rmw,
   output logic [1:0]              blk_first,
   output logic [1:0]              blk_last,
@@ -239,17 +246,17 @@ module rdm_front #(
   rdm_addr_gen #(
     .LANES (LANES)
   ) u_addr_gen (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .s2_lane_valid (s2_lane_valid),
-    .s2_lane_slot  (s2_lane_slot),
-    .s2_lane_soft  (s2_lane_soft),
-    .s2_lane_flip  (s2_lane_flip),
-    .s2_first_row  (s2_first_row),
-    .lane_valid    (lane_valid),
-    .lane_slot     (lane_slot),
-    .lane_value    (lane_value),
-    .first_row     (first_row)
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .s2_lane_valid    (s2_lane_valid),
+    .s2_lane_slot     (s2_lane_slot),
+    .s2_lane_soft     (s2_lane_soft),
+    .s2_lane_flip     (s2_lane_flip),
+    .s2_first_row     (s2_first_row),
+    .early_lane_valid (early_lane_valid),
+    .early_lane_slot  (early_lane_slot),
+    .early_first_row  (early_first_row),
+    .lane_value       (lane_value)
   );
 
   // BLOCK FIELDS AND ALLOCATION
@@ -276,7 +283,6 @@ module rdm_front #(
   logic            second;
   logic            first;
   logic            last;
-  logic [1:0]      qm;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -305,7 +311,13 @@ module rdm_front #(
   assign blk_valid = {second, beat_valid};
   assign blk_first = {second, first};
   assign blk_last  = {1'b0, last};
-  assign blk_qm    = {qm, qm};
+
+  assign early_valid     = s3_valid;
+  assign early_blk_valid = {s3_second, s3_valid};
+  assign early_blk_first = {s3_second, s3_first};
+  assign early_blk_buf   = s3_buf;
+  assign early_blk_rmw   = s3_blk_rmw;
+  assign early_qm        = s3_qm;
 
   always_ff @(posedge clk) begin
     if (alloc) begin
@@ -317,7 +329,6 @@ module rdm_front #(
     s3_qm      <= s2_qm;
     blk_buf    <= s3_buf;
     blk_rmw    <= s3_blk_rmw;
-    qm         <= s3_qm;
   end
 
   assign block_taken = s3_first | s3_second;
@@ -351,9 +362,9 @@ module rdm_front #(
   // LANE ORDER
   // Lanes hold the beat's values in rank order, slot 0 values below slot 1.
   always_ff @(posedge clk) begin
-    if (!core_reset && beat_valid) begin
-      assert ((lane_valid & (lane_valid + 1'b1)) == '0);
-      assert ((~lane_slot & (~lane_slot + 1'b1)) == '0);
+    if (!core_reset && early_valid) begin
+      assert ((early_lane_valid & (early_lane_valid + 1'b1)) == '0);
+      assert ((~early_lane_slot & (~early_lane_slot + 1'b1)) == '0);
     end
   end
 

@@ -5,17 +5,25 @@ module rdm_write_sched #(
   parameter int APPENDS = 3       // spill entries a stream takes at one edge
 ) (
   input  logic                    clk,
+  input  logic                    clk_front,       // front-end branch, for the registers of edge 4
   input  logic                    core_reset,
+
+  // FRONT END (EDGE 3)
+  input  logic                    early_valid,
+  input  logic [LANES-1:0]        early_lane_valid,
+  input  logic [LANES-1:0]        early_lane_slot,
+  input  logic [2:0]              early_first_row, // row i of lane 0
+  input  logic [1:0]              early_blk_valid,
+  input  logic [1:0][1:0]         early_blk_buf,
+  input  logic [1:0]              early_qm,
+  input  logic [1:0]              early_blk_rmw,
+  input  logic [1:0]              early_blk_first,
 
   // FRONT END (EDGE 4)
   input  logic                    beat_valid,
-  input  logic [LANES-1:0]        lane_valid,
-  input  logic [LANES-1:0]        lane_slot,
   input  logic [LANES-1:0][7:0]   lane_value,
-  input  logic [2:0]              first_row,       // row i of lane 0
   input  logic [1:0]              blk_valid,
   input  logic [1:0][1:0]         blk_buf,
-  input  logic [1:0][1:0]         blk_qm,
   input  logic [1:0]              blk_rmw,
   input  logic [1:0]              blk_first,
   input  logic [1:0]              blk_last,
@@ -132,6 +140,12 @@ module rdm_write_sched #(
 
   assign rot_new = tail_bank + announce_gap - announce_start;
 
+  // The decode needs the new block's rotation at edge 3, a cycle before rot_new holds it, so it
+  // takes the same sum from the first stage.
+  logic [4:0] rot_next;
+
+  assign rot_next = tail_bank + stage_gap - stage_start[7:3];
+
   // ANNOUNCED BLOCK
   // Row starts, jumps and row state of the announced block, for its first beat, and the jumps
   // of the block that holds slot 0 after that. Jump 0 is the filler skip and jump 1 the wrap. A
@@ -180,8 +194,8 @@ module rdm_write_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && |(blk_valid & blk_first)) begin
+  always_ff @(posedge clk_front) begin
+    if (early_valid && |(early_blk_valid & early_blk_first)) begin
       current_length  <= stage_length;
       current_both    <= stage_both;
       current_jump_to <= stage_jump_to;
@@ -190,7 +204,8 @@ module rdm_write_sched #(
 
   // ROW STATE
   // Each row of the block in slot 0 keeps its next position and its distance to the next jump,
-  // so the runs and rotations of a beat come from registers.
+  // so the runs and rotations of a beat come from registers. The state moves on with the beat at
+  // edge 3, on the front end's branch, since the schedule's own branch may still be stopped then.
   logic [7:0][11:0]      row_next;
   logic [7:0]            row_next_wrap;
   logic [7:0][12:0]      row_next_distance;
@@ -208,11 +223,11 @@ module rdm_write_sched #(
   endfunction
 
   always_comb begin
-    row_pos[0]      = blk_first[0] ? stage_row_start : row_next;
-    row_wrap[0]     = blk_first[0] ? stage_row_wrap : row_next_wrap;
-    row_distance[0] = blk_first[0] ? stage_row_distance : row_next_distance;
-    row_length[0]   = blk_first[0] ? stage_length : current_length;
-    row_both[0]     = blk_first[0] ? stage_both : current_both;
+    row_pos[0]      = early_blk_first[0] ? stage_row_start : row_next;
+    row_wrap[0]     = early_blk_first[0] ? stage_row_wrap : row_next_wrap;
+    row_distance[0] = early_blk_first[0] ? stage_row_distance : row_next_distance;
+    row_length[0]   = early_blk_first[0] ? stage_length : current_length;
+    row_both[0]     = early_blk_first[0] ? stage_both : current_both;
     row_pos[1]      = stage_row_start;
     row_wrap[1]     = stage_row_wrap;
     row_distance[1] = stage_row_distance;
@@ -230,11 +245,11 @@ module rdm_write_sched #(
   logic             state_slot;
   logic [1:0][11:0] state_jump_to;
 
-  assign state_slot    = blk_valid[1];
-  assign state_jump_to = (state_slot || blk_first[0]) ? stage_jump_to : current_jump_to;
+  assign state_slot    = early_blk_valid[1];
+  assign state_jump_to = (state_slot || early_blk_first[0]) ? stage_jump_to : current_jump_to;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
+  always_ff @(posedge clk_front) begin
+    if (early_valid) begin
       for (int i = 0; i < 8; i++) begin
         logic [12:0] count;
         logic [12:0] distance;
@@ -268,9 +283,9 @@ module rdm_write_sched #(
   localparam int WORDS  = (LANES / 2 + 14) / 8;
   localparam int PLANES = (WORDS > 3) ? 4 : 2;
 
-  logic [1:0][4:0]                         blk_rot;
+  logic [1:0][4:0]                         early_rot;
+  logic [4:0]                              block_rot;      // of the block in slot 0 from the next beat on
   logic [1:0][1:0][11:0]                   jump_to;
-  logic [LANES-1:0][6:0]                   lane_low;
   logic [7:0][1:0][PLANES-1:0][7:0][6:0]   own_plane;
   logic [7:0][1:0]                         own_rmw;
   logic [7:0][1:0][WORDS-1:0]              own_valid;
@@ -295,17 +310,15 @@ module rdm_write_sched #(
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      blk_rot[s] = blk_first[s] ? rot_new : rot[blk_buf[s]];
+      early_rot[s] = early_blk_first[s] ? rot_next : block_rot;
     end
     jump_to[1] = stage_jump_to;
-    jump_to[0] = blk_first[0] ? stage_jump_to : current_jump_to;
+    jump_to[0] = early_blk_first[0] ? stage_jump_to : current_jump_to;
   end
 
-  // The front end's values are descrambled 6-bit soft values, so bit 7 repeats bit 6 and the
-  // schedule carries seven bits. The banks get the byte back by sign extension.
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_low[l] = lane_value[l][6:0];
+  always_ff @(posedge clk_front) begin
+    if (early_valid && |(early_blk_valid & early_blk_first)) begin
+      block_rot <= rot_next;
     end
   end
 
@@ -314,42 +327,43 @@ module rdm_write_sched #(
     .WORDS  (WORDS),
     .PLANES (PLANES)
   ) u_decode (
-    .beat_valid    (beat_valid),
-    .lane_valid    (lane_valid),
-    .lane_slot     (lane_slot),
-    .lane_value    (lane_low),
-    .first_row     (first_row),
-    .blk_buf       (blk_buf),
-    .blk_qm        (blk_qm[0]),
-    .blk_rmw       (blk_rmw),
-    .blk_rot       (blk_rot),
-    .row_pos       (row_pos),
-    .row_first     (row_first),
-    .row_second    (row_second),
-    .row_wrap      (row_wrap),
-    .jump_to       (jump_to),
-    .row_count     (row_count),
-    .own_plane     (own_plane),
-    .own_rmw       (own_rmw),
-    .own_valid     (own_valid),
-    .own_column    (own_column),
-    .own_key       (own_key),
-    .own_mask      (own_mask),
+    .clk                (clk_front),
+    .beat_valid         (early_valid),
+    .lane_valid         (early_lane_valid),
+    .lane_slot          (early_lane_slot),
+    .first_row          (early_first_row),
+    .blk_buf            (early_blk_buf),
+    .blk_qm             (early_qm),
+    .blk_rmw            (early_blk_rmw),
+    .blk_rot            (early_rot),
+    .row_pos            (row_pos),
+    .row_first          (row_first),
+    .row_second         (row_second),
+    .row_wrap           (row_wrap),
+    .jump_to            (jump_to),
+    .row_count          (row_count),
+    .lane_value         (lane_value),
+    .own_plane          (own_plane),
+    .own_rmw            (own_rmw),
+    .own_valid          (own_valid),
+    .own_column         (own_column),
+    .own_key            (own_key),
+    .own_mask           (own_mask),
     .own_turn           (own_turn),
     .own_column_valid   (own_column_valid),
     .own_column_key     (own_column_key),
     .own_column_mask    (own_column_mask),
-    .shared_plane  (shared_plane),
-    .shared_rmw    (shared_rmw),
-    .third_turn    (third_turn),
-    .shared_valid  (shared_valid),
-    .shared_column (shared_column),
-    .shared_key    (shared_key),
-    .shared_mask   (shared_mask),
+    .shared_plane       (shared_plane),
+    .shared_rmw         (shared_rmw),
+    .third_turn         (third_turn),
+    .shared_valid       (shared_valid),
+    .shared_column      (shared_column),
+    .shared_key         (shared_key),
+    .shared_mask        (shared_mask),
     .third_column_valid (third_column_valid),
     .third_column_key   (third_column_key),
     .third_column_mask  (third_column_mask),
-    .extra_run     (extra_run)
+    .extra_run          (extra_run)
   );
 
   // STREAMS
@@ -563,10 +577,16 @@ module rdm_write_sched #(
     if (!core_reset) begin
       assert (overflow == '0);
       assert (!extra_run);
-      for (int l = 0; l < LANES; l++) begin
-        if (beat_valid && lane_valid[l]) begin
-          assert (lane_value[l][7] == lane_value[l][6]);
-        end
+    end
+  end
+
+  // The decode's rotation of a beat, taken a cycle early, is the one written to rot.
+  always_ff @(posedge clk) begin
+    if (!core_reset && beat_valid && blk_valid[0]) begin
+      if (|(blk_valid & blk_first)) begin
+        assert (block_rot == rot_new);
+      end else begin
+        assert (block_rot == rot[blk_buf[0]]);
       end
     end
   end
@@ -574,7 +594,7 @@ module rdm_write_sched #(
   // Rows and runs come from the rank order and the jumps, so these fields are not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_fields;
-  assign unused_fields = ^{next_qm, next_len, next_ncb[2:0], blk_qm[1], filler_end[12],
+  assign unused_fields = ^{next_qm, next_len, next_ncb[2:0], filler_end[12],
                            stage_start[11:8], stage_start[2:0], stage_nprime[12:8], virtual_tail[2:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -13,30 +13,36 @@ module schedule_trace_tb #(
   always #0.357 clk = ~clk;
 
   // SCHEDULE INPUTS
+  // A trace line holds a cycle's inputs as the model sees them, all at edge 4. The control of a
+  // beat is driven a cycle ahead of its values, as the front end presents it, from the next line.
+  typedef struct {
+    logic                   beat_valid;
+    logic [LANES-1:0]       lane_valid;
+    logic [LANES-1:0]       lane_slot;
+    logic [LANES-1:0][7:0]  lane_value;
+    logic [2:0]             first_row;
+    logic [1:0]             blk_valid;
+    logic [1:0][1:0]        blk_buf;
+    logic [1:0][1:0]        blk_qm;
+    logic [1:0]             blk_rmw;
+    logic [1:0]             blk_first;
+    logic [1:0]             blk_last;
+    logic                   next_valid;
+    logic [1:0]             next_qm;
+    logic                   next_rmw;
+    logic [15:0]            next_len;
+    logic [12:0]            next_ncb;
+    logic [12:0]            next_fs;
+    logic [12:0]            next_fcount;
+    logic [7:0][11:0]       next_row_start;
+    logic                   next_toggle;
+    logic [31:0]            wr_ready;
+  } inputs_t;
+
+  inputs_t now;                    // this cycle's line
+  inputs_t ahead;                  // the next cycle's line
+
   logic                    core_reset = 1'b1;
-  logic                    beat_valid;
-  logic [LANES-1:0]        lane_valid;
-  logic [LANES-1:0]        lane_slot;
-  logic [LANES-1:0][11:0]  lane_pos;
-  logic [LANES-1:0][7:0]   lane_value;
-  logic [LANES-1:0][2:0]   lane_row;
-  logic [LANES-1:0][3:0]   lane_col_low;
-  logic [1:0]              blk_valid;
-  logic [1:0][1:0]         blk_buf;
-  logic [1:0][1:0]         blk_qm;
-  logic [1:0]              blk_rmw;
-  logic [1:0]              blk_first;
-  logic [1:0]              blk_last;
-  logic                    next_valid;
-  logic [1:0]              next_qm;
-  logic                    next_rmw;
-  logic [15:0]             next_len;
-  logic [12:0]             next_ncb;
-  logic [12:0]             next_fs;
-  logic [12:0]             next_fcount;
-  logic [7:0][11:0]        next_row_start;
-  logic                    next_toggle;
-  logic [31:0]             wr_ready;
 
   // SCHEDULE OUTPUTS
   logic                    ws_hold;
@@ -53,39 +59,45 @@ module schedule_trace_tb #(
   rdm_write_sched #(
     .LANES (LANES)
   ) dut (
-    .clk            (clk),
-    .core_reset     (core_reset),
-    .beat_valid     (beat_valid),
-    .lane_valid     (lane_valid),
-    .lane_slot      (lane_slot),
-    .lane_value     (lane_value),
-    .first_row      (lane_row[0]),
-    .blk_valid      (blk_valid),
-    .blk_buf        (blk_buf),
-    .blk_qm         (blk_qm),
-    .blk_rmw        (blk_rmw),
-    .blk_first      (blk_first),
-    .blk_last       (blk_last),
-    .next_valid     (next_valid),
-    .next_qm        (next_qm),
-    .next_rmw       (next_rmw),
-    .next_len       (next_len),
-    .next_ncb       (next_ncb),
-    .next_fs        (next_fs),
-    .next_fcount    (next_fcount),
-    .next_row_start (next_row_start),
-    .next_toggle    (next_toggle),
-    .ws_hold        (ws_hold),
-    .wr_valid       (wr_valid),
-    .wr_addr        (wr_addr),
-    .wr_byte_en     (wr_byte_en),
-    .wr_data        (wr_data),
-    .wr_rmw         (wr_rmw),
-    .wr_buf         (wr_buf),
-    .wr_ready       (wr_ready),
-    .rot            (rot),
-    .ws_pending     (ws_pending),
-    .ws_busy        (ws_busy)
+    .clk              (clk),
+    .clk_front        (clk),
+    .core_reset       (core_reset),
+    .early_valid      (ahead.beat_valid),
+    .early_lane_valid (ahead.lane_valid),
+    .early_lane_slot  (ahead.lane_slot),
+    .early_first_row  (ahead.first_row),
+    .early_blk_valid  (ahead.blk_valid),
+    .early_blk_buf    (ahead.blk_buf),
+    .early_qm         (ahead.blk_qm[0]),
+    .early_blk_rmw    (ahead.blk_rmw),
+    .early_blk_first  (ahead.blk_first),
+    .beat_valid       (now.beat_valid),
+    .lane_value       (now.lane_value),
+    .blk_valid        (now.blk_valid),
+    .blk_buf          (now.blk_buf),
+    .blk_rmw          (now.blk_rmw),
+    .blk_first        (now.blk_first),
+    .blk_last         (now.blk_last),
+    .next_valid       (now.next_valid),
+    .next_qm          (now.next_qm),
+    .next_rmw         (now.next_rmw),
+    .next_len         (now.next_len),
+    .next_ncb         (now.next_ncb),
+    .next_fs          (now.next_fs),
+    .next_fcount      (now.next_fcount),
+    .next_row_start   (now.next_row_start),
+    .next_toggle      (now.next_toggle),
+    .ws_hold          (ws_hold),
+    .wr_valid         (wr_valid),
+    .wr_addr          (wr_addr),
+    .wr_byte_en       (wr_byte_en),
+    .wr_data          (wr_data),
+    .wr_rmw           (wr_rmw),
+    .wr_buf           (wr_buf),
+    .wr_ready         (now.wr_ready),
+    .rot              (rot),
+    .ws_pending       (ws_pending),
+    .ws_busy          (ws_busy)
   );
 
   // TRACE READING
@@ -112,66 +124,56 @@ module schedule_trace_tb #(
     end
   endtask
 
-  task automatic idle_inputs();
-    beat_valid     = 1'b0;
-    lane_valid     = '0;
-    lane_slot      = '0;
-    lane_pos       = '0;
-    lane_value     = '0;
-    lane_row       = '0;
-    lane_col_low   = '0;
-    blk_valid      = '0;
-    blk_buf        = '0;
-    blk_qm         = '0;
-    blk_rmw        = '0;
-    blk_first      = '0;
-    blk_last       = '0;
-    next_valid     = 1'b0;
-    next_qm        = '0;
-    next_rmw       = 1'b0;
-    next_len       = '0;
-    next_ncb       = '0;
-    next_fs        = '0;
-    next_fcount    = '0;
-    next_row_start = '0;
-    next_toggle    = 1'b0;
-    wr_ready       = '1;
-  endtask
+  function automatic inputs_t idle_inputs();
+    inputs_t idle;
 
-  task automatic drive_inputs();
+    idle          = '{default: '0};
+    idle.wr_ready = '1;
+    return idle;
+  endfunction
+
+  // The traces carry every lane's position, row and column, of which only the row of lane 0 is
+  // used.
+  function automatic inputs_t read_inputs();
+    inputs_t line;
 
     expect_tag("I");
-    beat_valid = 1'(field("beat_valid"));
+    line.beat_valid = 1'(field("beat_valid"));
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_valid[lane]   = 1'(field("lane_valid"));
-      lane_slot[lane]    = 1'(field("lane_slot"));
-      lane_pos[lane]     = 12'(field("lane_pos"));
-      lane_value[lane]   = 8'(field("lane_value"));
-      lane_row[lane]     = 3'(field("lane_row"));
-      lane_col_low[lane] = 4'(field("lane_col_low"));
+      logic [2:0] row;
+
+      line.lane_valid[lane] = 1'(field("lane_valid"));
+      line.lane_slot[lane]  = 1'(field("lane_slot"));
+      void'(field("lane_pos"));
+      line.lane_value[lane] = 8'(field("lane_value"));
+      row = 3'(field("lane_row"));
+      void'(field("lane_col_low"));
+      if (lane == 0) begin
+        line.first_row = row;
+      end
     end
     for (int slot = 0; slot < 2; slot++) begin
-      blk_valid[slot] = 1'(field("blk_valid"));
-      blk_buf[slot]   = 2'(field("blk_buf"));
-      blk_qm[slot]    = 2'(field("blk_qm"));
-      blk_rmw[slot]   = 1'(field("blk_rmw"));
-      blk_first[slot] = 1'(field("blk_first"));
-      blk_last[slot]  = 1'(field("blk_last"));
+      line.blk_valid[slot] = 1'(field("blk_valid"));
+      line.blk_buf[slot]   = 2'(field("blk_buf"));
+      line.blk_qm[slot]    = 2'(field("blk_qm"));
+      line.blk_rmw[slot]   = 1'(field("blk_rmw"));
+      line.blk_first[slot] = 1'(field("blk_first"));
+      line.blk_last[slot]  = 1'(field("blk_last"));
     end
-    next_valid  = 1'(field("next_valid"));
-    next_qm     = 2'(field("next_qm"));
-    next_rmw    = 1'(field("next_rmw"));
-    next_len    = 16'(field("next_len"));
-    next_ncb    = 13'(field("next_ncb"));
-    next_fs     = 13'(field("next_fs"));
-    next_fcount = 13'(field("next_fcount"));
+    line.next_valid  = 1'(field("next_valid"));
+    line.next_qm     = 2'(field("next_qm"));
+    line.next_rmw    = 1'(field("next_rmw"));
+    line.next_len    = 16'(field("next_len"));
+    line.next_ncb    = 13'(field("next_ncb"));
+    line.next_fs     = 13'(field("next_fs"));
+    line.next_fcount = 13'(field("next_fcount"));
     for (int row = 0; row < 8; row++) begin
-      next_row_start[row] = 12'(field("next_row_start"));
+      line.next_row_start[row] = 12'(field("next_row_start"));
     end
-
-    next_toggle = 1'(field("next_toggle"));
-    wr_ready = 32'(field("wr_ready"));
-  endtask
+    line.next_toggle = 1'(field("next_toggle"));
+    line.wr_ready    = 32'(field("wr_ready"));
+    return line;
+  endfunction
 
   // COMPARISON
   // Only the first difference of a cycle is kept, and the trace stops there.
@@ -187,63 +189,79 @@ module schedule_trace_tb #(
     end
   endtask
 
-  task automatic compare_outputs();
+  typedef struct {
     logic                   hold;
     logic [3:0]             pending;
     logic                   busy;
-    logic [4:0]             rotation;
-    int                     count;
-    int                     bank;
+    logic [3:0][4:0]        rot;
     logic [BANKS-1:0]       valid;
     logic [BANKS-1:0][5:0]  addr;
     logic [BANKS-1:0][7:0]  byte_en;
     logic [BANKS-1:0][63:0] data;
     logic [BANKS-1:0]       rmw;
-    logic [63:0]            byte_mask;
+  } outputs_t;
+
+  function automatic outputs_t read_outputs();
+    outputs_t line;
+    int       count;
+    int       bank;
 
     expect_tag("E");
-    hold    = 1'(field("ws_hold"));
-    pending = 4'(field("ws_pending"));
-    busy    = 1'(field("ws_busy"));
-    if (ws_hold !== hold) note("ws_hold", ws_hold, hold);
-    if (ws_pending !== pending) note("ws_pending", ws_pending, pending);
-    if (ws_busy !== busy) note("ws_busy", ws_busy, busy);
+    line         = '{default: '0};
+    line.hold    = 1'(field("ws_hold"));
+    line.pending = 4'(field("ws_pending"));
+    line.busy    = 1'(field("ws_busy"));
     for (int buffer = 0; buffer < 4; buffer++) begin
-      rotation = 5'(field("rot"));
-      if (rot[buffer] !== rotation) note($sformatf("rot[%0d]", buffer), rot[buffer], rotation);
+      line.rot[buffer] = 5'(field("rot"));
     end
 
     // expected writes
-    valid = '0;
     count = int'(field("write count"));
     if (count < 0 || count > BANKS) begin
       $fatal(1, "%s line %0d: %0d writes", path, line_number, count);
     end
     for (int write = 0; write < count; write++) begin
       bank = int'(field("bank"));
-      if (bank < 0 || bank >= BANKS || valid[bank]) begin
+      if (bank < 0 || bank >= BANKS || line.valid[bank]) begin
         $fatal(1, "%s line %0d: bank %0d out of range or given twice", path, line_number, bank);
       end
-      valid[bank]   = 1'b1;
-      addr[bank]    = 6'(field("addr"));
-      byte_en[bank] = 8'(field("byte_en"));
-      data[bank]    = 64'(field("data"));
-      rmw[bank]     = 1'(field("rmw"));
+      line.valid[bank]   = 1'b1;
+      line.addr[bank]    = 6'(field("addr"));
+      line.byte_en[bank] = 8'(field("byte_en"));
+      line.data[bank]    = 64'(field("data"));
+      line.rmw[bank]     = 1'(field("rmw"));
+    end
+    return line;
+  endfunction
+
+  task automatic compare_outputs(input outputs_t expected);
+    logic [63:0] byte_mask;
+
+    if (ws_hold !== expected.hold) note("ws_hold", ws_hold, expected.hold);
+    if (ws_pending !== expected.pending) note("ws_pending", ws_pending, expected.pending);
+    if (ws_busy !== expected.busy) note("ws_busy", ws_busy, expected.busy);
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      if (rot[buffer] !== expected.rot[buffer]) begin
+        note($sformatf("rot[%0d]", buffer), rot[buffer], expected.rot[buffer]);
+      end
     end
 
     // The buffer is the top of the address in the trace.
-    if (wr_valid !== valid) note("wr_valid", wr_valid, valid);
+    if (wr_valid !== expected.valid) note("wr_valid", wr_valid, expected.valid);
     for (int x = 0; x < BANKS; x++) begin
-      if (valid[x]) begin
+      if (expected.valid[x]) begin
         for (int b = 0; b < 8; b++) begin
-          byte_mask[8*b +: 8] = {8{byte_en[x][b]}};
+          byte_mask[8*b +: 8] = {8{expected.byte_en[x][b]}};
         end
-        if (wr_addr[x] !== addr[x]) note($sformatf("wr_addr[%0d]", x), wr_addr[x], addr[x]);
-        if (wr_buf[x] !== addr[x][5:4]) note($sformatf("wr_buf[%0d]", x), wr_buf[x], addr[x][5:4]);
-        if (wr_byte_en[x] !== byte_en[x]) note($sformatf("wr_byte_en[%0d]", x), wr_byte_en[x], byte_en[x]);
-        if (wr_rmw[x] !== rmw[x]) note($sformatf("wr_rmw[%0d]", x), wr_rmw[x], rmw[x]);
-        if ((wr_data[x] & byte_mask) !== data[x]) begin
-          note($sformatf("wr_data[%0d] under byte_en 0x%02h", x, byte_en[x]), wr_data[x] & byte_mask, data[x]);
+        if (wr_addr[x] !== expected.addr[x]) note($sformatf("wr_addr[%0d]", x), wr_addr[x], expected.addr[x]);
+        if (wr_buf[x] !== expected.addr[x][5:4]) note($sformatf("wr_buf[%0d]", x), wr_buf[x], expected.addr[x][5:4]);
+        if (wr_byte_en[x] !== expected.byte_en[x]) begin
+          note($sformatf("wr_byte_en[%0d]", x), wr_byte_en[x], expected.byte_en[x]);
+        end
+        if (wr_rmw[x] !== expected.rmw[x]) note($sformatf("wr_rmw[%0d]", x), wr_rmw[x], expected.rmw[x]);
+        if ((wr_data[x] & byte_mask) !== expected.data[x]) begin
+          note($sformatf("wr_data[%0d] under byte_en 0x%02h", x, expected.byte_en[x]), wr_data[x] & byte_mask,
+               expected.data[x]);
         end
         writes_compared++;
       end
@@ -270,17 +288,29 @@ module schedule_trace_tb #(
       $fatal(1, "%s: trace of %0d lanes, testbench of %0d", path, lanes, LANES);
     end
 
+    // The last reset cycle already shows the control of the first line. A beat in the first
+    // line would need its control inside the reset, which the front end never gives.
     @(negedge clk);
     core_reset = 1'b1;
-    idle_inputs();
-    repeat (RESET_CYCLES) @(negedge clk);
+    now        = idle_inputs();
+    ahead      = idle_inputs();
+    repeat (RESET_CYCLES - 1) @(negedge clk);
+    ahead = read_inputs();
+    if (ahead.beat_valid) begin
+      $fatal(1, "%s: a beat in the first cycle", path);
+    end
+    @(negedge clk);
     core_reset = 1'b0;
 
     differs = 1'b0;
     for (cycle = 0; cycle < cycles && !differs; cycle++) begin
-      drive_inputs();
+      outputs_t expected;
+
+      now      = ahead;
+      expected = read_outputs();
+      ahead    = (cycle + 1 < cycles) ? read_inputs() : idle_inputs();
       #0.18;
-      compare_outputs();
+      compare_outputs(expected);
       cycles_compared++;
       if (!differs) begin
         @(negedge clk);
