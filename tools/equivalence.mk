@@ -11,6 +11,8 @@ EQ_SYNTH_NETLIST  ?= $(NETLIST)
 EQ_STAGES         ?= $(SYNTH_DIR)/stages
 EQ_PLACED_DB      ?= $(FLOW_DIR)/6_placed.odb
 EQ_PLACED_NETLIST ?= $(EQ_DIR)/layout/gadag_rdm_scan.v
+EQ_ROUTED_DB      ?= $(FLOW_DIR)/9_routed.odb
+EQ_ROUTED_NETLIST ?= $(EQ_DIR)/routed/gadag_rdm_scan.v
 EQ_LIBS := $(realpath $(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib)
 
@@ -20,6 +22,7 @@ EQ_LIBS := $(realpath $(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/as
 # checker that overruns its own budget.
 EQ_BUDGET_synth  ?= 2700
 EQ_BUDGET_placed ?= 420
+EQ_BUDGET_routed ?= 900
 
 EQUIVALENCE_INPUTS := $(EQ_IN)/ref.v $(EQ_IN)/synth.v $(EQ_IN)/synth_functional.v $(EQ_IN)/placed_functional.v
 
@@ -51,6 +54,12 @@ $(EQ_DIR)/layout/gadag_rdm_scan.v: $(EQ_PLACED_DB) $(FLOW_DIR)/chains.rpt script
 	    $(call layout_stage,scripts/scan_netlist.tcl,$(EQ_DIR)/layout/netlist.log) \
 	    || { tail -20 $(EQ_DIR)/layout/netlist.log; rm -f $@; exit 1; }
 
+$(EQ_ROUTED_NETLIST): $(EQ_ROUTED_DB) $(FLOW_DIR)/chains.rpt scripts/scan_netlist.tcl equivalence-inputs-anew
+	@mkdir -p $(EQ_DIR)/routed
+	CHECK_DB=$(EQ_ROUTED_DB) CHAINS_RPT=$(FLOW_DIR)/chains.rpt CHECK_OUT=$(EQ_DIR)/routed CHECK_THREADS=$(EQ_THREADS) \
+	    $(call layout_stage,scripts/scan_netlist.tcl,$(EQ_DIR)/routed/netlist.log) \
+	    || { tail -20 $(EQ_DIR)/routed/netlist.log; rm -f $@; exit 1; }
+
 # Both netlists lose scan_out, which the chains drive in the placed one alone.
 $(EQ_IN)/synth_functional.v: $(EQ_IN)/synth.v tools/drop_outputs.tcl equivalence-inputs-anew
 	tclsh tools/drop_outputs.tcl $< $@ scan_out
@@ -58,6 +67,16 @@ $(EQ_IN)/synth_functional.v: $(EQ_IN)/synth.v tools/drop_outputs.tcl equivalence
 $(EQ_IN)/placed_functional.v: $(EQ_PLACED_NETLIST) tools/drop_outputs.tcl equivalence-inputs-anew
 	@mkdir -p $(EQ_IN)
 	tclsh tools/drop_outputs.tcl $< $@ scan_out
+
+$(EQ_IN)/routed_functional.v: $(EQ_ROUTED_NETLIST) tools/drop_outputs.tcl equivalence-inputs-anew
+	@mkdir -p $(EQ_IN)
+	tclsh tools/drop_outputs.tcl $< $@ scan_out
+
+# The last netlist of the flow, proved against the synthesized one, which the synth job proves
+# against the RTL.
+.PHONY: equivalence-routed
+equivalence-routed: $(EQ_IN)/synth_functional.v $(EQ_IN)/routed_functional.v
+	$(call equivalence_check,routed)
 
 # JOBS
 EQ_COMMA := ,
@@ -101,6 +120,22 @@ budget_wall_s: $(EQ_BUDGET_placed)
 budget_rss_gb: 16
 report_json: placed.json
 log_file: placed.log
+endef
+
+define EQ_JOB_routed
+input_paths: ['in/synth_functional.v', 'in/routed_functional.v']
+verilog_design1_top: '$(DESIGN_TOP)'
+verilog_design2_top: '$(DESIGN_TOP)'
+liberty_files: $(EQ_LIB_LIST)
+registers: paired
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+threads: $(EQ_THREADS)
+budget_wall_s: $(EQ_BUDGET_routed)
+budget_rss_gb: 16
+report_json: routed.json
+log_file: routed.log
 endef
 
 # $(call equivalence_check,JOB): writes and runs the job; exit 0 with a proof passes, and a
