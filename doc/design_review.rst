@@ -209,8 +209,8 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
      - None yet. Start the throttle only once the repetition block's first
        value is among the beats in flight, which the front end already
        knows for its clean-buffer check.
-     - Not yet; the bench's repetition runs take repetition before
-       non-repetition only
+     - ``+test=plain_then_repetition`` (fails, kept out of the listed
+       runs): both cases, with the plain block held to 32 values a cycle
    * - S9
      - A plain word waits behind adds on its bank. In a group whose short
        blocks do not repeat and whose long blocks do (BG1, Zc 32, Ncb 2112,
@@ -250,7 +250,8 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
      - minor
      - A wrapped range ends at row (Ncb - 1) div 32, kept with the buffer
        from its announcement.
-     - Not yet by a test of its own; the listed bench runs pass with it
+     - ``short`` run: sixteen blocks of the case at 32 values a cycle;
+       ``frees`` run: its clear time against that of other blocks
    * - S13
      - Where fs + F = Ncb and k0 lies in the filler range (BG1, Zc 64, K
        1408, Ncb 1280, F 256, rv3, k0 1024), block preparation announces row
@@ -260,4 +261,5 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
      - minor
      - None yet. Reduce the compact start modulo N' in block preparation and
        add the case to the model tests.
-     - Not yet
+     - ``frees`` run: blocks of the case read against the model, shorter
+       blocks after them in every buffer, and the case's clear time

@@ -1025,11 +1025,12 @@ against the model, and each response four edges after its request.
    * - ``boundaries``
      - the aligned boundary cases of R1
    * - ``boundaries_mixed``
-     - the spill cases of R2, the wide boundary beat of R13 and the wrap of
-       S1
+     - the spill cases of R2, the wide boundary beat of R13, the wrap of
+       S1, and third runs of a row at many block edges
    * - ``short``
-     - the short-block rates of R3, reported as figures, and a group of 16
-       blocks
+     - the short-block rates of R3, reported as figures, a group of 16
+       blocks, and the full rate at ``Ncb = E = 512`` with and without a
+       wrapped dirty range (S12)
    * - ``core_reset``
      - ``rst_n`` in mid-traffic and in mid-read, a free before the flush, an
        old free against a new block in buffer 0 (R6, S3), a short pulse
@@ -1039,7 +1040,9 @@ against the model, and each response four edges after its request.
        reset, the open group announced to its end (R5)
    * - ``frees``
      - frees of a full buffer, with a wrong number, of a clean buffer, twice
-       and stale, and the ``IGNORED`` wrap (R6)
+       and stale, and the ``IGNORED`` wrap (R6), the start in the filler
+       range of S13, and the clear time of plain, wrapped and repeating
+       blocks
    * - ``random``
      - random groups, some with repetition, with random gaps on all ports
 

@@ -245,6 +245,7 @@ package gadag_rdm_ref_pkg;
     longint first_cycle = -1;
     longint last_cycle = -1;
     longint shown_cycle = -1;
+    int refused = 0;                   // beats offered from this block and refused
     int buffer = -1;
     int seq = -1;
     int ordinal = 0;
@@ -277,6 +278,10 @@ package gadag_rdm_ref_pkg;
         if (hits[p] > 0)
           return 1;
       return 0;
+    endfunction
+
+    function bit holds(int n);
+      return n >= start && n < start + length;
     endfunction
 
     function int last_row();

@@ -377,6 +377,14 @@ module gadag_rdm_tb;
     end
   endfunction
 
+  function automatic void count_refused();
+    if (!beat_on || beat_dummy || beat_group == null || beat_count == 0)
+      return;
+    foreach (beat_group.blocks[r])
+      if (beat_group.blocks[r].holds(beat_first))
+        beat_group.blocks[r].refused++;
+  endfunction
+
   function automatic bit monitor_input();
     bit accepted;
     accepted = in_valid && in_ready;
@@ -385,6 +393,8 @@ module gadag_rdm_tb;
       if (accepted)
         rate_values += beat_count;
     end
+    if (in_valid && !accepted)
+      count_refused();
     if (!accepted)
       return 0;
     if (!judging())
@@ -1449,6 +1459,18 @@ module gadag_rdm_tb;
       tight.qm = 4;
       push_group(new_group(lengths(tight, 16, 5, 268, 276)));
     end
+
+    // the same at orders 6 and 8 in circles of 656 and 792 positions
+    for (int rv = 0; rv < 4; rv++) begin
+      rdm_params wider = code(1, 32, 656, 96, 6, rv);
+      rdm_params low = code(1, 12, 792, 238 + rv % 3, 8, rv);
+      push_group(new_group(lengths(wider, 16, 3 + 4 * (rv % 2), 264, 288)));
+      wider.qm = 8;
+      push_group(new_group(lengths(wider, 16, 9 - 4 * (rv % 2), 288, 264)));
+      push_group(new_group(lengths(low, 16, 6, 272, 256)));
+      low.qm = 6;
+      push_group(new_group(lengths(low, 16, 10, 258, 276)));
+    end
   endtask
 
   // Row 1 of the repetition block meets the wrap and the filler skip in the
@@ -1461,6 +1483,51 @@ module gadag_rdm_tb;
     measure_write_latency = 1;
     push_group(new_group(lengths(code(1, 12, 792, 239, 2, 0), 2, 1, 430, 2208)));
   endtask
+
+  // The plain block before a repetition block keeps the full rate, since no
+  // value of the repeating block is in flight while it streams. This run
+  // fails on the present schedule and stays out of the listed runs.
+  task automatic test_plain_then_repetition();
+    rdm_params base = code(1, 64, 4096, 0, 2, 0);
+    rdm_group plain;
+    rdm_group mixed;
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    decoder_continuous = 1;
+    keep_going = 1;
+
+    // a plain group, then the five blocks of design review R4
+    plain = new_group(lengths(base, 1, 0, 4096, 4096));
+    input_pause = 1;
+    push_group(plain);
+    push_group(new_group(lengths(base, 5, 0, 4106, 4106)));
+    wait_cycles(50);
+    @(negedge clk);
+    input_pause = 0;
+    wait_done(40000);
+    check_plain_rate(plain.blocks[0]);
+
+    // one group of E 4096 and 4098
+    wait_cycles(300);
+    mixed = new_group(lengths(base, 2, 1, 4096, 4098));
+    input_pause = 1;
+    push_group(mixed);
+    wait_cycles(50);
+    @(negedge clk);
+    input_pause = 0;
+    wait_done(20000);
+    check_plain_rate(mixed.blocks[0]);
+  endtask
+
+  function automatic void check_plain_rate(rdm_block block);
+    int beats = (block.length + LANES - 1) / LANES;
+    longint cycles = block.last_cycle - block.first_cycle + 1;
+    $display("tag %0d block %0d (E %0d): %0d beats in %0d cycles, %0d refused", block.group.params.tag,
+             block.index, block.length, beats, cycles, block.refused);
+    if (block.refused > 0 || cycles != beats)
+      fail($sformatf("block %0d of tag %0d took %0d values in %0d cycles with %0d beats refused, below 32 a cycle",
+                     block.index, block.group.params.tag, block.length, cycles, block.refused));
+  endfunction
 
   // Three groups at rv1 set up the bank rotation, and block 1 of the rv2
   // group then needs four spill entries in one stream. With fewer it loses
@@ -1522,6 +1589,11 @@ module gadag_rdm_tb;
     read_written_rows = 1;
     wait_cycles(100);
     full_rate(lengths(code(1, 8, 512, 0, 8, 0), 16, 0, 512, 512));
+
+    // At rv1 each block starts at row 4 and wraps to row 3, and its clear
+    // must still stop at row 15 to keep the full rate.
+    wait_cycles(100);
+    full_rate(lengths(code(1, 8, 512, 0, 8, 1), 16, 0, 512, 512));
     read_written_rows = 0;
 
     // E = 512 in a buffer of Ncb = 4096 holds the full rate
@@ -1674,6 +1746,80 @@ module gadag_rdm_tb;
     push_group(new_group(lengths(p, 2, 0, 1002, 1002)));
   endtask
 
+  // CLEAR TIME
+  // With no write in the banks, a clear takes a fixed pipeline and then one
+  // bank cycle for each dirty row of the busiest class (row mod 8). The wait
+  // from a free to the first value of a block that waited for the buffer, less
+  // that row count, must then be the same for every block.
+  int clear_offset;
+
+  function automatic int busiest_class_rows(rdm_block block);
+    rdm_params p = block.group.params;
+    int start = p.start_compact();
+    int first_row = p.position(block.length, 0, start) / 32;
+    int last_row = p.position(block.length, block.length - 1, start) / 32;
+    int end_row = (p.ncb - 1) / 32;
+    int count[8];
+    int busiest = 0;
+    for (int c = 0; c < 8; c++)
+      count[c] = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      bit dirty;
+      if (block.repeats)
+        dirty = 1;
+      else if (last_row >= first_row)
+        dirty = r >= first_row && r <= last_row;
+      else
+        dirty = (r >= first_row && r <= end_row) || r <= last_row;
+      count[r % 8] += dirty;
+    end
+    for (int c = 0; c < 8; c++)
+      if (count[c] > busiest)
+        busiest = count[c];
+    return busiest;
+  endfunction
+
+  // Four blocks hold every buffer, the next group waits at the input, and
+  // block 0 is then freed.
+  task automatic measure_clear(rdm_params p, int length);
+    int spare = 256 + (p.qm - 256 % p.qm) % p.qm;
+    rdm_group group = new_group(lengths(p, 4, 1, length, spare));
+    rdm_group next = new_group(lengths(p, 1, 0, spare, spare));
+    rdm_block block = group.blocks[0];
+    longint freed;
+    int rows;
+    int offset;
+    foreach (group.blocks[r])
+      group.blocks[r].hold_free = 1;
+    push_group(group);
+    foreach (group.blocks[r])
+      wait_read(group.blocks[r], 8000);
+    push_group(next);
+    wait_cycles(40);
+    if (next.blocks[0].first_cycle >= 0)
+      fail("a block started while four blocks held every buffer");
+    block.hold_free = 0;
+    for (int waited = 0; waited < 2000 && next.blocks[0].first_cycle < 0; waited++)
+      @(posedge clk);
+    if (next.blocks[0].first_cycle < 0)
+      fail("no block started within 2000 cycles of a free");
+    freed = buffer_free[block.buffer];
+    rows = busiest_class_rows(block);
+    offset = int'(next.blocks[0].first_cycle - freed) - rows;
+    if (debug)
+      $display("cycle %0d: buffer %0d freed at cycle %0d, next block at cycle %0d, %0d rows a class",
+               cycle, block.buffer, freed, next.blocks[0].first_cycle, rows);
+    if (clear_offset < 0)
+      clear_offset = offset;
+    else if (offset != clear_offset)
+      fail($sformatf("buffer %0d clean %0d cycles after its free with %0d dirty rows in a class, expected %0d (%s)",
+                     block.buffer, offset + rows, rows, clear_offset + rows, group.params.describe()));
+    foreach (group.blocks[r])
+      group.blocks[r].hold_free = 0;
+    wait_done(8000);
+    wait_cycles(300);
+  endtask
+
   task automatic test_frees();
     rdm_params p = code(1, 20, 1320, 40, 8, 3);
     rdm_group first;
@@ -1767,6 +1913,13 @@ module gadag_rdm_tb;
     push_group(new_group(lengths(code(2, 40, 2000, 24, 8, 0), 4, 0, 256, 256)));
     wait_done(5000);
 
+    // k0 among fillers that end at Ncb puts the first value at position 0
+    push_group(new_group(lengths(code(1, 64, 1280, 256, 8, 3), 4, 2, 1024, 1000)));
+    wait_done(5000);
+    wait_cycles(300);
+    push_group(new_group(lengths(code(1, 64, 1280, 256, 2, 3), 4, 0, 256, 256)));
+    wait_done(5000);
+
     // a block whose first value is the sixth of its beat
     // Its first position sets the start of its clear, so the short blocks
     // that follow in every buffer, far from position 0, must read 0 there.
@@ -1778,8 +1931,20 @@ module gadag_rdm_tb;
     wait_cycles(300);
     push_group(new_group(lengths(code(1, 13, 858, 0, 2, 2), 4, 0, 256, 256)));
     wait_done(5000);
-    pattern = PATTERN_RANDOM;
 
+    // clear times of plain, wrapped and repeating blocks
+    // Each first block takes buffer 0, since the buffers are clean again.
+    clear_offset = -1;
+    wait_cycles(300);
+    measure_clear(code(1, 64, 4096, 0, 8, 0), 4096);
+    measure_clear(code(1, 64, 4096, 0, 8, 0), 256);
+    measure_clear(code(1, 64, 4096, 0, 8, 1), 256);
+    measure_clear(code(1, 8, 512, 0, 8, 1), 512);
+    measure_clear(code(1, 32, 648, 96, 2, 2), 552);
+    measure_clear(code(1, 64, 1280, 256, 8, 3), 1024);
+    measure_clear(code(1, 8, 512, 0, 2, 0), 1030);
+
+    pattern = PATTERN_RANDOM;
     cb_policy = CB_RANDOM;
     push_group(new_group(lengths(code(2, 64, 1900, 100, 2, 1), 3, 2, 600, 1800)));
   endtask
@@ -1924,6 +2089,7 @@ module gadag_rdm_tb;
       "random": test_random();
       "extra_run": test_extra_run();
       "spill_overflow": test_spill_overflow();
+      "plain_then_repetition": test_plain_then_repetition();
       default: stop_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
