@@ -223,7 +223,9 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        ``repetition_groups`` run (seed 1, random lanes) the block without
        repetition before the repetition group rose from 2.07 to 18.79 values
        a cycle, as fast as the block before it. The listed bench runs pass.
-       No bench run checks this rate yet
+       ``+test=plain_then_repetition``: both cases, with the plain block
+       held to 32 values a cycle, passes at seeds 1 to 3; it stays outside the
+       twelve listed runs
    * - S9
      - A plain word waits behind adds on its bank. In a group whose short
        blocks do not repeat and whose long blocks do (BG1, Zc 32, Ncb 2112,
@@ -269,7 +271,8 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
      - minor
      - A wrapped range ends at row (Ncb - 1) div 32, kept with the buffer
        from its announcement.
-     - Not yet by a test of its own; the listed bench runs pass with it
+     - ``short`` run: sixteen blocks of the case at 32 values a cycle;
+       ``frees`` run: its clear time against that of other blocks
    * - S13
      - Where fs + F = Ncb and k0 lies in the filler range (BG1, Zc 64, K
        1408, Ncb 1280, F 256, rv3, k0 1024), block preparation announces row
@@ -286,4 +289,6 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
      - ``make prep-check``, block preparation alone against the model on
        408 groups (786 blocks), 15 of them with k0 among fillers that end
        the buffer. The RTL before the fix announced row 0 at Ncb in all 15.
-       Model tests of the case against py3gpp and in the schedule model
+       Model tests of the case against py3gpp and in the schedule model.
+       ``frees`` run: blocks of the case read against the model, shorter
+       blocks after them in every buffer, and the case's clear time
