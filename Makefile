@@ -19,7 +19,7 @@ include tools/tools.mk
 SETTINGS := flow/settings.tcl flow/read_kit.tcl $(MACRO_LIST)
 TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 
-.PHONY: all test model-test bench reset-check mutants check-slack early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
+.PHONY: all test model-test bench reset-check mutants check-slack check-route route-pass early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan reports
@@ -46,7 +46,22 @@ reset-check: $(XCHECK_SOURCES)
 	    test $$status -eq 0 && grep -q '^reset check PASS' $(XCHECK_DIR)/reset_check.log
 
 check-slack: $(FLOW_DIR)/6_placed.odb scripts/check_slack.tcl
-	tclsh scripts/check_slack.tcl $(FLOW_DIR)/6_placed.summary.rpt signoff/pending
+	tclsh scripts/check_slack.tcl $(FLOW_DIR)/6_placed.summary.rpt signoff/pending placed_slack
+
+# The routed pass, outside make test while the design does not route: routing, its checks, the
+# GDS and the proof of the last netlist.
+route-pass: route check-route gds equivalence-routed
+
+# Overflow, router markers and negative slack of the routed design pass only while signoff/pending
+# lists them.
+check-route: $(FLOW_DIR)/9_routed.summary.rpt scripts/check_route.tcl scripts/check_slack.tcl
+	tclsh scripts/check_route.tcl routing_overflow $(FLOW_DIR)/8_groute.congestion.rpt signoff/pending; \
+	    overflow=$$?; \
+	    tclsh scripts/check_route.tcl router_drc $(FLOW_DIR)/9_route.drc.rpt signoff/pending; \
+	    markers=$$?; \
+	    tclsh scripts/check_slack.tcl $(FLOW_DIR)/9_routed.summary.rpt signoff/pending routed_slack routed_hold; \
+	    slack=$$?; \
+	    test $$overflow -eq 0 -a $$markers -eq 0 -a $$slack -eq 0
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
@@ -119,8 +134,11 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_placed.odb flow/cts.tcl flow/reports.tcl $(
 $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/global_route.tcl,$(FLOW_DIR)/8_groute.log)
 
-$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
+$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/detail_route.tcl,$(FLOW_DIR)/9_routed.log)
+
+$(FLOW_DIR)/9_routed.summary.rpt: $(FLOW_DIR)/9_routed.odb flow/routed_reports.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
+	$(call layout_stage,flow/routed_reports.tcl,$(FLOW_DIR)/9_reports.log)
 
 # GDS
 # Standard cells come from the kit's layouts; the macro has no layout in the kit and stays an abstract.
@@ -147,10 +165,10 @@ $(FLOW_DIR)/6_placed.by_unit.rpt: $(FLOW_DIR)/6_placed.odb scripts/paths_by_unit
 	tclsh scripts/paths_by_unit.tcl $(FLOW_DIR)/6_placed.endpoints.rpt $(FLOW_DIR)/6_placed.failing.rpt > $@
 
 # PICTURE AND CHECKS
-picture: $(FLOW_DIR)/placed.png
+picture: $(FLOW_DIR)/6_placed.png $(FLOW_DIR)/9_routed.png
 
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/6_placed.odb flow/picture.tcl
-	$(call picture,flow/picture.tcl,$(FLOW_DIR)/picture.log)
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* $(call picture,flow/picture.tcl,$(FLOW_DIR)/$*.picture.log)
 
 check-floorplan: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_DIR)/6_placed.odb $(call layout_stage,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log); \

@@ -10,11 +10,7 @@ set_thread_count $route_threads
 detailed_route -output_drc $flow_dir/9_route.drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 
-# Antenna faults left by the router get diodes and another pass of the router.
-check_antennas -report_file $flow_dir/9_route.antenna.rpt
-repair_antennas -iterations 3
-detailed_route -output_drc $flow_dir/9_route.drc.rpt \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+# The kit's LEF has no antenna rules, so the check only confirms that nothing needs a diode.
 check_antennas -report_file $flow_dir/9_route.antenna.rpt
 
 # FILL
@@ -23,11 +19,3 @@ check_placement -verbose
 
 write_db $flow_dir/9_routed.odb
 write_def $flow_dir/9_routed.def
-
-# REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/9_routed.spef
-set reports $flow_dir/9_routed
-source flow/reports.tcl
-report_clock_skew -digits 1 > $reports.skew.rpt

@@ -10,7 +10,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $flow_dir/8_groute.congestion.rpt -verbose
+# Overflow is reported and listed rather than fatal, so that the later stages and sign-off run on
+# the congested routes too.
+global_route -congestion_report_file $flow_dir/8_groute.congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 
 # REPAIR ON THE GLOBAL ROUTES
@@ -19,13 +21,8 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/8_groute.congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/8_groute.congestion.rpt -allow_congestion
 
-# ANTENNAS
-global_route -start_incremental
-repair_antennas -iterations 3
-detailed_placement
-global_route -end_incremental
 check_placement -verbose
 
 # REPORTS

@@ -97,4 +97,10 @@ set hold_margin 5           ;# ps over the SDC's hold uncertainty
 # Less capacity on the lower layers, which carry the cell pins and the follow-pins.
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_threads $threads
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill of every Vt in use, since filler placement matches the implant of the cells beside a gap.
+set filler_cells {}
+foreach vt $vts {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_[dict get $vt_suffix $vt]
+    }
+}

@@ -1,40 +1,53 @@
-lassign $argv report pending
+# usage: tclsh check_slack.tcl SUMMARY PENDING SETUP_KEY ?HOLD_KEY?
+# Negative setup slack (and hold slack, with HOLD_KEY) passes only while its key stands in PENDING.
+lassign $argv report pending setup_key hold_key
 
-if {![file readable $report]} {
+if {![file readable $report] || $setup_key eq ""} {
     puts "FAIL cannot read $report"
     exit 1
 }
-set wns ""
+set figures {}
 set channel [open $report]
 foreach line [split [read $channel] \n] {
     if {[regexp {^wns max (-?[0-9.]+)$} [string trim $line] -> value]} {
-        set wns $value
+        dict set figures setup $value
+    }
+    if {[regexp {^worst slack min (-?[0-9.]+)$} [string trim $line] -> value]} {
+        dict set figures hold $value
     }
 }
 close $channel
-if {$wns eq ""} {
-    puts "FAIL no 'wns max' line in $report"
-    exit 1
-}
 
-set listed 0
+set listed {}
 if {[file readable $pending]} {
     set channel [open $pending]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^placed_slack\s} $line]} {
-            set listed 1
+        if {[regexp {^(\S+)\s} $line -> key]} {
+            lappend listed $key
         }
     }
     close $channel
 }
 
-if {$wns >= 0} {
-    puts "PASS placed setup slack $wns ps"
-    exit 0
+set checks [list setup $setup_key]
+if {$hold_key ne ""} {
+    lappend checks hold $hold_key
 }
-if {$listed} {
-    puts "OPEN placed setup slack $wns ps, listed as placed_slack in $pending"
-    exit 0
+set failed 0
+foreach {kind key} $checks {
+    if {![dict exists $figures $kind]} {
+        puts "FAIL no $kind slack line in $report"
+        set failed 1
+        continue
+    }
+    set slack [dict get $figures $kind]
+    if {$slack >= 0} {
+        puts "PASS $kind slack $slack ps"
+    } elseif {$key in $listed} {
+        puts "OPEN $kind slack $slack ps, listed as $key in $pending"
+    } else {
+        puts "FAIL $kind slack $slack ps, not listed in $pending"
+        set failed 1
+    }
 }
-puts "FAIL placed setup slack $wns ps, not listed in $pending"
-exit 1
+exit $failed

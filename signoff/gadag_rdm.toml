@@ -1,9 +1,11 @@
-include = "signoff/gadag_rdm.limits.toml"
+include = ["signoff/gadag_rdm.limits.toml", "signoff/gadag_rdm.bumps.toml"]
 design = "design.json"
+patience = 4            # a flat block of about 160,000 cells
 
 [files]
 synth = "build/synth/gadag_rdm.v"
-def = "build/flow/6_placed.def"
+def = "build/flow/9_routed.def"
+gds = "build/flow/gadag_rdm.gds"
 
 [[mode]]
 name = "func"
