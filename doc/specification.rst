@@ -659,10 +659,20 @@ time for the next stage (design review R7).
      - always running
 
 The synchronized core reset forces all branch enables on, so that gated
-units see the reset (design review R8). The macros take their clock from the
-bank branch, from an earlier tap of the tree than the bank flops, so that the
-macro's 50 ps hold needs no padding on the pins that the read-add-write path
-shares (design review R11).
+units see the reset (design review R8).
+
+The macros take their clock from the bank branch ahead of the bank flops, so
+that the macro's 50 ps hold needs no padding on the pins that the
+read-add-write path shares (design review R11). Their clock pins are left out
+when the tree is built. Each macro then gets a feed of two buffers: a small
+one beside the tap, so that the tree's own branches carry one extra input and
+no long wire, and a stronger one in the channel beside the macro's clock pins.
+The tap is the latest buffer of the bank branch that is expected to bring the
+macro's clock pins 10 ps ahead of the earliest flop of its bank, and a feed
+that comes out later moves to an earlier tap. The buffers one stage above the
+leaves arrive about as late as the bank flops, so the tap is usually the root
+buffer of the bank branch. The lead is taken from the setup margin of the
+macro's write pins.
 
 Crossings
 ~~~~~~~~~

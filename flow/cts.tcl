@@ -9,8 +9,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # MACRO CLOCK PINS
 # The macros take their bank's clock ahead of the bank flops, so their 50 ps input hold is met
 # without buffers on the write pins that the read-add-write path shares. Their pins leave the tree
-# here. Once it is built, each macro gets its own buffer, fed from the branch buffer nearest to it
-# that drives no register directly, so it sits a stage above the bank's leaves.
+# here and get their own buffers once it is built.
 set block [ord::get_db_block]
 set macro_branch {}
 foreach inst [$block getInsts] {
@@ -29,8 +28,9 @@ if {[dict size $macro_branch] != 32} { error "expected 32 macros, found [dict si
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 
-# Buffers below a branch net, through buffers only, that drive no register or gate directly.
-proc branch_buffers {net} {
+# MACRO TAPS
+# Nets below a branch net, through buffers only, that drive no register or gate directly.
+proc branch_nets {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -42,37 +42,134 @@ proc branch_buffers {net} {
         foreach load [$output getITerms] {
             if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} { set leaf 1 }
         }
-        if {!$leaf} { lappend found $inst }
-        lappend found {*}[branch_buffers $output]
+        if {!$leaf} { lappend found $output }
+        lappend found {*}[branch_nets $output]
     }
     return $found
 }
 
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+proc bank_of {name} {
+    regexp {^g_bank\\?\[([0-9]+)\\?\]} $name -> bank
+    return $bank
+}
+
+proc bank_first_arrivals {} {
+    set first {}
+    foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock==1"] {
+        set name [get_full_name $pin]
+        if {![regexp {^g_bank\[([0-9]+)\]\.} $name -> bank]} continue
+        set time [get_property $pin arrival_max_rise]
+        if {![dict exists $first $bank] || $time < [dict get $first $bank]} { dict set first $bank $time }
+    }
+    return $first
+}
+
+# Latest net that arrives no later than the limit, or else the earliest one.
+proc pick_tap {nets limit} {
+    set best ""
+    set earliest ""
+    foreach net $nets {
+        set time [net_arrival $net]
+        if {$earliest eq "" || $time < [net_arrival $earliest]} { set earliest $net }
+        if {$time <= $limit && ($best eq "" || $time > [net_arrival $best])} { set best $net }
+    }
+    return [expr {$best eq "" ? $earliest : $best}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set bank_first [bank_first_arrivals]
+
+set bank_group {}
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" && [string match {g_bank*} [$inst getName]]} {
+        dict set bank_group [bank_of [$inst getName]] [$inst getGroup]
+    }
+}
+
+# The leaves are balanced, so the branch buffer nearest to a macro arrives no earlier than the
+# bank's flops. The tap is chosen by arrival instead, as the latest one that still leaves the lead
+# after the two buffers of the macro's feed. A small buffer beside the tap drives the wire to the
+# macro, so that the tree's own branches see no more load than one input.
+set tap_buffer_master [[ord::get_db] findMaster $macro_tap_buffer]
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set macro_feed {}
 dict for {macro_name net_name} $macro_branch {
     set macro [$block findInst $macro_name]
-    set pin_box [[$macro findITerm [lindex $macro_clock_pins 0]] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set candidates [branch_buffers [$block findNet $net_name]]
-    if {![llength $candidates]} { error "no branch buffer below $net_name for $macro_name" }
-    set best ""
-    set best_distance 1e30
-    foreach candidate $candidates {
-        lassign [$candidate getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
-    }
+    set candidates [branch_nets [$block findNet $net_name]]
+    set limit [expr {[dict get $bank_first [bank_of $macro_name]] - $macro_clock_lead - $macro_feed_delay}]
+    set tap [pick_tap $candidates $limit]
+
     set name [regsub -all {[^A-Za-z0-9]+} $macro_name _]
+    set tap_buffer [odb::dbInst_create $block $tap_buffer_master macro_tap_buffer_$name]
+    set feed [odb::dbNet_create $block macro_feed_$name]
+    $feed setSigType CLOCK
+    [$tap_buffer findITerm A] connect $tap
+    [$tap_buffer findITerm Y] connect $feed
+    $tap_buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+    $tap_buffer setPlacementStatus PLACED
+
+    # The pin lies in the macro's halo, so the buffer starts in the channel beside it and joins
+    # the bank pair's region, which the legalizer would otherwise keep it out of.
+    set pin_box [[$macro findITerm [lindex $macro_clock_pins 0]] getBBox]
+    set macro_box [$macro getBBox]
+    if {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {[$macro_box xMin] - $halo - [$macro_buffer_master getWidth]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $halo}]
+    }
+    set buffer_y [expr {([$pin_box yMin] + [$pin_box yMax] - [$macro_buffer_master getHeight]) / 2}]
     set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$name]
     set output [odb::dbNet_create $block macro_clock_$name]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
     foreach pin $macro_clock_pins { [$macro findITerm $pin] connect $output }
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
+    if {[dict exists $bank_group [bank_of $macro_name]]} { [dict get $bank_group [bank_of $macro_name]] addInst $buffer }
+
+    dict set macro_feed $macro_name [list $tap_buffer $candidates]
 }
+detailed_placement
+
+# Feeds that came out slower than guessed move up to an earlier tap by the shortfall.
+proc macro_leads {} {
+    global macro_feed macro_clock_pins
+    set first [bank_first_arrivals]
+    set leads {}
+    foreach macro_name [dict keys $macro_feed] {
+        set arrival [get_property [get_pins $macro_name/[lindex $macro_clock_pins 0]] arrival_max_rise]
+        dict set leads $macro_name [expr {[dict get $first [bank_of $macro_name]] - $arrival}]
+    }
+    return $leads
+}
+
+estimate_parasitics -placement
+set moved 0
+dict for {macro_name lead} [macro_leads] {
+    if {$lead >= $macro_clock_lead} continue
+    lassign [dict get $macro_feed $macro_name] tap_buffer candidates
+    set input [$tap_buffer findITerm A]
+    set tap [pick_tap $candidates [expr {[net_arrival [$input getNet]] - ($macro_clock_lead - $lead)}]]
+    if {$tap eq [$input getNet]} continue
+    $input disconnect
+    $input connect $tap
+    $tap_buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+    incr moved
+}
+if {$moved} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+set leads [lsort -real [dict values [macro_leads]]]
+puts [format "macro feeds: %d moved to an earlier tap, leads %.1f to %.1f ps" $moved [lindex $leads 0] [lindex $leads end]]
 
 # TIMING AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again.

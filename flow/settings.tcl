@@ -90,7 +90,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_L   ;# one a macro, for its two clock pins of 25 fF each
+set macro_clock_buffer BUFx12f_ASAP7_75t_L   ;# one a macro, for its two clock pins of 25 fF each
+set macro_tap_buffer BUFx4_ASAP7_75t_L
+set macro_feed_delay 100     ;# ps, first guess for both buffers of a macro's feed and their wires
+set macro_clock_lead 10      ;# ps, aimed for ahead of the bank's earliest flop
 set hold_margin 5           ;# ps over the SDC's hold uncertainty
 
 # ROUTING
