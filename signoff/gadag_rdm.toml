@@ -26,3 +26,14 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# APB slave without wait states and with word addresses (interface, APB registers).
+[[allow]]
+what = "constant_output"
+names = ["pready"]
+reason = "every transfer completes in its access phase, so pready is tied high"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of paddr is not decoded"
