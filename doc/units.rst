@@ -6,18 +6,23 @@ note fixes their names, the cycle at which each boundary is reached and the
 signals that cross it. Edge 0 is the ``clk`` edge that accepts a beat at the
 input port. Every signal below is active high unless its name ends in ``_n``.
 ``core_reset`` and ``apb_reset`` are the synchronized resets, active high,
-used synchronously in their own domains.
+used synchronously in their own domains. The core reset synchronizer ends
+in one flop for each group of loads (the branch enables, each group of eight
+banks, the read port, buffer control, and the other units), so that each
+copy drives a tree of its own.
 
 Each core unit takes ``clk``, its branch of the clock tree behind a branch
 gate, and ``clk_root`` where it has registers on the ungated root (the input
 register and ``in_ready``, the decoder request register and
 ``dec_req_ready``). The top computes each branch enable from the units'
 activity outputs (``fe_busy``, ``ws_busy``, ``bank_busy``, ``rd_busy``) and
-forces every enable on during ``core_reset``. The bank terms (``ws_pending``,
-the beat at edge 4, ``rq_valid``, ``clr_busy``, ``init_active`` and the
-group's ``bank_busy``) are registered next to each group of eight banks, so
-each of them rises a cycle before a bank edge is needed. Only ``rq_valid``,
-the root register that leads a read, also enters the enable directly.
+forces every enable on during ``core_reset``. The bank terms are
+registered, so each of them rises a cycle before a bank edge is needed.
+``ws_pending``, the beat at edge 4, ``rq_valid``, ``clr_busy`` and
+``init_active`` share one register, each group of eight banks has a register
+of its own for its ``bank_busy``, and the two are ORed into the group's
+enable. Only ``rq_valid``, the root register that leads a read, also enters
+the enable directly.
 
 Pipeline
 --------
@@ -222,12 +227,12 @@ while ``wr_ready`` is high.
      - every cycle
    * - read address register
      - 7
-     - the valid bit every cycle, the address with ``rq_select``
+     - every cycle (the address is read only with the valid bit)
    * - read capture (two valid bits, data)
      - 66
      - the valid bits every cycle, the data after a decoder read
-   * - clear (rotation, two state bits, pending addresses)
-     - 23
+   * - clear (rotation, two state bits, pending addresses and a flag for none)
+     - 24
      - every cycle
    * - reset-clear counter, with ``init_done`` as its top bit
      - 7
@@ -258,7 +263,11 @@ buffer control see the four group registers a cycle late.
   ``clr_active`` is low for at least one cycle between two clears, and a clear
   never overlaps the reset clear. ``clr_done`` and ``init_done`` stay high
   until their request falls. ``clr_busy`` is high while a clear loads or is
-  active.
+  active. Each group of eight banks has its own copies of ``clr_active`` and
+  ``init_active``. It also takes its own copy of ``clr_rows``, with the OR
+  of the rows of each offset (row mod 8), in the first cycle of
+  ``clr_active``, which is in time because the banks read the rows only in
+  the second.
 
 The write data passes a saturating adder on every write. Its carries come
 from a three-level prefix tree, and a sum of exactly -128 is found from the

@@ -58,8 +58,13 @@ module gadag_rdm #(
   localparam int GROUPS = 4;                // branch gates of eight banks
 
   // RESETS
-  logic core_reset;
-  logic apb_reset;
+  // The core reset has a synchronizer flop for each group of its loads.
+  logic              core_reset;            // queue, front end and write schedule
+  logic              gate_reset;            // branch enables and group registers
+  logic [GROUPS-1:0] bank_reset;
+  logic              read_reset;
+  logic              control_reset;         // buffer control
+  logic              apb_reset;
 
   // BRANCH CLOCKS
   logic                clk_front;
@@ -164,17 +169,21 @@ module gadag_rdm #(
   logic [GROUPS-1:0]       add_wait_group;  // registered near each group
   logic                    bank_add_wait;
   logic [BANKS-1:0]        bank_busy;
-  logic [GROUPS-1:0]       bank_activity;   // registered enable terms of each group
+  logic                    shared_activity; // registered enable terms common to every group
+  logic [GROUPS-1:0]       bank_activity;   // registered bank_busy of each group
   logic [BANKS-1:0]        rcap_valid;
   logic [BANKS-1:0][63:0]  rcap_data;
   logic [GROUPS-1:0]       clr_active;      // a copy for each group
   logic                    clr_busy;
   logic [1:0]              clr_buf;
   logic [127:0]            clr_rows;
+  logic [GROUPS-1:0][127:0] clr_rows_group; // registered near each group
+  logic [7:0]              clr_offsets;     // some row r of clr_rows with r mod 8 = offset
+  logic [GROUPS-1:0][7:0]  clr_offsets_group;
   logic [4:0]              clr_rot;
   logic [BANKS-1:0]        clr_done;
   logic [GROUPS-1:0]       clr_done_group;  // registered
-  logic                    init_active;
+  logic [GROUPS-1:0]       init_active;     // a copy for each group
   logic [BANKS-1:0]        init_done;
   logic [GROUPS-1:0]       init_done_group; // registered
 
@@ -185,11 +194,13 @@ module gadag_rdm #(
   logic                    rd_busy;
 
   // RESET SYNCHRONIZERS
-  rdm_reset_sync u_core_reset_sync (
+  rdm_reset_sync #(
+    .COPIES (GROUPS + 4)
+  ) u_core_reset_sync (
     .clk       (clk),
     .reset_n   (rst_n),
     .test_mode (test_mode),
-    .reset     (core_reset)
+    .reset     ({bank_reset, control_reset, read_reset, gate_reset, core_reset})
   );
 
   rdm_reset_sync u_apb_reset_sync (
@@ -204,25 +215,32 @@ module gadag_rdm #(
   // and the decoder request register stay on the root and lead every branch by
   // a cycle. The core reset holds every branch open so gated units reset.
   //
-  // The bank terms are sampled a cycle early, next to each group, because
-  // ws_pending and bank_busy are formed across the die. Each term therefore
-  // has to rise a cycle before a bank edge is needed: ws_pending before a
-  // grant, the beat at edge 4 before its words reach the slots, clr_busy
-  // before clr_active. Only rq_valid, the root register that leads the read,
-  // enters directly. The enable stays on a cycle after the activity ends,
-  // which lets the clear registers of the banks fall back to idle.
+  // The bank terms are sampled a cycle early, because ws_pending and
+  // bank_busy are formed across the die. Each term therefore has to rise a
+  // cycle before a bank edge is needed: ws_pending before a grant, the beat
+  // at edge 4 before its words reach the slots, clr_busy before clr_active.
+  // Only rq_valid, the root register that leads the read, enters directly.
+  // The enable stays on a cycle after the activity ends, which lets the
+  // clear registers of the banks fall back to idle.
+  //
+  // The terms from the middle of the die share one register, and each group
+  // has its own for its bank_busy. The two are ORed after the flops, so the
+  // late ws_pending meets its flop before the wire to the groups.
   assign gate_test    = scan_en | test_mode;
-  assign front_enable = core_reset | fe_busy;
-  assign sched_enable = core_reset | ws_busy;
-  assign read_enable  = core_reset | rd_busy;
+  assign front_enable = gate_reset | fe_busy;
+  assign sched_enable = gate_reset | ws_busy;
+  assign read_enable  = gate_reset | rd_busy;
+
+  always_ff @(posedge clk) begin
+    shared_activity <= gate_reset | (|ws_pending) | beat_valid | rq_valid | clr_busy | init_active[0];
+  end
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_bank_gate
     always_ff @(posedge clk) begin
-      bank_activity[group] <= core_reset | (|ws_pending) | beat_valid | rq_valid | clr_busy | init_active
-                            | (|bank_busy[8*group +: 8]);
+      bank_activity[group] <= |bank_busy[8*group +: 8];
     end
 
-    assign bank_enable[group] = core_reset | rq_valid | bank_activity[group];
+    assign bank_enable[group] = gate_reset | rq_valid | shared_activity | bank_activity[group];
 
     rdm_clock_gate u_gate (
       .clk_in      (clk),
@@ -421,7 +439,7 @@ module gadag_rdm #(
       .BANK (bank)
     ) u_bank (
       .clk           (clk_banks[bank/8]),
-      .core_reset    (core_reset),
+      .core_reset    (bank_reset[bank/8]),
       .wr_valid      (wr_valid[bank]),
       .wr_addr       (wr_addr[bank]),
       .wr_byte_en    (wr_byte_en[bank]),
@@ -434,10 +452,11 @@ module gadag_rdm #(
       .rcap_data     (rcap_data[bank]),
       .clr_active    (clr_active[bank/8]),
       .clr_buf       (clr_buf),
-      .clr_rows      (clr_rows),
+      .clr_rows      (clr_rows_group[bank/8]),
+      .clr_offsets   (clr_offsets_group[bank/8]),
       .clr_rot       (clr_rot),
       .clr_done      (clr_done[bank]),
-      .init_active   (init_active),
+      .init_active   (init_active[bank/8]),
       .init_done     (init_done[bank]),
       .bank_hold     (bank_hold_each[bank]),
       .bank_add_seen (bank_add_seen[bank]),
@@ -461,7 +480,7 @@ module gadag_rdm #(
     end
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (gate_reset) begin
         add_wait_group[group]  <= 1'b0;
         add_seen_group[group]  <= 1'b0;
         bank_hold_group[group] <= 4'd0;
@@ -474,6 +493,23 @@ module gadag_rdm #(
         clr_done_group[group]  <= &clr_done[8*group +: 8];
         init_done_group[group] <= &init_done[8*group +: 8];
       end
+    end
+
+    // The banks take the rows in the second cycle of clr_active, and clr_rows
+    // holds from the edge that raises it, so a copy taken in the first cycle
+    // is in time and splits the path across the die.
+    always_ff @(posedge clk) begin
+      if (clr_active[group]) begin
+        clr_rows_group[group]    <= clr_rows;
+        clr_offsets_group[group] <= clr_offsets;
+      end
+    end
+  end
+
+  always_comb begin
+    clr_offsets = '0;
+    for (int row = 0; row < 128; row++) begin
+      clr_offsets[row % 8] = clr_offsets[row % 8] | clr_rows[row];
     end
   end
 
@@ -493,7 +529,7 @@ module gadag_rdm #(
   ) u_read_port (
     .clk_root      (clk),
     .clk           (clk_read),
-    .core_reset    (core_reset),
+    .core_reset    (read_reset),
     .run           (run),
     .bank_add_wait (bank_add_wait),
     .dec_req_valid (dec_req_valid),
@@ -514,7 +550,7 @@ module gadag_rdm #(
   // BUFFER CONTROL
   rdm_buffer_ctrl u_buffer_ctrl (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (control_reset),
     .clean_valid     (clean_valid),
     .clean_buf       (clean_buf),
     .run             (run),

@@ -21,6 +21,7 @@ module rdm_bank #(
   input  logic          clr_active,
   input  logic [1:0]    clr_buf,
   input  logic [127:0]  clr_rows,
+  input  logic [7:0]    clr_offsets,    // some row r of clr_rows with r mod 8 = offset
   input  logic [4:0]    clr_rot,
   output logic          clr_done,
   input  logic          init_active,
@@ -51,6 +52,7 @@ module rdm_bank #(
   logic          clear_started;
   logic          clear_loaded;
   logic [15:0]   clear_pending;
+  logic          clear_empty;           // no address pending, registered beside clear_pending
   logic [15:0]   clear_rows_selected;
   logic          clear_take;            // the cycle that takes the rows
   (* keep *) logic [7:0] clear_take_row; // clear_take on the bank's row offset
@@ -84,7 +86,7 @@ module rdm_bank #(
   // after that edge and sees the new sum, which needs no forwarding.
   assign write_commit = write_valid & wr_ready;
   assign add_read     = ~wr_ready & ~read_valid;
-  assign clear_write  = clr_active & clear_loaded & (|clear_pending) & ~write_commit & ~init_active;
+  assign clear_write  = clr_active & clear_loaded & ~clear_empty & ~write_commit & ~init_active;
   assign init_write   = init_active & ~init_done & ~write_commit;
 
   assign bank_add_wait = ~wr_ready & read_valid;
@@ -143,10 +145,11 @@ module rdm_bank #(
     end
   end
 
+  // The address loads on every edge, because it is read only while
+  // read_valid is set, and then it holds the address of that request. The
+  // select then drives one flop of the bank.
   always_ff @(posedge clk) begin
-    if (rq_select) begin
-      read_addr <= rq_addr;
-    end
+    read_addr <= rq_addr;
   end
 
   // READ CAPTURE
@@ -216,7 +219,18 @@ module rdm_bank #(
     clear_pending <= clear_rows_selected | (clear_pending & ~clear_index_onehot & {16{~clear_take}});
   end
 
-  assign clr_done = clr_active & clear_loaded & ~(|clear_pending);
+  // The empty flag follows clear_pending, so that clr_done and the group AND
+  // behind it start at a flop. In the take cycle it comes from the row
+  // offsets of the clear, which cover the bank's 16 addresses in one term.
+  always_ff @(posedge clk) begin
+    if (clear_take) begin
+      clear_empty <= ~(|(clear_take_row & clr_offsets));
+    end else begin
+      clear_empty <= ~(|(clear_pending & ~clear_index_onehot));
+    end
+  end
+
+  assign clr_done = clr_active & clear_loaded & clear_empty;
 
   // RESET CLEAR
   always_ff @(posedge clk) begin

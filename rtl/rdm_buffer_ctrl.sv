@@ -36,7 +36,7 @@ module rdm_buffer_ctrl (
   output logic [127:0]            clr_rows,
   output logic [4:0]              clr_rot,
   input  logic [3:0]              clr_done,             // each group of eight banks, a cycle late
-  output logic                    init_active,
+  output logic [3:0]              init_active,          // a copy for each group of eight banks
   input  logic [3:0]              init_done,            // each group of eight banks, a cycle late
 
   // DECODER
@@ -99,7 +99,13 @@ module rdm_buffer_ctrl (
   logic [2:0]          order_count_base;
   logic [2:0]          order_count;
   logic [1:0]          head_buf;
+  logic [1:0]          head_stay;           // head_buf without an announcement in this cycle
+  logic [1:0]          head_moved;          // head_buf after one
+  logic [3:0]          select_stay;
+  logic [3:0]          select_moved;
   logic [3:0]          head_select;         // one-hot head_buf, while the order is not empty
+  logic                full_stay;
+  logic                full_moved;
   logic                head_full;
   logic                announce_open;       // no announcement waits past this edge
   logic [3:0]          announce_taken;      // the head was announced as it became full, a cycle ago
@@ -125,6 +131,7 @@ module rdm_buffer_ctrl (
   logic                clear_active;        // clr_active, read here
   logic [1:0]          clear_next_buf;
   logic                clear_finish;
+  logic                init_running;        // init_active, read here
 
   // CLEAN BUFFER AND RUN
   // is_clean mirrors the clean state in registers of its own, and run is a
@@ -133,7 +140,7 @@ module rdm_buffer_ctrl (
   assign clean_buf   = is_clean[0] ? 2'd0 : is_clean[1] ? 2'd1 : is_clean[2] ? 2'd2 : 2'd3;
 
   always_ff @(posedge clk) begin
-    run <= ~core_reset & flushed & ~init_active;
+    run <= ~core_reset & flushed & ~init_running;
   end
 
   // DIRTY ROWS
@@ -166,21 +173,21 @@ module rdm_buffer_ctrl (
     end
   end
 
+  // The range is read only by the row load in the cycle after clear_start,
+  // so it loads in every cycle and clear_start stays off its load path.
   always_ff @(posedge clk) begin
-    if (clear_start) begin
-      clear_first_row <= '0;
-      clear_last_row  <= '0;
-      clear_end_row   <= '0;
-      clear_all       <= 1'b0;
-      clear_wraps     <= 1'b0;
-      for (int buffer = 0; buffer < 4; buffer++) begin
-        if (clear_first[buffer]) begin
-          clear_first_row <= first_pos[buffer][11:5];
-          clear_last_row  <= last_pos[buffer][11:5];
-          clear_end_row   <= end_row[buffer];
-          clear_all       <= all_rows[buffer];
-          clear_wraps     <= clear_wraps_each[buffer];
-        end
+    clear_first_row <= '0;
+    clear_last_row  <= '0;
+    clear_end_row   <= '0;
+    clear_all       <= 1'b0;
+    clear_wraps     <= 1'b0;
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      if (clear_first[buffer]) begin
+        clear_first_row <= first_pos[buffer][11:5];
+        clear_last_row  <= last_pos[buffer][11:5];
+        clear_end_row   <= end_row[buffer];
+        clear_all       <= all_rows[buffer];
+        clear_wraps     <= clear_wraps_each[buffer];
       end
     end
   end
@@ -251,20 +258,25 @@ module rdm_buffer_ctrl (
   assign seq_count    = seq_base + 8'(announced);
   assign dec_cb_valid = announced | cb_waiting;
 
-  assign head_buf = order[order_head];
+  // The head is worked out for both values of announced from registers, and
+  // announced only chooses between the two.
+  assign head_stay  = order[order_head_base];
+  assign head_moved = order[order_head_base + 2'd1];
 
   always_comb begin
+    full_stay  = 1'b0;
+    full_moved = 1'b0;
     for (int buffer = 0; buffer < 4; buffer++) begin
-      head_select[buffer] = (order_count != 3'd0) & (head_buf == 2'(buffer));
+      select_stay[buffer]  = (order_count_base != 3'd0) & (head_stay == 2'(buffer));
+      select_moved[buffer] = (order_count_base != 3'd1) & (head_moved == 2'(buffer));
+      full_stay            = full_stay | (select_stay[buffer] & (state_now[buffer] == FULL));
+      full_moved           = full_moved | (select_moved[buffer] & (state_now[buffer] == FULL));
     end
   end
 
-  always_comb begin
-    head_full = 1'b0;
-    for (int buffer = 0; buffer < 4; buffer++) begin
-      head_full = head_full | (head_select[buffer] & (state_now[buffer] == FULL));
-    end
-  end
+  assign head_buf    = announced ? head_moved : head_stay;
+  assign head_select = announced ? select_moved : select_stay;
+  assign head_full   = announced ? full_moved : full_stay;
 
   assign handover      = dec_cb_valid & dec_cb_ready;
   assign announce_open = ~dec_cb_valid | dec_cb_ready;
@@ -301,26 +313,30 @@ module rdm_buffer_ctrl (
   // The fields follow the head of the order whenever no announcement is
   // waiting, so that they do not wait for the late completion terms. They
   // reset as well, so that no port is unknown after reset. dec_cb_ready comes
-  // late from its pin and only chooses between two load conditions.
-  logic fields_take_ready;
-  logic fields_take_idle;
-  logic fields_take;
+  // late from its pin and only chooses between two next values, which are
+  // kept nets so that synthesis does not turn the choice into a load enable.
+  logic        fields_take_ready;
+  logic        fields_take_idle;
+  logic [21:0] fields_held;             // {buf, tag, index, seq}
+  logic [21:0] fields_head;
+  (* keep *) logic [21:0] fields_ready; // next fields with dec_cb_ready high
+  (* keep *) logic [21:0] fields_idle;  // and low
 
-  assign fields_take_ready = order_count != 3'd0;
-  assign fields_take_idle  = ~dec_cb_valid & (order_count != 3'd0);
-  assign fields_take       = dec_cb_ready ? fields_take_ready : fields_take_idle;
+  assign fields_take_ready = announced ? (order_count_base != 3'd1) : (order_count_base != 3'd0);
+  assign fields_take_idle  = ~announced & ~cb_waiting & (order_count_base != 3'd0);
+
+  assign fields_held = {dec_cb_buf, dec_cb_tag, dec_cb_index, dec_cb_seq};
+  assign fields_head = announced ? {head_moved, buf_tag[head_moved], buf_index[head_moved], seq_base + 8'd1}
+                                 : {head_stay, buf_tag[head_stay], buf_index[head_stay], seq_base};
+
+  assign fields_ready = fields_take_ready ? fields_head : fields_held;
+  assign fields_idle  = fields_take_idle ? fields_head : fields_held;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      dec_cb_buf   <= 2'd0;
-      dec_cb_tag   <= 8'd0;
-      dec_cb_index <= 4'd0;
-      dec_cb_seq   <= 8'd0;
-    end else if (fields_take) begin
-      dec_cb_buf   <= head_buf;
-      dec_cb_tag   <= buf_tag[head_buf];
-      dec_cb_index <= buf_index[head_buf];
-      dec_cb_seq   <= seq_count;
+      {dec_cb_buf, dec_cb_tag, dec_cb_index, dec_cb_seq} <= '0;
+    end else begin
+      {dec_cb_buf, dec_cb_tag, dec_cb_index, dec_cb_seq} <= dec_cb_ready ? fields_ready : fields_idle;
     end
   end
 
@@ -390,9 +406,11 @@ module rdm_buffer_ctrl (
   end
 
   // CLEARS
+  // A buffer in full_taken is writing in state, so state alone tells a
+  // buffer to clear, without the late move to full.
   always_comb begin
     for (int buffer = 0; buffer < 4; buffer++) begin
-      to_clear[buffer] = state_now[buffer] == CLEARING;
+      to_clear[buffer] = state[buffer] == CLEARING;
     end
   end
 
@@ -445,9 +463,11 @@ module rdm_buffer_ctrl (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      init_active <= 1'b1;
+      init_running <= 1'b1;
+      init_active  <= 4'b1111;
     end else if (&init_done) begin
-      init_active <= 1'b0;
+      init_running <= 1'b0;
+      init_active  <= 4'b0000;
     end
   end
 
@@ -510,6 +530,9 @@ module rdm_buffer_ctrl (
       assert (!(alloc && !clean_valid));
       assert (!(alloc && !run));
       assert (!(alloc && !next_valid));
+      for (int buffer = 0; buffer < 4; buffer++) begin
+        assert (!full_taken[buffer] || state[buffer] == WRITING);
+      end
     end
   end
 

@@ -29,9 +29,10 @@ module rdm_read_port #(
 
   logic        request_ready;           // dec_req_ready, read here
   logic        request_accept;
-  logic [2:0]  bank_row [4][BANKS];      // row mod 8 held by each bank, for each buffer
-  logic [BANKS-1:0] buffer_match [4];
-  logic [BANKS-1:0] row_select;
+  (* keep *) logic [3:0][BANKS-1:0][2:0] bank_row;  // row mod 8 held by each bank, for each buffer
+  (* keep *) logic [3:0] request_buffer;            // one-hot dec_req_buf, with the accept
+  (* keep *) logic [3:0][BANKS-1:0] buffer_match;   // the bank holds the requested row of buffer b
+  (* keep *) logic [1:0][BANKS-1:0] pair_select;    // buffers 0 and 1, buffers 2 and 3
   logic [4:0]  rq_rot;                  // rot[buf] at the accepting edge
   logic [2:0]  rq_row;                  // row mod 8
   logic        add_gap;
@@ -78,8 +79,14 @@ module rdm_read_port #(
   // while a buffer is read, so the row of every bank is worked out for each
   // buffer ahead of the request, and the late request bits meet a 3-bit
   // compare and a choice by buffer.
+  //
+  // The rows, the compare results, the buffer decode and the choice within
+  // each pair of buffers are kept nets. Synthesis times the request ports
+  // without their input delay, and would otherwise fold the select into long
+  // chains of complex gates.
   always_comb begin
     for (int buffer = 0; buffer < 4; buffer++) begin
+      request_buffer[buffer] = request_accept & (dec_req_buf == 2'(buffer));
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_row[buffer][bank]     = 3'((5'(bank) - rot[5*buffer +: 5]) >> 2);
         buffer_match[buffer][bank] = bank_row[buffer][bank] == dec_req_row[2:0];
@@ -87,13 +94,18 @@ module rdm_read_port #(
     end
   end
 
-  assign row_select = buffer_match[dec_req_buf];
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_select[pair] = (buffer_match[2*pair] & {BANKS{request_buffer[2*pair]}})
+                        | (buffer_match[2*pair+1] & {BANKS{request_buffer[2*pair+1]}});
+    end
+  end
 
   always_ff @(posedge clk_root) begin
     if (core_reset) begin
       rq_select <= '0;
     end else begin
-      rq_select <= row_select & {BANKS{request_accept}};
+      rq_select <= pair_select[0] | pair_select[1];
     end
   end
 

@@ -1,13 +1,15 @@
 // Reset synchronizer: active-low reset in, active-high synchronous reset out.
-module rdm_reset_sync (
-  input  logic clk,
-  input  logic reset_n,
-  input  logic test_mode,
-  output logic reset
+module rdm_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] reset
 );
 
-  logic reset_n_sync;
-  logic reset_q;
+  logic              reset_n_sync;
+  logic [COPIES-1:0] reset_q;
 
   rdm_sync u_sync (
     .clk (clk),
@@ -15,9 +17,10 @@ module rdm_reset_sync (
     .q   (reset_n_sync)
   );
 
-  // Output flop so that synthesis can copy it for the fanout
+  // Output flops, one for each group of loads, so that each copy drives a
+  // tree of its own. Synthesis keeps every register as written.
   always_ff @(posedge clk) begin
-    reset_q <= ~reset_n_sync;
+    reset_q <= {COPIES{~reset_n_sync}};
   end
 
   // TEST BYPASS
@@ -27,6 +30,6 @@ module rdm_reset_sync (
   (* keep *) logic test_reset;
 
   assign test_reset = test_mode & ~reset_n;
-  assign reset      = test_reset | (~test_mode & reset_q);
+  assign reset      = {COPIES{test_reset}} | ({COPIES{~test_mode}} & reset_q);
 
 endmodule
