@@ -37,3 +37,10 @@ reason = "every transfer completes in its access phase, so pready is tied high"
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32-bit words, so the byte offset of paddr is not decoded"
+
+# Scan chains are swapped in and stitched in the layout flow.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
