@@ -19,7 +19,7 @@ include tools/tools.mk
 SETTINGS := flow/settings.tcl flow/read_kit.tcl $(MACRO_LIST)
 TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 
-.PHONY: all test model-test bench reset-check mutants check-slack check-route route-pass early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
+.PHONY: all test model-test bench reset-check mutants check-slack check-route route-pass signoff early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan reports
@@ -51,6 +51,10 @@ check-slack: $(FLOW_DIR)/6_placed.odb scripts/check_slack.tcl
 # The routed pass, outside make test while the design does not route: routing, its checks, the
 # GDS and the proof of the last netlist.
 route-pass: route check-route gds equivalence-routed
+
+# The project's own checks, the routed database and its GDS, then the whole sign-off.
+signoff: test $(FLOW_DIR)/gadag_rdm.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 # Overflow, router markers and negative slack of the routed design pass only while signoff/pending
 # lists them.

@@ -154,3 +154,27 @@ through the macro rest on its typical-only view and are estimates.
      - (none)
      - (none)
      - estimate only (4,568 stream flops against 7,624)
+   * - `18 <18_first_routed_pass.rst>`_: global and detailed routing of the tree of run 16, GDS and whole sign-off
+     - detailed route, failed with 2,637,896 router markers
+     - -1,575 (global route)
+     - -11,105
+     - -25.9
+     - 119% of routing resources (M2 161%)
+     - 2,637,896 router markers
+     - 36,688 cells and macros (76%)
+   * - `19 <19_decode_control_early.rst>`_: the schedule's decode control a cycle earlier (commit e31c7a0)
+     - detailed placement
+     - -727
+     - -3,997
+     - (not read)
+     - not run
+     - not routed
+     - 34,533 cells and macros (166,240 cells at synthesis)
+   * - `20 <20_macro_clock_feed.rst>`_: macro clock feed ahead of the bank flops (flow of commit f80b4d3, placement of run 16)
+     - clock tree
+     - -1,370
+     - -9,335
+     - +2.9
+     - not run
+     - not routed
+     - (not read)
