@@ -178,3 +178,11 @@ through the macro rest on its typical-only view and are estimates.
      - not run
      - not routed
      - (not read)
+   * - 21: CI rehearsal of commit e9dd26f, with runs 19 and 20, the review faults S8, S11, S13 and the shorter paths outside the schedule (no record; figures in the README)
+     - clock tree
+     - -892 (-880 placed)
+     - -5,407
+     - +1.0
+     - not run
+     - not routed
+     - 37,642 cells and macros (73%; 179,307 cells at synthesis)
