@@ -75,8 +75,8 @@ The whole ``signoff run`` ran on the routed DEF and the GDS, from a checkout
 of commit 9a82bc5 with the configuration of this run (feed points at a 35 um
 bump checkerboard, patience 4, 6 cores).
 
-The run had reached these results when this record was written. Its
-routing, timing, power, drop, DRC and LVS checks were still running.
+The run had reached these results when this record was written, after 2 h
+20 min. Its routing, timing, power, drop and LVS checks were still running.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,17 @@ routing, timing, power, drop, DRC and LVS checks were still running.
      - 22 of 30 and 13 of 20, the testbench of commit 9a82bc5
    * - antenna
      - not applicable, the kit has no antenna rules
+   * - crossings
+     - failed: 1,002 crossings with no entry (the Gray pointers and
+       handshake of the descriptor queue, the Gray count of ignored frees,
+       both resets, and the queue entries). Entries for them are now in the
+       sign-off configuration
+   * - drc
+     - failed in 12 of 15 rules on 107 of the die's 532 windows, most of
+       them where the router left its markers: V6 spacing 28,547, M4
+       spacing 11,145, V4 8,827, M5 7,648, V5 6,954, M6 3,806, M7 1,580,
+       M2 corner spacing 262. V6 spacing also falls in the grid's via stacks
+       from M5 to M8, which need a cut pitch of their own
 
 ::
 

@@ -44,3 +44,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
+
+# CLOCK-DOMAIN CROSSINGS
+# The descriptor queue is an asynchronous FIFO between pclk and clk, and status reaches pclk
+# through a Gray count (integration notes, Clocks and Resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_ctrl.ignored_gray", "u_desc_queue.apb_ack", "u_desc_queue.apb_hold", "u_desc_queue.apb_request", "u_desc_queue.core_ack", "u_desc_queue.core_hold", "u_desc_queue.core_request", "u_desc_queue.read_gray", "u_desc_queue.write_gray"]
+reason = "Gray pointers of the descriptor queue, the Gray count of ignored frees, and the request and acknowledge pairs of the reset handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.meta"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_sync.meta"]
+reason = "the APB reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_queue.entries"]
+reason = "queue entries are written on pclk and read on clk only below the synchronized write pointer"
