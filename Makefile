@@ -19,13 +19,13 @@ include tools/tools.mk
 SETTINGS := flow/settings.tcl flow/read_kit.tcl $(MACRO_LIST)
 TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 
-.PHONY: all test model-test bench reset-check mutants check-slack check-route route-pass signoff early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route gds reports picture check-floorplan clean
+.PHONY: all test model-test bench reset-check mutants check-slack check-route route-pass signoff early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route eco gds reports picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan reports
 
 # TESTS
-test: model-test bench reset-check latency-check schedule-trace prep-check mutants check-netlist equivalence all check-slack early check-vt scan-check cts clock-tree idle-power
+test: model-test bench reset-check latency-check schedule-trace prep-check mutants check-netlist equivalence all check-slack early check-vt scan-check cts clock-tree idle-power check-route equivalence-routed
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -48,8 +48,7 @@ reset-check: $(XCHECK_SOURCES)
 check-slack: $(FLOW_DIR)/6_placed.odb scripts/check_slack.tcl
 	tclsh scripts/check_slack.tcl $(FLOW_DIR)/6_placed.summary.rpt signoff/pending placed_slack
 
-# The routed pass, outside make test while the design does not route: routing, its checks, the
-# GDS and the proof of the last netlist.
+# The routed pass: routing, its checks, the GDS and the proof of the last netlist.
 route-pass: route check-route gds equivalence-routed
 
 # The project's own checks, the routed database and its GDS, then the whole sign-off.
@@ -111,6 +110,7 @@ place:     $(FLOW_DIR)/6_placed.odb
 cts:       $(FLOW_DIR)/7_cts.odb
 groute:    $(FLOW_DIR)/8_groute.odb
 route:     $(FLOW_DIR)/9_routed.odb
+eco:       $(FLOW_DIR)/10_eco.summary.rpt
 gds:       $(FLOW_DIR)/gadag_rdm.gds
 
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(TIMING)
@@ -143,6 +143,14 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl $(SETTI
 
 $(FLOW_DIR)/9_routed.summary.rpt: $(FLOW_DIR)/9_routed.odb flow/routed_reports.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/routed_reports.tcl,$(FLOW_DIR)/9_reports.log)
+
+# ECO on the routed database, from its extracted parasitics: repair, placement of the new and
+# resized cells alone, and routing of their nets.
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_routed.summary.rpt flow/eco.tcl $(SETTINGS) $(TIMING)
+	$(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+
+$(FLOW_DIR)/10_eco.summary.rpt: $(FLOW_DIR)/10_eco.odb flow/routed_reports.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
+	ROUTED_STAGE=10_eco $(call layout_stage,flow/routed_reports.tcl,$(FLOW_DIR)/10_reports.log)
 
 # GDS
 # Standard cells come from the kit's layouts; the macro has no layout in the kit and stays an abstract.

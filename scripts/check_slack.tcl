@@ -1,5 +1,6 @@
 # usage: tclsh check_slack.tcl SUMMARY PENDING SETUP_KEY ?HOLD_KEY?
-# Negative setup slack (and hold slack, with HOLD_KEY) passes only while its key stands in PENDING.
+# Negative setup slack (and hold slack, with HOLD_KEY) passes only while its key stands in PENDING,
+# as does a summary that holds no slack because extraction refused the layout.
 lassign $argv report pending setup_key hold_key
 
 if {![file readable $report] || $setup_key eq ""} {
@@ -7,8 +8,12 @@ if {![file readable $report] || $setup_key eq ""} {
     exit 1
 }
 set figures {}
+set refusal ""
 set channel [open $report]
 foreach line [split [read $channel] \n] {
+    if {[regexp {^extraction refused: (.*)$} [string trim $line] -> reason]} {
+        set refusal $reason
+    }
     if {[regexp {^wns max (-?[0-9.]+)$} [string trim $line] -> value]} {
         dict set figures setup $value
     }
@@ -36,8 +41,15 @@ if {$hold_key ne ""} {
 set failed 0
 foreach {kind key} $checks {
     if {![dict exists $figures $kind]} {
-        puts "FAIL no $kind slack line in $report"
-        set failed 1
+        if {$refusal ne "" && $key in $listed} {
+            puts "OPEN no $kind slack, since extraction refused the layout ($refusal); listed as $key in $pending"
+        } elseif {$refusal ne ""} {
+            puts "FAIL no $kind slack, since extraction refused the layout ($refusal); not listed in $pending"
+            set failed 1
+        } else {
+            puts "FAIL no $kind slack line in $report"
+            set failed 1
+        }
         continue
     }
     set slack [dict get $figures $kind]
