@@ -1,4 +1,4 @@
-.PHONY: scan-check check-vt latency-check idle-power clock-tree
+.PHONY: scan-check scan-check-routed check-vt latency-check idle-power clock-tree
 
 CHECK_DIR ?= $(BUILD)/checks
 
@@ -41,6 +41,10 @@ scan-check: $(SCAN_TABLE) $(VT_COPIES) tests/scan_shift_tb.sv
 	timeout 1800 $(call simulate_netlist,scan_shift_tb,$(SCAN_NET) tests/scan_shift_tb.sv,$(NETLIST_MODELS),chains=$(SCAN_TABLE),$(SCAN_DIR)/scan_check.log); \
 	    status=$$?; grep -E '^(chain|shifts|scan check)|rror' $(SCAN_DIR)/scan_check.log | head -80; \
 	    test $$status -eq 0 && grep -q '^scan check PASS' $(SCAN_DIR)/scan_check.log
+
+# The same shift on the routed netlist, in a folder of its own.
+scan-check-routed: $(FLOW_DIR)/9_routed.odb
+	$(MAKE) scan-check SCAN_DB=$(FLOW_DIR)/9_routed.odb CHECK_DIR=$(CHECK_DIR)/routed
 
 # SLVT SHARE
 VT_INPUT ?= $(FLOW_DIR)/6_placed.def
