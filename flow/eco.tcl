@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set timing_corners {slow fast}
 source flow/read_kit.tcl
 read_db $flow_dir/9_routed.odb
 set ::clock_tree_built 1

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set timing_corners {slow fast}
 source flow/read_kit.tcl
 set stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "9_routed"}]
 read_db $flow_dir/$stage.odb

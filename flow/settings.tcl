@@ -9,12 +9,14 @@ set threads 8               ;# every tool run
 
 set cell_lefs {}
 set slow_libs {}
+set fast_libs {}
 foreach vt $vts {
     set tag [dict get $vt_suffix $vt]
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz OA_VT_SS_nldm_211120.lib.gz
                    SIMPLE_VT_SS_nldm_211120.lib.gz SEQ_VT_SS_nldm_220123.lib} {
         lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[string map [list VT $vt] $group]
+        lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_[string map [list VT $vt _SS_ _FF_] $group]
     }
 }
 
