@@ -888,7 +888,9 @@ Timing budget
 -------------
 
 Timing figures are taken at SS, 0.63 V and 100 C. The cycle leaves about
-546 ps of cell and wire delay between two scan flops.
+546 ps of cell and wire delay between two scan flops. From the clock tree on,
+the flow also times FF (0.77 V, 0 C), where hold is shortest, and repairs
+hold at both corners with a margin of 5 ps.
 
 .. list-table::
    :header-rows: 1
