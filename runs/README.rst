@@ -186,3 +186,11 @@ through the macro rest on its typical-only view and are estimates.
      - not run
      - not routed
      - 37,642 cells and macros (73%; 179,307 cells at synthesis)
+   * - `22 <22_fast_corner_hold.rst>`_: hold repaired at SS and FF from the clock tree on (flow of commit dd6f542, placement of CI e9dd26f)
+     - global routing
+     - -1,232 (-896 after the tree)
+     - -7,986
+     - -105.2 at FF (+0.8 after the tree)
+     - 122.2%
+     - not routed
+     - 40,167 (78%)
