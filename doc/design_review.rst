@@ -193,11 +193,22 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
    * - S7
      - A repetition block with fillers from position 1 (BG1, Zc 12, Ncb 792,
        F 239, Qm 2, E 2208) gives one row three runs past its second in a
-       beat, where the schedule has two windows. Six values are lost.
+       beat, where the schedule has two windows. Six values are lost. The
+       model shows that a beat has no more runs past the second than
+       crossings of the jumps within rows, and that more than two crossings
+       arise with repetition and also without it, at the boundary of blocks
+       whose lengths differ by more than ``4*Qm`` (BG2, Zc 40, Ncb 1890,
+       F 319, rv3, Qm 4, E 584 then 384). The ``windows`` search section
+       found up to seven runs past the second in a repetition beat.
      - serious
-     - None yet. The decode needs a third window, or the address stage a
-       hold for such beats.
-     - ``+test=extra_run`` (fails, kept out of the listed runs); run 14
+     - None yet. A hold on repetition traffic cannot close the case without
+       repetition, and does not reach the beat that holds a repetition
+       block's first value. A fix needs the front end to take a beat in two
+       passes, or a limit on the difference of the two lengths together with
+       such passes for repetition.
+     - ``+test=extra_run`` (fails, kept out of the listed runs); model tests
+       of both beats, with the two cases run to the end as expected
+       failures; ``windows`` section of the schedule search; run 14
    * - S8
      - The input hold for repetition starts while a repetition block is only
        announced, which it is for the whole of the block before it. A

@@ -85,6 +85,15 @@ streams of slots and lets each bank take the oldest head that is ready for
 it (write schedule note). The wait w stays at 7 or less outside repetition
 blocks, so a value accepted at edge t is in the macro by edge t+14.
 
+The decode takes up to two runs past a row's second in a beat. A beat has no
+more of them than it has crossings of the filler skip and the wrap within
+rows, and a beat without repetition crosses at most two jumps where its
+blocks' lengths differ by at most ``4*Qm``. More crossings arise in beats of
+repetition blocks, and at the boundary of blocks whose lengths differ by
+more than ``4*Qm`` where ``fs`` is below a row's values in a beat. Such a
+beat is not yet taken in full (write schedule note, section Runs past the
+second, and design review S7).
+
 Buffer control marks a buffer full in the first cycle in which the block's
 last beat has passed edge 4 and no word of that buffer waits in a slot, a
 grant or a bank. The announcement then leaves on the edge that commits the

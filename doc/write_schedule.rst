@@ -154,8 +154,81 @@ such run takes set 2 and the second set 3. Three runs in one row arise where a
 jump meets the block boundary in a beat, or where the wrap and the filler skip
 lie within one row's values (for example ``fs`` below 16). Four runs in one row
 need both at once. The model flags a fifth run in a row, or a third run past
-the second in a beat, and the RTL asserts against both. Neither was seen in
-the search.
+the second in a beat, and the RTL asserts against both (``extra_run``).
+
+Runs past the second
+~~~~~~~~~~~~~~~~~~~~
+
+A crossing is a pair of consecutive values of one row in one block slot of a
+beat whose positions are not consecutive, because the filler skip or the wrap
+lies between them. Every run past a row's second starts at a crossing, so a
+beat never has more runs past the second than crossings. A row with values in
+slot 0 has ``j0 + n1 - 1`` of them, where ``j0`` counts its crossings in slot
+0 and ``n1`` its runs in slot 1, and a row with values in slot 1 alone has
+``j1``.
+
+Without repetition a block's values reach each compact position at most once,
+so each of the two jumps is crossed at most once a block. Where the two
+blocks of a beat differ in length by at most ``4*Qm``, as TS 38.212 section
+5.4.2.1 gives them for up to four layers, the old block's row tails and the
+new block's row heads lie on separate stretches of compact positions. The
+beat then crosses at most two jumps and the two windows are enough.
+
+The windows fall short in two cases.
+
+- Repetition. The rows of a block with ``E > N'`` pass each position more
+  than once, so several rows can cross one jump in the same beat, most of
+  all where ``E/Qm`` lies within a few values of a multiple of ``N'``. With a
+  block boundary in the beat, or a jump length (``fs`` or
+  ``Ncb - fs - F``) below a row's values in a beat, the beat crosses more
+  than two jumps. In the case of design review S7 (BG1, Zc 12, Ncb 792,
+  F 239, rv0, Qm 2, E 430 then 2208, full beats) the beat that ends the short
+  block holds row 0's positions 0 and 240 to 247 and row 1's 790, 791, 0 and
+  240 to 245 of the repetition block, which is three crossings and three
+  runs past the second.
+- Lengths apart without repetition. Where ``E_short`` and ``E_long`` differ
+  by more than ``4*Qm``, row i of one length can end on a jump at the
+  compact position where row b of the other starts, and both blocks of the
+  boundary beat cross it. With ``fs`` below a row's values in a beat, the
+  other jump adds one or two crossings. BG2, Zc 40, Ncb 1890, F 319 (``fs``
+  1), rv3, Qm 4 with E 584 then 384 at full beats crosses three jumps in
+  beat 18, and the model stops on the third run past the second.
+
+The ``windows`` section of the search counts the runs past the second in
+every beat, without running the schedule. It draws three kinds of groups,
+with ``fs`` mostly below 17, and for the second and third kind also lengths
+that put a row's end or several rows on one jump. The figures come from one
+run of 12,000 cases (``--sections windows --windows 12000``, 110 s with four
+workers). No beat had more runs past the second than crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - cases
+     - beats
+     - cases by most runs past the second in a beat
+   * - without repetition, lengths at most ``4*Qm`` apart
+     - 4,000
+     - 432,050
+     - 0: 3,482, 1: 511, 2: 7
+   * - without repetition, lengths drawn apart
+     - 4,000
+     - 435,796
+     - 0: 3,288, 1: 659, 2: 49, 3: 4
+   * - with repetition
+     - 4,000
+     - 4,216,588
+     - 0: 2,680, 1: 811, 2: 331, 3: 104, 4: 50, 5: 10, 6: 11, 7: 3
+
+An input hold cannot close the second case, because blocks without
+repetition never hold the input, and it cannot close the first at the beat
+that holds a repetition block's first value, because the beat behind it is
+accepted before the front end knows the beat's rows. A hold that splits beats
+would need the front end to stop its stages behind edge 3 for a cycle while
+the input register keeps its beat. More windows do not bound the first case
+either, since a repetition beat can cross two jumps in each of eight rows.
+The fault stays open (design review S7).
 
 Merge and spill
 ~~~~~~~~~~~~~~~
@@ -397,9 +470,10 @@ sections are these.
   and the reverse. Lane patterns and the announcement lead are drawn as in the
   random section.
 
-Two more sections run only when named with ``--sections``: ``sequences``
-holds the 16 sequences of four groups from design review S6, and ``misses``
-holds the two cases listed under Misses below. ``--check-routing`` checks
+Three more sections run only when named with ``--sections``: ``sequences``
+holds the 16 sequences of four groups from design review S6, ``misses``
+holds the two cases listed under Misses below, and ``windows`` counts the
+runs past a row's second in each beat (Runs past the second above). ``--check-routing`` checks
 that every value is written exactly once at its own bank, address and byte
 with its own value. ``--queue`` runs the queue variant of run 17 in place of
 the heads and spill stores.
@@ -514,7 +588,8 @@ has four, and ``+test=spill_overflow`` passes. Back to back with rv 2, 2, 2
 and 1 the model still waits 9 cycles once (a write latency of 16), which
 stays a listed miss. A repetition block of BG1, Zc 12, Ncb 792, F 239
 (fillers from position 1), Qm 2 and E 2208 gives a row three runs past its
-second in one beat. It has not been run in the model and stays open.
+second in one beat. The model stops on that beat (Runs past the second
+above), and the fault stays open.
 
 Verification
 ------------
@@ -524,7 +599,14 @@ the design review, runs every listed case and a slice of the sweep, random,
 repetition and mixed cases, and checks that every value is written exactly
 once at its own bank, address and byte with its own value. It also checks that
 the model's front end presents values in rank order and that the beat with
-three runs of one row uses set 2. Three of its tests run a deliberately broken
+three runs of one row uses set 2. For the runs past the second it checks the
+beat of the S7 case and the beat of lengths apart above (three crossings and
+three runs past the second each, on which the model stops), and that no beat
+of 90 cases drawn as in the ``windows`` section has more runs past the
+second than crossings, nor more than two with lengths at most ``4*Qm`` apart. The two
+cases run to the end stand as expected failures until the fault is fixed.
+These checks failed with crossings left uncounted and with one run too few
+counted past the second. Three of its tests run a deliberately broken
 schedule and expect the checks to catch it: the plan's fixed rotation (R1
 returns, wait 14), heads without a spill store (R2 overflows) and a wrong
 rotation in the routing check. The test of the S9 case (ready draws 0 and 126)

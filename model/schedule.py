@@ -205,6 +205,36 @@ class Source:
         return Beat(lanes, blk)
 
 
+def beat_runs(source, index):
+    """Runs past a row's second and jump crossings of beat `index` of a source.
+
+    A crossing is a pair of consecutive values of one row in one block slot whose positions are
+    not consecutive, so each crossing starts a run. The numbering is that of Schedule.decode."""
+    chosen = source.beats[index]
+    block_ids = []
+    for _, (block_index, _) in chosen:
+        if block_index not in block_ids:
+            block_ids.append(block_index)
+    rows = {}
+    for _, (block_index, k) in chosen:
+        block = source.blocks[block_index]
+        rows.setdefault(k % block.qm, []).append((block_ids.index(block_index), block.position(k)))
+    past = 0
+    crossings = 0
+    for values in rows.values():
+        runs = []
+        for slot, pos in values:
+            if runs and runs[-1][0] == slot and runs[-1][1] + 1 == pos:
+                runs[-1] = (slot, pos)
+                continue
+            if runs and runs[-1][0] == slot:
+                crossings += 1
+            runs.append((slot, pos))
+        first = sum(1 for slot, _ in runs if slot == 0)
+        past += max(0, max(1, first) + len(runs) - first - 2)
+    return past, crossings
+
+
 # SCHEDULER
 
 class Entry:

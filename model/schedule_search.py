@@ -210,6 +210,93 @@ def sequence_cases():
     return cases
 
 
+def window_case(seed):
+    """A group for the beat analysis: kind 0 without repetition and lengths at most 4 Qm apart, kind 1
+    without repetition and lengths drawn apart, kind 2 with repetition. fs is mostly below 17, so that
+    the wrap and the filler skip can fall within one row's values of a beat."""
+    rng = random.Random(seed)
+    kind = seed % 3
+    while True:
+        bg = rng.choice((1, 2))
+        zc = rng.choice(LIFTING)
+        n = (66 if bg == 1 else 50) * zc
+        if n < 512:
+            continue
+        ncb = min(n, 4096) if rng.random() < 0.3 else rng.randrange(512, min(n, 4096) + 1)
+        klen = (22 if bg == 1 else 10) * zc
+        fs = rng.randrange(0, 17) if rng.random() < 0.8 else rng.randrange(0, klen - 2 * zc + 1)
+        fcount = klen - 2 * zc - fs
+        qm = rng.choice(QMS)
+        rv = rng.randrange(4)
+        nprime = ncb - fcount
+        if fcount < 0 or fs + fcount > ncb or nprime < 512:
+            continue
+        lowest = -(-256 // qm)
+        # compact offset of the wrap or the filler skip from the start
+        start = block(bg, zc, ncb, fcount, rv, qm, lowest * qm).q0
+        meet = (rng.choice((0, fs)) - start) % nprime
+        if kind == 0:
+            rows = rng.randrange(lowest, nprime // qm + 1)
+            other = rows + rng.randrange(-4, 5)
+        elif kind == 1 and rng.random() < 0.5:
+            rows = rng.randrange(lowest, nprime // qm + 1)
+            other = rng.randrange(lowest, nprime // qm + 1)
+        elif kind == 1:
+            # row i of one length ends where row b of the other starts, at a jump
+            tail = rng.randrange(1, qm + 1)
+            head = rng.randrange(1, qm)
+            rows = max(1, meet + rng.randrange(-2, 3)) // tail
+            other = max(1, meet + rng.randrange(-2, 3)) // head
+            if rng.random() < 0.5:
+                rows, other = other, rows
+        elif rng.random() < 0.5:
+            rows = rng.randrange(nprime // qm + 1, 3 * nprime // qm + 2)
+            other = rows + rng.randrange(-4, 5)
+        else:
+            # rows that meet each jump within a few values of each other
+            rows = nprime * rng.randrange(1, 4) + rng.randrange(-4, 5)
+            other = rows + rng.randrange(-4, 5)
+        blocks = [block(bg, zc, ncb, fcount, rv, qm, length * qm) for length in (rows, other)]
+        if all(b.legal() and b.e <= 65528 and b.rmw == (kind == 2) for b in blocks):
+            break
+    count = rng.randrange(2, 5)
+    short = rng.randrange(1, count)
+    pattern, _, _ = lane_style(rng, seed)
+    return kind, [[blocks[0]] * short + [blocks[1]] * (count - short)], pattern
+
+
+def run_windows(seed):
+    """Runs past a row's second in each beat, against the two windows of the decode."""
+    kind, groups, pattern = window_case(seed)
+    source = model.Source(groups, pattern)
+    worst = 0
+    over = 0
+    bound = 0
+    for index in range(len(source.beats)):
+        past, crossings = model.beat_runs(source, index)
+        worst = max(worst, past)
+        over += past > 2
+        bound += past > crossings
+    return dict(name="windows %d" % seed, kind=kind, groups=describe(groups), worst=worst, over=over, bound=bound,
+                beats=len(source.beats))
+
+
+def report_windows(results):
+    titles = ("without repetition, lengths at most 4 Qm apart", "without repetition, lengths apart",
+              "with repetition")
+    failures = []
+    for kind, title in enumerate(titles):
+        cases = [r for r in results if r["kind"] == kind]
+        print("  %s: %d cases, %d beats, cases by most runs past a row's second in one beat: %s"
+              % (title, len(cases), sum(r["beats"] for r in cases), dict(sorted(Counter(r["worst"] for r in cases).items()))))
+        failures += [r for r in cases if r["over"] or r["bound"]]
+    print("  beats with more runs past the second than jump crossings: %d" % sum(r["bound"] for r in results))
+    print("  failing cases: %d" % len(failures))
+    for r in failures[:12]:
+        print("   ", r["name"], r["groups"], "beats over two windows", r["over"], "worst", r["worst"])
+    return failures
+
+
 # RUNS
 
 def configure(queue, check_routing):
@@ -352,11 +439,12 @@ def main():
     parser.add_argument("--random", type=int, default=20000)
     parser.add_argument("--repetition", type=int, default=2000)
     parser.add_argument("--mixed", type=int, default=2000)
+    parser.add_argument("--windows", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--skip-dense", action="store_true")
     parser.add_argument("--stride", type=int, default=1, help="take every n-th sweep and dense case")
     parser.add_argument("--sections", default="listed,sweep,dense,random,repetition,mixed",
-                        help="comma-separated, from listed, sequences, misses, sweep, dense, random, repetition, mixed")
+                        help="comma-separated, from listed, sequences, misses, windows, sweep, dense, random, repetition, mixed")
     parser.add_argument("--queue", action="store_true", help="run the queue variant in place of heads and spill stores")
     parser.add_argument("--depth", type=int, default=model.QUEUE_DEPTH, help="queue entries a stream (queue variant)")
     parser.add_argument("--queue-appends", type=int, default=model.QUEUE_APPENDS,
@@ -398,6 +486,7 @@ def main():
         listed=(run_fixed, listed_cases()),
         sequences=(run_fixed, sequence_cases()),
         misses=(run_named, list(MISSES)),
+        windows=(run_windows, range(base + 800000, base + 800000 + args.windows)),
         sweep=(run_fixed, sweep_cases(args.seed)[::args.stride]),
         dense=(run_fixed, dense_cases()[::args.stride]) if "dense" in wanted else None,
         random=(run_random, range(base, base + args.random)),
@@ -414,7 +503,11 @@ def main():
         for title, function, cases in sections:
             chunk = 8 if title not in ("listed", "sequences", "misses") else 1
             results[title] = pool.map(function, cases, chunksize=chunk)
-            failed += len(report(title, results[title], entries, appends))
+            if title == "windows":
+                print("%s: %d cases" % (title, len(results[title])))
+                failed += len(report_windows(results[title]))
+            else:
+                failed += len(report(title, results[title], entries, appends))
             print("  elapsed %.0f s" % (time.time() - started), flush=True)
     if args.out:
         Path(args.out).write_text(json.dumps(dict(options=vars(args), results=results)))

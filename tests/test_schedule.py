@@ -337,3 +337,46 @@ def test_search_slice():
         assert summary["wait"] <= model.WAIT_LIMIT
         assert summary["spill"] <= model.SPILL
         assert summary["appends"] <= model.APPENDS
+
+
+# RUNS PAST THE SECOND
+
+EXTRA_RUN = [[model.Block(1, 12, 792, 239, 0, 2, 430), model.Block(1, 12, 792, 239, 0, 2, 2208)]]
+APART = [[model.Block(2, 40, 1890, 319, 3, 4, 584), model.Block(2, 40, 1890, 319, 3, 4, 384)]]
+
+
+def test_extra_run_beat_has_three_runs_past_the_second():
+    source = model.Source(EXTRA_RUN, lambda index: FULL)
+    beat = source.beats[13]
+    rows = {}
+    for _, (index, k) in beat:
+        rows.setdefault((index, k % 2), []).append(source.blocks[index].position(k))
+    assert rows[(1, 0)] == [0] + list(range(240, 248))
+    assert rows[(1, 1)] == [790, 791, 0] + list(range(240, 246))
+    assert model.beat_runs(source, 13) == (3, 3)
+    result = model.run(EXTRA_RUN)
+    assert result.errors[0][0] == "runs"
+
+
+def test_lengths_apart_without_repetition_exceed_the_windows():
+    # row 2 of E 584 ends on the wrap where row 3 of E 384 starts, and fs is 1
+    assert not any(block.rmw for block in APART[0])
+    source = model.Source(APART, lambda index: FULL)
+    assert model.beat_runs(source, 18) == (3, 3)
+    result = model.run(APART)
+    assert result.errors[0][0] == "runs"
+
+
+def test_runs_past_the_second_within_crossings():
+    for seed in range(800000, 800090):
+        summary = search.run_windows(seed)
+        assert summary["bound"] == 0
+        if summary["kind"] == 0:
+            assert summary["worst"] <= 2
+
+
+@pytest.mark.xfail(strict=True, reason="design review S7: more runs past a row's second than the two windows")
+@pytest.mark.parametrize("groups", [EXTRA_RUN, APART], ids=["extra_run", "lengths_apart"])
+def test_open_window_cases_finish(groups):
+    result = model.run(groups)
+    assert result.errors == []
