@@ -822,6 +822,39 @@ is derived again before it is frozen.
      - 31.24 to 124.20 um (92.96 um)
      - 31.24 to 251.64 um (220.40 um)
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 825d793, and unchanged in later commits. From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, which its commit and its run record give. The outline below
+comes from the synthesized netlist of the frozen RTL at 60% starting
+utilization and 3:2 (CI rehearsal of commit 6465f9c), and the flow's settings
+hold it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - at freeze
+   * - LANES
+     - 32
+   * - cells at synthesis
+     - 179,307 (21,020 flops), 23,544 um2
+   * - macro area
+     - 7,491 um2
+   * - core
+     - 278.640 x 185.760 um, 51,760 um2
+   * - die
+     - 282.960 x 190.080 um, 53,785 um2
+   * - pair pitch and channel between pin edges
+     - 34.830 um and 15.950 um
+
+The freeze leaves a known fault of the write schedule open (design review
+S7), and placed timing 880 ps short of the period. Their fixes are RTL
+changes with such reasons.
+
 Macros
 ~~~~~~
 

@@ -35,11 +35,12 @@ set dont_use [concat $synth_dont_use ICG*]
 # FLOORPLAN
 # Core area = (cell area + macro area) / utilization, at 3:2 with the long side east-west.
 # With the architecture's estimate of 12,800 um2 of cells and 7,490 um2 of macros that is
-# about 33,800 um2, near 226 x 151 um. Set core_width and core_height to freeze the outline.
+# about 33,800 um2, near 226 x 151 um. The synthesized netlist of the RTL freeze gave the
+# outline below, which stays fixed from then on.
 set core_utilization 0.60
 set core_aspect 1.5
-set core_width {}
-set core_height {}
+set core_width 278.640
+set core_height 185.760
 set core_margin 2.16
 set layout_grid 0.108      ;# common step of the site (0.054) and M3 pitch (0.036)
 set row_grid 2.16          ;# common step of the rows (0.27) and M4 pitch (0.048)
