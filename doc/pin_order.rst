@@ -20,8 +20,9 @@ Placement rules
   at ``start + (k + 0.5) * span / n``, on the nearest track of its layer
   (M4 and M5 at 0.048 um, M6 and M7 at 0.064 um).
 
-The outline is fixed at RTL freeze. With the budget outline (an estimate)
-the spans and spacings are these.
+The outline is fixed at RTL freeze (specification, section RTL freeze). With
+that outline the spans and spacings are these, as the floorplan report of the
+CI rehearsal of commit 6465f9c gives them.
 
 .. list-table::
    :header-rows: 1
@@ -33,16 +34,16 @@ the spans and spacings are these.
      - spacing
    * - west
      - 226
-     - 31.24 to 124.20 um from the south die edge
-     - 0.411 um
+     - 31.24 to 158.76 um from the south die edge
+     - 0.564 um
    * - east
      - 305
-     - 31.24 to 124.20 um from the south die edge
-     - 0.305 um
+     - 31.24 to 158.76 um from the south die edge
+     - 0.418 um
    * - north
      - 119
-     - 2.0 to 227.6 um from the west die edge
-     - 1.896 um
+     - 2.0 to 280.96 um from the west die edge
+     - 2.344 um
 
 West edge
 ---------
