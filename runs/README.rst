@@ -194,3 +194,11 @@ through the macro rest on its typical-only view and are estimates.
      - 122.2%
      - not routed
      - 40,167 (78%)
+   * - `23 <23_routing_in_ci.rst>`_: routing in ``make test`` (CI rehearsal of commit 6465f9c)
+     - detailed routing
+     - -1,245 at global routing (-815 placed)
+     - -8,203
+     - -41.0 at global routing
+     - 121.3%
+     - 3,439,806 router markers
+     - 38,968 (75%)
