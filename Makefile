@@ -19,7 +19,7 @@ include tools/tools.mk
 SETTINGS := flow/settings.tcl flow/read_kit.tcl $(MACRO_LIST)
 TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 
-.PHONY: all test model-test bench reset-check mutants check-slack check-route route-pass signoff early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route eco gds reports picture check-floorplan clean
+.PHONY: all test model-test bench reset-check mutants check-slack check-route route-pass signoff early setup synth check-netlist equivalence floorplan grid scan global chains place cts groute route eco gds views reports picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan reports
@@ -162,6 +162,21 @@ $(FLOW_DIR)/gadag_rdm.gds: $(FLOW_DIR)/9_routed.odb flow/gds_merge.py
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS)) \
 	    --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(addprefix --gds ,$(CELL_GDS)) \
 	    --abstract fakeregfile_64x64 --top $(DESIGN_TOP) --out $@
+
+# HAND-OFF VIEWS
+# Abstract, netlist and constraints of the routed block, its GDS, and a timing view for each corner,
+# each in a session of its own from the extracted parasitics.
+VIEWS_DIR := $(FLOW_DIR)/views
+
+views: $(VIEWS_DIR)/gadag_rdm.lef $(VIEWS_DIR)/gadag_rdm_slow.lib $(VIEWS_DIR)/gadag_rdm_fast.lib $(FLOW_DIR)/gadag_rdm.gds
+
+$(VIEWS_DIR)/gadag_rdm.lef: $(FLOW_DIR)/9_routed.odb flow/views.tcl $(SETTINGS) $(SDC_FUNC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+$(VIEWS_DIR)/gadag_rdm_%.lib: $(FLOW_DIR)/9_routed.summary.rpt flow/views_timing.tcl $(SETTINGS) $(SDC_FUNC)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* $(call layout_stage,flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
 
 # REPORTS
 # Cells by unit after synthesis, and setup slack by unit after placement.
