@@ -138,6 +138,8 @@ dict for {macro_name net_name} $macro_branch {
 
     dict set macro_feed $macro_name [list $tap_buffer $candidates]
 }
+# Cells made by odb have no supply nets until the global rules are applied again.
+global_connect
 detailed_placement
 
 # Feeds that came out slower than guessed move up to an earlier tap by the shortfall.

@@ -16,6 +16,7 @@ check_antennas -report_file $flow_dir/9_route.antenna.rpt
 
 # FILL
 filler_placement $filler_cells
+global_connect
 check_placement -verbose
 
 write_db $flow_dir/9_routed.odb
