@@ -1073,8 +1073,10 @@ against the model, and each response four edges after its request.
        redundancy version (BG1, Zc 64, Ncb 4096, F 64, E 3936 to 4032),
        ``values_per_kcycle``, latencies, and the activity for power
    * - ``idle``
-     - 2,000 idle cycles with clocks running for the idle power ratio, then a
-       beat and a request in the first cycle after idle (R7)
+     - blocks whose last beat holds several runs past a row's second, from
+       the rotation after reset, then 2,000 idle cycles with clocks running
+       for the idle power ratio, then a beat and a request in the first cycle
+       after idle (R7)
    * - ``modes``
      - registers, unmapped addresses, every Qm with every redundancy
        version, a refused push into a full queue

@@ -1202,6 +1202,17 @@ module gadag_rdm_tb;
     pattern = PATTERN_FULL;
     cb_policy = CB_ALWAYS;
     measure_write_latency = 1;
+
+    // runs past a row's second from the start-up rotation
+    // The wrap and the filler skip fall into the last beat of each block,
+    // which also starts the next block, so that beat holds more than one run
+    // past a row's second. Which stream and column these words reach follows
+    // from the rotation after reset, so the groups come first. Extreme values
+    // keep every byte of them nonzero.
+    push_group(new_group(lengths(code(2, 30, 1500, 239, 2, 3), 3, 0, 424, 424), VALUES_EXTREME));
+    push_group(new_group(lengths(code(2, 13, 650, 12, 8, 3), 3, 0, 368, 368), VALUES_EXTREME));
+    wait_done(5000);
+
     decoder_pause = 1;
     push_group(first);
     wait_shown(first.blocks[0], 3000);
