@@ -202,3 +202,11 @@ through the macro rest on its typical-only view and are estimates.
      - 121.3%
      - 3,439,806 router markers
      - 38,968 (75%)
+   * - 24: CI rehearsal of commit 983d1eb, with the FF corner from the tree on and the routed scan shift (no record; figures in the README)
+     - detailed routing
+     - -1,282 at global routing (-815 placed, -842 after the tree)
+     - -8,975
+     - -149.2 at FF at global routing (+0.7 after the tree)
+     - 121.7%
+     - 3,281,241 router markers
+     - 40,240 (78%)
