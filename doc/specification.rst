@@ -855,6 +855,13 @@ The freeze leaves a known fault of the write schedule open (design review
 S7), and placed timing 880 ps short of the period. Their fixes are RTL
 changes with such reasons.
 
+The frozen RTL does not route in this outline. Global routing needs 121.65%
+of the resources on M2 to M7, and 106.21% in an outline of 1.43 times the
+area (run 25), since longer wires eat most of the added tracks. By that trend
+the core would need about 2.2 times its area, which matches the share by which
+the design exceeds its planned size. The planned size of about 82,000 cells
+therefore stands, and the write schedule's wiring has to shrink to meet it.
+
 Macros
 ~~~~~~
 

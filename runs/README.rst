@@ -210,3 +210,11 @@ through the macro rest on its typical-only view and are estimates.
      - 121.7%
      - 3,281,241 router markers
      - 40,240 (78%)
+   * - `25 <25_outline_probe.rst>`_: outline probe at 42% starting utilization (synthesized netlist of 5647a72, settings not committed)
+     - global routing
+     - -1,346.7 at global routing (-1,070.5 placed, -1,058.4 after the tree)
+     - -9,428
+     - -34.4 at global routing (+0.8 after the tree)
+     - 106.21% (M2 152%)
+     - not routed
+     - 42,208 (57% of a 74,078 um2 core)
