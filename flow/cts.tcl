@@ -103,7 +103,9 @@ set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 set macro_feed {}
 dict for {macro_name net_name} $macro_branch {
     set macro [$block findInst $macro_name]
-    set candidates [branch_nets [$block findNet $net_name]]
+    # The branch's own net counts too, for a bank whose branch has no buffer early enough below it.
+    set branch [$block findNet $net_name]
+    set candidates [concat [list $branch] [branch_nets $branch]]
     set limit [expr {[dict get $bank_first [bank_of $macro_name]] - $macro_clock_lead - $macro_feed_delay}]
     set tap [pick_tap $candidates $limit]
 
