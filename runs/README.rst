@@ -218,3 +218,19 @@ through the macro rest on its typical-only view and are estimates.
      - 106.21% (M2 152%)
      - not routed
      - 42,208 (57% of a 74,078 um2 core)
+   * - `27 <27_mutant_round.rst>`_: the idle run takes a third pair of groups, for the third word of a row's first run into a spill store
+     - testbench only
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - 27 of 30 and 16 of 20 mutants caught
+   * - `28 <28_macro_tap_branch.rst>`_: the branch net counts as a macro tap (tree stage on the placement of CI 5647a72)
+     - clock tree
+     - -846.8 (-815.4 placed)
+     - -5,147
+     - +0.6
+     - not run
+     - not routed
+     - 37,241 (72%)

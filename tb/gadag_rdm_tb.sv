@@ -1213,6 +1213,18 @@ module gadag_rdm_tb;
     push_group(new_group(lengths(code(2, 13, 650, 12, 8, 3), 3, 0, 368, 368), VALUES_EXTREME));
     wait_done(5000);
 
+    // third word of a row's first run into a spill store
+    // Row 1 of the order-2 group crosses its filler skip in a beat while stream 7 still holds
+    // row 7 of the order-8 group, so three words reach the spill store at one edge. The banks
+    // depend on the rotation that the two groups above leave.
+    input_pause = 1;
+    push_group(new_group(lengths(code(1, 112, 2322, 0, 8, 3), 1, 0, 2048, 2048)));
+    push_group(new_group(lengths(code(1, 15, 878, 250, 2, 3), 2, 0, 300, 300)));
+    wait_cycles(50);
+    @(negedge clk);
+    input_pause = 0;
+    wait_done(5000);
+
     decoder_pause = 1;
     push_group(first);
     wait_shown(first.blocks[0], 3000);
