@@ -218,6 +218,14 @@ through the macro rest on its typical-only view and are estimates.
      - 106.21% (M2 152%)
      - not routed
      - 42,208 (57% of a 74,078 um2 core)
+   * - `26 <26_whole_signoff.rst>`_: CI rehearsal of commit 5647a72 and every sign-off check on its routes
+     - detailed routing, GDS, whole sign-off
+     - -1,159 at SS with sign-off's extraction (-1,282 at global routing, -815 placed)
+     - -7,300 (sign-off, SS)
+     - -61.7 at SS, -60.7 at FF (sign-off); -149.2 at FF at global routing
+     - 121.65%
+     - 3,281,241 router markers; 1,928,107 shorts and markers in sign-off's router check
+     - 40,240 (78%)
    * - `27 <27_mutant_round.rst>`_: the idle run takes a third pair of groups, for the third word of a row's first run into a spill store
      - testbench only
      - (none)
