@@ -25,7 +25,7 @@ TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 all: place check-floorplan reports
 
 # TESTS
-test: model-test bench reset-check latency-check schedule-trace prep-check mutants check-netlist equivalence all check-slack early check-vt scan-check cts clock-tree idle-power check-route scan-check-routed equivalence-routed
+test: model-test bench reset-check latency-check schedule-trace prep-check mutants check-netlist equivalence all check-slack early check-vt scan-check cts clock-tree idle-power check-route scan-check-routed equivalence-routed static-drop
 
 model-test:
 	$(PYTHON) -m pytest -q tests

@@ -1,4 +1,4 @@
-.PHONY: scan-check scan-check-routed check-vt latency-check idle-power clock-tree
+.PHONY: scan-check scan-check-routed check-vt latency-check idle-power static-drop clock-tree
 
 CHECK_DIR ?= $(BUILD)/checks
 
@@ -103,6 +103,28 @@ idle-power: $(POWER_FULL_SAIF) $(POWER_IDLE_SAIF) $(POWER_DB) $(POWER_REGISTERS)
 	    $(call layout_stage,scripts/idle_power.tcl,$(POWER_DIR)/idle_power.log); \
 	    status=$$?; grep -E '^(full|idle|run|database|FAIL|Error)' $(POWER_DIR)/idle_power.log; \
 	    test $$status -eq 0 && grep -q '^idle power PASS' $(POWER_DIR)/idle_power.log
+
+# STATIC DROP
+# Drop of each rail on the routed grid at the workload's standard-cell power, with each macro at
+# the requirements' 1.5 mW and the feed points of sign-off's bump file. A drop over the limit
+# passes only while signoff/pending lists it; a run that judges nothing fails.
+DROP_DB       ?= $(FLOW_DIR)/9_routed.odb
+DROP_DIR      := $(CHECK_DIR)/drop
+DROP_MACRO_MW ?= 1.5
+DROP_LIMIT    ?= 0.03
+DROP_BUMPS    := signoff/gadag_rdm.bumps.toml
+
+static-drop: $(POWER_FULL_SAIF) $(DROP_DB) $(POWER_REGISTERS) $(DROP_BUMPS) scripts/static_drop.tcl scripts/power_setup.tcl $(SETTINGS) $(SDC_FUNC)
+	@mkdir -p $(DROP_DIR)
+	POWER_DB=$(DROP_DB) POWER_FULL_SAIF=$(POWER_FULL_SAIF) POWER_REGISTERS=$(POWER_REGISTERS) \
+	    POWER_SCOPE=gadag_rdm_tb/dut POWER_ANNOTATION_FLOOR=$(POWER_ANNOTATION_FLOOR) DROP_OUT=$(DROP_DIR) \
+	    DROP_MACRO_MW=$(DROP_MACRO_MW) DROP_LIMIT=$(DROP_LIMIT) DROP_BUMPS=$(DROP_BUMPS) \
+	    $(call layout_stage,scripts/static_drop.tcl,$(DROP_DIR)/static_drop.log); \
+	    status=$$?; grep -E '^(workload|VDD|VSS|M8|M9|FAIL|Error)' $(DROP_DIR)/static_drop.log; \
+	    if test $$status -eq 0 && grep -q '^static drop PASS' $(DROP_DIR)/static_drop.log; then exit 0; fi; \
+	    if grep -q '^static drop FAIL' $(DROP_DIR)/static_drop.log && grep -q '^static_drop ' signoff/pending; then \
+	        echo "OPEN static drop over the limit, listed as static_drop in signoff/pending"; exit 0; fi; \
+	    exit 1
 
 # CLOCK TREE
 # Insertion delay and spread at the port registers of each edge, at the macros and over all clk

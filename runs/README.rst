@@ -242,3 +242,11 @@ through the macro rest on its typical-only view and are estimates.
      - not run
      - not routed
      - 37,241 (72%)
+   * - `29 <29_static_drop.rst>`_: static drop with each macro at 1.5 mW (``make static-drop`` on the routes of CI a908339)
+     - static drop
+     - (none)
+     - (none)
+     - (none)
+     - 121.72%
+     - 3,305,351 router markers
+     - 5.08% drop on VDD, 4.25% on VSS
