@@ -46,7 +46,13 @@ passes; and with a bump file cut short it stops with an error, even while listed
   OPEN static drop over the limit, listed as static_drop in signoff/pending
   Error: static_drop.tcl, 80 no sources of VDD in /tmp/bad_bumps.toml
 
-Not done: a denser or wider M8 and M9 mesh, or more M5 straps in the macro
-rows, which the drop maps point to. The standard-cell power here rests on
+At 1.5 mW the band between the macro rows drops 7 to 10 mV. Of the 210 VDD
+pins that drop more than 24 mV, 117 are leaf buffers of the clock tree, and
+most lie in two strips along the band's edges next to the macro rows (y 150
+to 160 um and 30 to 40 um), where the bank branches' leaf buffers gather.
+
+Not done: spreading those buffers, or more M5 straps or a denser M8 mesh
+along the band's edges, which the drop map points to; each costs tracks on
+layers that already overflow. The standard-cell power here rests on
 placement parasitics of the routed database, and the macro power on the
 requirements' estimate.
