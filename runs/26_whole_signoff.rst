@@ -27,15 +27,20 @@ passes in the working tree.
 
    * - check
      - result
-   * - design, size, structure, equiv, crossings
-     - pass
+   * - design, size, structure, equiv, crossings, gatesim, rtl
+     - pass (gatesim 24 of 24 runs on the synthesized and the routed
+       netlist)
    * - bench, coverage
      - pass (CI rehearsal)
    * - mutants
      - 25 of 30 and 16 of 20 (CI rehearsal); 27 of 30 with the testbench of
        run 27
-   * - placement, macros, power, corners, parasitics
+   * - placement, macros, power, corners, parasitics, sdc, constrained,
+       exceptions
      - pass
+   * - frozen, rebuilt, levels, faults
+     - not applicable (nothing frozen, no rebuilt view, no hardened block,
+       no planted fault)
    * - grid
      - pass; every supply pin is on its net, including the 32 macro clock
        buffers that run 18 had left open
@@ -56,6 +61,17 @@ passes in the working tree.
    * - electrical
      - fail: 235 pins over the slew limit at SS (worst 1.38 ns against
        0.32), one over the capacitance limit (95.2 fF against 92.2)
+   * - clocks
+     - fail: port registers spread 112 ps over their mean at SS (against
+       35.7 ps), clock slew 83.6 ps at TT (against 60)
+   * - lvs
+     - fail: 898 shorts between nets, where the router left its markers
+   * - goals
+     - pass, run again with the bench, whose figures the goals read
+       (32,000 values a kilocycle, write latency 8, read latency 4)
+   * - record
+     - error: ``runs/signoff.csv`` has no row, which only a whole run with
+       ``--record`` writes
 
 Setup misses at 16,130 of 48,046 endpoints at SS, most of them in the write
 streams' spill stores, from the decode's phase register::
@@ -101,6 +117,6 @@ bumps. No drop figure with each macro at 1.5 mW exists yet, since the
 project has no own drop analysis; that and a denser M8 and M9 mesh are the
 next steps. The limit's reading is listed in ``signoff/pending``.
 
-Still running when this was written: lvs, gatesim and rtl (started again
-after the memory stop), and clocks, sdc, constrained and exceptions. Their
-results follow below once they end.
+The port registers' clock spread was 37.8 ps in the flow's clock tree
+report with placement parasitics, so it grows with the routes. The run took
+2 h 44 min for the timing group, the longest, on 3 cores.
