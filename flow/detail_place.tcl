@@ -6,6 +6,11 @@ source flow/timing_setup.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Each signal port gets its own buffer, so that the port sees one known load and the logic
+# behind it one known driver.
+buffer_ports
+
 # REPAIR AND LEGALIZATION
 # Electrical repair also builds the buffer trees of scan_en and of the high-fanout controls.
 repair_design
