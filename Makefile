@@ -51,9 +51,9 @@ check-slack: $(FLOW_DIR)/6_placed.odb scripts/check_slack.tcl
 # The routed pass: routing, its checks, the GDS and the proof of the last netlist.
 route-pass: route check-route gds equivalence-routed
 
-# The project's own checks, the routed database and its GDS, then the whole sign-off.
-signoff: test $(FLOW_DIR)/gadag_rdm.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+# The project's own checks, the layout after the ECO and its GDS, then the whole sign-off.
+signoff: test $(FLOW_DIR)/10_eco.gds
+	signoff run $(SIGNOFF_CONFIG) -D stage=10_eco --out $(BUILD)/signoff/full
 
 # Overflow, router markers and negative slack of the routed design pass only while signoff/pending
 # lists them.
@@ -110,8 +110,8 @@ place:     $(FLOW_DIR)/6_placed.odb
 cts:       $(FLOW_DIR)/7_cts.odb
 groute:    $(FLOW_DIR)/8_groute.odb
 route:     $(FLOW_DIR)/9_routed.odb
-eco:       $(FLOW_DIR)/10_eco.summary.rpt
-gds:       $(FLOW_DIR)/gadag_rdm.gds
+eco:       $(FLOW_DIR)/10_eco.odb
+gds:       $(FLOW_DIR)/10_eco.gds
 
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(TIMING)
 	@mkdir -p $(FLOW_DIR)
@@ -144,39 +144,50 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl $(SETTI
 $(FLOW_DIR)/9_routed.summary.rpt: $(FLOW_DIR)/9_routed.odb flow/routed_reports.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/routed_reports.tcl,$(FLOW_DIR)/9_reports.log)
 
-# ECO on the routed database, from its extracted parasitics: repair, placement of the new and
-# resized cells alone, and routing of their nets.
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_routed.summary.rpt flow/eco.tcl $(SETTINGS) $(TIMING)
-	$(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+# ECO on the routed database: repair of slew, capacitance and hold, placement of the new and
+# resized cells alone, and routing of their nets. The layout tool's extraction refuses these
+# routes, so the ECO reads sign-off's extraction of them.
+ROUTED_PARASITICS := $(BUILD)/signoff/routed/parasitics
 
-$(FLOW_DIR)/10_eco.summary.rpt: $(FLOW_DIR)/10_eco.odb flow/routed_reports.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
-	ROUTED_STAGE=10_eco $(call layout_stage,flow/routed_reports.tcl,$(FLOW_DIR)/10_reports.log)
+$(ROUTED_PARASITICS)/SS.spef: $(FLOW_DIR)/9_routed.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=9_routed --out $(BUILD)/signoff/routed
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_routed.odb $(ROUTED_PARASITICS)/SS.spef flow/eco.tcl $(SETTINGS) $(TIMING)
+	PARASITICS_DIR=$(ROUTED_PARASITICS) $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
 
 # GDS
 # Standard cells come from the kit's layouts; the macro has no layout in the kit and stays an abstract.
 CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(vt))))_220121a.gds)
 CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(vt))))_1x_220121a.lef)
 
-$(FLOW_DIR)/gadag_rdm.gds: $(FLOW_DIR)/9_routed.odb flow/gds_merge.py
-	$(PYTHON_KLAYOUT) flow/gds_merge.py --def $(FLOW_DIR)/9_routed.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds_merge.py
+	$(PYTHON_KLAYOUT) flow/gds_merge.py --def $(FLOW_DIR)/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS)) \
 	    --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(addprefix --gds ,$(CELL_GDS)) \
 	    --abstract fakeregfile_64x64 --top $(DESIGN_TOP) --out $@
 
 # HAND-OFF VIEWS
-# Abstract, netlist and constraints of the routed block, its GDS, and a timing view for each corner,
-# each in a session of its own from the extracted parasitics.
+# Abstract, netlist, constraints and GDS of the block after the ECO, and a timing view for each
+# corner, each in a session of its own, from sign-off's extraction of the same layout.
 VIEWS_DIR := $(FLOW_DIR)/views
+FINAL_PARASITICS := $(BUILD)/signoff/final/parasitics
 
-views: $(VIEWS_DIR)/gadag_rdm.lef $(VIEWS_DIR)/gadag_rdm_slow.lib $(VIEWS_DIR)/gadag_rdm_fast.lib $(FLOW_DIR)/gadag_rdm.gds
+views: $(VIEWS_DIR)/gadag_rdm.lef $(VIEWS_DIR)/gadag_rdm_slow.lib $(VIEWS_DIR)/gadag_rdm_fast.lib $(VIEWS_DIR)/gadag_rdm.gds
 
-$(VIEWS_DIR)/gadag_rdm.lef: $(FLOW_DIR)/9_routed.odb flow/views.tcl $(SETTINGS) $(SDC_FUNC)
+$(VIEWS_DIR)/gadag_rdm.lef: $(FLOW_DIR)/10_eco.odb flow/views.tcl $(SETTINGS) $(SDC_FUNC)
 	@mkdir -p $(VIEWS_DIR)
 	$(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/views.log)
 
-$(VIEWS_DIR)/gadag_rdm_%.lib: $(FLOW_DIR)/9_routed.summary.rpt flow/views_timing.tcl $(SETTINGS) $(SDC_FUNC)
+$(VIEWS_DIR)/gadag_rdm.gds: $(FLOW_DIR)/10_eco.gds
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* $(call layout_stage,flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
+	cp $< $@
+
+$(FINAL_PARASITICS)/SS.spef: $(FLOW_DIR)/10_eco.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=10_eco --out $(BUILD)/signoff/final
+
+$(VIEWS_DIR)/gadag_rdm_%.lib: $(FLOW_DIR)/10_eco.odb $(FINAL_PARASITICS)/SS.spef flow/views_timing.tcl $(SETTINGS) $(SDC_FUNC)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* PARASITICS_DIR=$(FINAL_PARASITICS) $(call layout_stage,flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
 
 # REPORTS
 # Cells by unit after synthesis, and setup slack by unit after placement.

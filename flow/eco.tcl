@@ -5,7 +5,20 @@ read_db $flow_dir/9_routed.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/9_routed.spef
+
+# PARASITICS
+# The layout tool's extraction refuses this layout (shorts left by the router), so the ECO reads
+# sign-off's extraction of the same routes, one file a corner.
+set parasitics $::env(PARASITICS_DIR)
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
+
+# RESET PORTS IN SHIFT
+# Mode shift times rst_n and presetn into their synchronizers' first stages at the mean arrival,
+# where mode func has no hold check. Those two checks are added here, so one repair covers both modes.
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
 
 # CELLS BEFORE REPAIR
 set block [ord::get_db_block]
@@ -14,11 +27,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+puts "eco: before repair"
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
 # REPAIR
+# Slew, capacitance and hold only. Setup misses by over a nanosecond on thousands of write
+# schedule endpoints, which buffers on the routes cannot close and would only crowd them further.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # New and resized cells are the only ones that may move, so the rest of the routes stay.
@@ -53,7 +71,10 @@ foreach inst $changed {
     }
 }
 puts "eco: wires of $rerouted nets taken off"
-global_route -end_incremental -congestion_report_file $flow_dir/10_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/10_eco.congestion.rpt
+
+puts "eco: after repair, placement parasitics on the changed nets"
+report_worst_slack -min -digits 1
 
 # ROUTE AND FILL
 set_thread_count $route_threads

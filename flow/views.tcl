@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/read_kit.tcl
-set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "9_routed"}]
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "10_eco"}]
 read_db $flow_dir/$stage.odb
 set views $flow_dir/views
 file mkdir $views

@@ -6,7 +6,7 @@ if {$corner eq "fast"} {
     set slow_libs $fast_libs
 }
 source flow/read_kit.tcl
-set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "9_routed"}]
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "10_eco"}]
 read_db $flow_dir/$stage.odb
 set views $flow_dir/views
 file mkdir $views
@@ -22,7 +22,7 @@ close $source
 close $copy
 read_sdc $views/view_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/$stage.spef
+read_spef $::env(PARASITICS_DIR)/[dict get {slow SS fast FF} $corner].spef
 
 # TIMING VIEW
 write_timing_model -library_name gadag_rdm_$corner $views/gadag_rdm_$corner.lib

@@ -2,10 +2,14 @@ include = ["signoff/gadag_rdm.limits.toml", "signoff/gadag_rdm.bumps.toml"]
 design = "design.json"
 patience = 4            # a flat block of about 160,000 cells
 
+# The layout after the ECO by default; stage = "9_routed" reads the routes before it.
+[vars]
+stage = "10_eco"
+
 [files]
 synth = "build/synth/gadag_rdm.v"
-def = "build/flow/9_routed.def"
-gds = "build/flow/gadag_rdm.gds"
+def = "build/flow/$stage.def"
+gds = "build/flow/$stage.gds"
 
 [[mode]]
 name = "func"
