@@ -180,7 +180,7 @@ Supply and grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
 0.63 V at the slow corner. The supply pins are the M8 (horizontal) and M9 (vertical) stripes of
-the block's mesh, 1.6 um wide at a pitch of 16.2 um, over the whole block.
+the block's mesh, 1.6 um wide at a pitch of 8.1 um, over the whole block.
 The chip connects to them from its bump sites over the block. Below the mesh,
 M5 straps reach the M1 and M2 rails and the macros' M4 supply pins. Signals
 of the block stay on M1 to M7, and M8 and M9 carry only the grid.

@@ -920,16 +920,22 @@ Power grid
      - 0.018 um, 0.54 um
      - rails along the cell rows
    * - M5
-     - 0.12 um, 5.4 um
-     - straps over the core, joined to the rails and to M8
+     - 0.12 um, 5.796 um
+     - straps over the core, joined to the rails and to M8, six to a bank
+       pair
    * - M5 over the macros
      - 0.12 um, 2.16 um
      - straps across each macro's M4 supply pins, joined to M8
    * - M8, M9
-     - 1.6 um, 16.2 um
+     - 1.6 um, 8.1 um
      - mesh that forms the block's supply pins
 
-Signals stay on M1 to M7 and leave M8 and M9 to the grid. Static drop is
+Signals stay on M1 to M7 and leave M8 and M9 to the grid. The M5 straps are
+offset so that a strap lies within 1.4 um of each end of the rails in the
+bank channels and at the core's sides, where the bank branches' leaf clock
+buffers gather, and the mesh is twice as dense as the bump sites, whose
+stripes it keeps. The stacks from M5 to M8 have at most 10 rows of cuts, so
+that their M6 and M7 pads take no more track than before (run 30). Static drop is
 judged at most 3% per rail, with each macro at 1.5 mW (an estimate) and the
 feed points at the chip's bump sites over the block.
 

@@ -70,12 +70,17 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+# Six core straps to a bank pair (34.776 um between the pairs' snapped origins). The offset puts a
+# strap within 1.4 um of each end of the rails in the channels and of the core's side edges, where
+# the rails would otherwise run up to 4.9 um past their last strap under the branches' clock buffers.
+set m5_strap_pitch 5.796
+set m5_strap_offset 0.092
 set macro_m5_strap_pitch 2.16
 set macro_grid_halo 0.54    ;# under the row halo, so the rails beside a macro still reach a strap
 set mesh_width 1.6
 set mesh_spacing 1.0        ;# wide-wire spacing for straps that span the block
-set mesh_pitch 16.2
+set mesh_pitch 8.1          ;# keeps the stripes of the 16.2 um mesh, to which the bump file points
+set mesh_via_rows 10        ;# M5 to M8 stacks, so their M6 and M7 pads stay within today's track use
 set tap_distance 25
 
 # SCAN
