@@ -250,3 +250,19 @@ through the macro rest on its typical-only view and are estimates.
      - 121.72%
      - 3,305,351 router markers
      - 5.08% drop on VDD, 4.25% on VSS
+   * - `30 <30_grid_drop.rst>`_: denser M8 and M9, M5 straps at the channel rail ends (grid rebuilt on the routes of CI 2f16901)
+     - static drop
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - not run on the new stacks
+     - 2.53% drop on VDD, 2.37% on VSS (estimate)
+   * - `31 <31_port_buffers_eco.rst>`_: port buffers (CI a252170), and the ECO on the routes of CI 5647a72 with sign-off's extraction
+     - detailed routing; ECO and sign-off's timing
+     - -925.8 placed, -1,325.6 at global routing; -1,160 after the ECO (sign-off, SS)
+     - -4,982 placed
+     - -52.0 at global routing (FF); -61.2 SS and -66.7 shift after the ECO (sign-off)
+     - 120.94%
+     - 3,433,775 router markers
+     - 40,244 (78%) at global routing
