@@ -266,3 +266,11 @@ through the macro rest on its typical-only view and are estimates.
      - 120.94%
      - 3,433,775 router markers
      - 40,244 (78%) at global routing
+   * - `32 <32_queue_search.rst>`_: full search of the three-slot queue of run 17 (model of commit c02208f)
+     - model only
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - 7 slots a stream; two sweep cases wait 8 that the present schedule meets
