@@ -35,6 +35,7 @@ report_check_types -max_slew -max_capacitance -violators
 # Slew, capacitance and hold only. Setup misses by over a nanosecond on thousands of write
 # schedule endpoints, which buffers on the routes cannot close and would only crowd them further.
 remove_fillers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $hold_margin

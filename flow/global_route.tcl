@@ -7,7 +7,7 @@ source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -64,6 +64,9 @@ set pin_corner_keepout 2.0    ;# from each end of the north edge
 # ROUTING LAYERS
 set min_signal_layer M2      ;# M1 carries the rails and cell pins
 set max_signal_layer M7
+# Clock nets stay on M4 and above, near the M5 values that the tree is built with. Routed from M2,
+# they took the lower layers in the congested field and the tree's latency from 406 to 713 ps.
+set min_clock_layer M4
 
 # POWER GRID
 set rail_width 0.018
