@@ -167,12 +167,13 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds_merge.py
 	    --abstract fakeregfile_64x64 --top $(DESIGN_TOP) --out $@
 
 # HAND-OFF VIEWS
-# Abstract, netlist, constraints and GDS of the block after the ECO, and a timing view for each
-# corner, each in a session of its own, from sign-off's extraction of the same layout.
+# Abstract, netlist, constraints and GDS of the block after the ECO, and for each corner a
+# timing view, in a session of its own, and the parasitics, both from sign-off's extraction.
 VIEWS_DIR := $(FLOW_DIR)/views
 FINAL_PARASITICS := $(BUILD)/signoff/final/parasitics
 
-views: $(VIEWS_DIR)/gadag_rdm.lef $(VIEWS_DIR)/gadag_rdm_slow.lib $(VIEWS_DIR)/gadag_rdm_fast.lib $(VIEWS_DIR)/gadag_rdm.gds
+views: $(VIEWS_DIR)/gadag_rdm.lef $(VIEWS_DIR)/gadag_rdm_slow.lib $(VIEWS_DIR)/gadag_rdm_fast.lib $(VIEWS_DIR)/gadag_rdm.gds \
+       $(VIEWS_DIR)/gadag_rdm_slow.spef $(VIEWS_DIR)/gadag_rdm_fast.spef
 
 $(VIEWS_DIR)/gadag_rdm.lef: $(FLOW_DIR)/10_eco.odb flow/views.tcl $(SETTINGS) $(SDC_FUNC)
 	@mkdir -p $(VIEWS_DIR)
@@ -181,6 +182,14 @@ $(VIEWS_DIR)/gadag_rdm.lef: $(FLOW_DIR)/10_eco.odb flow/views.tcl $(SETTINGS) $(
 $(VIEWS_DIR)/gadag_rdm.gds: $(FLOW_DIR)/10_eco.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+$(VIEWS_DIR)/gadag_rdm_slow.spef: $(FINAL_PARASITICS)/SS.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/gadag_rdm_fast.spef: $(FINAL_PARASITICS)/SS.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_PARASITICS)/FF.spef $@
 
 $(FINAL_PARASITICS)/SS.spef: $(FLOW_DIR)/10_eco.gds
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=10_eco --out $(BUILD)/signoff/final
