@@ -274,3 +274,11 @@ through the macro rest on its typical-only view and are estimates.
      - (none)
      - (none)
      - 7 slots a stream; two sweep cases wait 8 that the present schedule meets
+   * - `33 <33_grid_in_ci_clock_layers.rst>`_: the grid of 490e0ad through routing (CI 73b959a), and clock nets on M4 to M7 at global routing
+     - detailed routing, static drop; global routing again
+     - -835.0 placed, -1,317.1 at global routing; -1,296.4 with clock nets on M4 to M7
+     - -4,678 placed
+     - -119.8 at global routing (FF); -21.6 with clock nets on M4 to M7
+     - 122.07%
+     - 3,599,428 router markers
+     - 40,501 (78%) at global routing; 2.67% drop on VDD, 2.55% on VSS
