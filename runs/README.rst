@@ -277,7 +277,7 @@ through the macro rest on its typical-only view and are estimates.
    * - `33 <33_grid_in_ci_clock_layers.rst>`_: the grid of 490e0ad through routing (CI 73b959a), and clock nets on M4 to M7 at global routing
      - detailed routing, static drop; global routing again
      - -835.0 placed, -1,317.1 at global routing; -1,296.4 with clock nets on M4 to M7
-     - -4,678 placed
+     - -4,544 placed
      - -119.8 at global routing (FF); -21.6 with clock nets on M4 to M7
      - 122.07%
      - 3,599,428 router markers
