@@ -187,7 +187,8 @@ of the block stay on M1 to M7, and M8 and M9 carry only the grid.
 
 The block's static drop is held to 3% per rail, measured from feed points at
 the bump sites, with each macro at 1.5 mW (an estimate, from the typical-only
-macro model). The chip's drop to those bumps comes on top and must fit
+macro model). The routed block drops 2.67% on VDD and 2.55% on VSS (run 33).
+The chip's drop to those bumps comes on top and must fit
 the chip's share of the supply budget.
 
 Hand-off views

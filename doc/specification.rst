@@ -937,7 +937,9 @@ buffers gather, and the mesh is twice as dense as the bump sites, whose
 stripes it keeps. The stacks from M5 to M8 have at most 10 rows of cuts, so
 that their M6 and M7 pads take no more track than before (run 30). Static drop is
 judged at most 3% per rail, with each macro at 1.5 mW (an estimate) and the
-feed points at the chip's bump sites over the block.
+feed points at the chip's bump sites over the block. The routed grid drops
+2.67% on VDD and 2.55% on VSS so, worst at leaf clock buffers at the east and
+west ends of the field (run 33).
 
 Timing budget
 -------------
