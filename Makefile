@@ -148,9 +148,11 @@ $(FLOW_DIR)/9_routed.summary.rpt: $(FLOW_DIR)/9_routed.odb flow/routed_reports.t
 # resized cells alone, and routing of their nets. The layout tool's extraction refuses these
 # routes, so the ECO reads sign-off's extraction of them.
 ROUTED_PARASITICS := $(BUILD)/signoff/routed/parasitics
+# The extraction's check times each mode and corner, about 15 minutes each at this size.
+SIGNOFF_JOBS ?= 6
 
 $(ROUTED_PARASITICS)/SS.spef: $(FLOW_DIR)/9_routed.gds
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=9_routed --out $(BUILD)/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D stage=9_routed --out $(BUILD)/signoff/routed
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_routed.odb $(ROUTED_PARASITICS)/SS.spef flow/eco.tcl $(SETTINGS) $(TIMING)
 	PARASITICS_DIR=$(ROUTED_PARASITICS) $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
@@ -192,7 +194,7 @@ $(VIEWS_DIR)/gadag_rdm_fast.spef: $(FINAL_PARASITICS)/SS.spef
 	cp $(FINAL_PARASITICS)/FF.spef $@
 
 $(FINAL_PARASITICS)/SS.spef: $(FLOW_DIR)/10_eco.gds
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=10_eco --out $(BUILD)/signoff/final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D stage=10_eco --out $(BUILD)/signoff/final
 
 $(VIEWS_DIR)/gadag_rdm_%.lib: $(FLOW_DIR)/10_eco.odb $(FINAL_PARASITICS)/SS.spef flow/views_timing.tcl $(SETTINGS) $(SDC_FUNC)
 	@mkdir -p $(VIEWS_DIR)
