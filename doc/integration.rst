@@ -217,7 +217,9 @@ Hand-off views
    * - SDC
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``
 
-The SDC files are kept in the repository. The make flow builds the placed
-database (``make place``) and checks it (``make check-floorplan``) into
-``build/flow/``. The stages from the clock tree on, and the target that
-writes the views above, are not yet in the Makefile.
+The SDC files are kept in the repository. ``make views`` writes the other
+views into ``build/flow/views/`` from the layout after the ECO stage: the
+abstract, the netlist and a copy of the GDS, and for SS and FF the timing
+model, each in a session of its own, and the SPEF, both from sign-off's
+extraction of that layout. The block is not signed off, so the views carry
+its open misses, listed in the README.

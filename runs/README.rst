@@ -282,3 +282,11 @@ through the macro rest on its typical-only view and are estimates.
      - 122.07%
      - 3,599,428 router markers
      - 40,501 (78%) at global routing; 2.67% drop on VDD, 2.55% on VSS
+   * - `34 <34_eco_views.rst>`_: ECO on the routes of CI 73b959a with sign-off's extraction, and the first hand-off views
+     - ECO, GDS, views
+     - (sign-off's timing in ``signoff/pending``)
+     - (none)
+     - -68.1 before the ECO, +1.0 after it on placement values for the changed nets
+     - 122.07%
+     - 3,623,494 router markers after the ECO
+     - 3,163 hold buffers
