@@ -75,6 +75,17 @@ The timing model leaves out path exceptions with ``-through`` or ``-to``, as
 the layout tool warns, so it may be tighter than the block. The views were
 not read back into a chip-level run.
 
+Sign-off's power and static drop
+--------------------------------
+
+``signoff run --only power,ir`` on the layout after the ECO (``-j 2``, 77
+minutes) passed power (336.1 mW at TT on the workload, 252.5 mW of it in the
+macros) and found the drop at 5.65% on VDD (39.5 mV at bank 15's macro) and
+6.34% on VSS (44.4 mV at bank 16's macro), against 12.50% and 10.34% with the
+old grid in run 26. The check adds the locked 1.5 mW to each macro view's own
+power, where the requirements take each macro at 1.5 mW, so its worst points
+are the macros (``gadag_rdm:ir``).
+
 Not run
 -------
 
