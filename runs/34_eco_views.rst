@@ -90,6 +90,9 @@ Not run
 -------
 
 DRC, LVS and the router check of sign-off were not run on the layout after
-the ECO, and the figures of run 26 stand for them. Sign-off's timing and
-static drop on this layout are given in ``signoff/pending`` where they
-finished within the session.
+the ECO, and the figures of run 26 stand for them. Sign-off's timing run on
+this layout (corners, parasitics, slack, clocks and electrical, ``-j 4``) had
+finished three of its six mode and corner timings after two hours and was
+not waited for, so ``gadag_rdm:slack``, ``gadag_rdm:clocks`` and
+``gadag_rdm:electrical`` keep the figures of runs 26 and 31, and the port
+buffers of commit 98faba7 are not yet judged by sign-off.
