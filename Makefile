@@ -25,7 +25,29 @@ TIMING   := flow/timing_setup.tcl $(SDC_FUNC)
 all: place check-floorplan reports
 
 # TESTS
-test: model-test bench reset-check latency-check schedule-trace prep-check mutants check-netlist equivalence all check-slack early check-vt scan-check cts clock-tree idle-power check-route scan-check-routed equivalence-routed static-drop
+# The function checks share no file with the layout chain, so they run beside it, and the early
+# sign-off run reads only the placed DEF, so it runs beside the clock tree and routing. Each side
+# stops at its first failure, and the side logs are printed at the end.
+TEST_FUNCTION := model-test bench reset-check latency-check schedule-trace prep-check mutants
+TEST_PLACED   := check-netlist equivalence all check-slack check-vt scan-check
+TEST_BESIDE   := early
+TEST_ROUTED   := cts clock-tree idle-power check-route scan-check-routed equivalence-routed static-drop
+
+test:
+	@mkdir -p $(BUILD)
+	$(MAKE) $(TEST_FUNCTION) > $(BUILD)/test_function.log 2>&1 & function=$$!; \
+	    status=0; \
+	    if $(MAKE) $(TEST_PLACED); then \
+	        $(MAKE) $(TEST_BESIDE) > $(BUILD)/test_beside.log 2>&1 & beside=$$!; \
+	        $(MAKE) $(TEST_ROUTED) || status=1; \
+	        wait $$beside || status=1; \
+	        cat $(BUILD)/test_beside.log; \
+	    else \
+	        status=1; \
+	    fi; \
+	    wait $$function || status=1; \
+	    cat $(BUILD)/test_function.log; \
+	    exit $$status
 
 model-test:
 	$(PYTHON) -m pytest -q tests
