@@ -290,3 +290,11 @@ through the macro rest on its typical-only view and are estimates.
      - 122.07%
      - 3,623,494 router markers after the ECO
      - 3,163 hold buffers
+   * - `35 <35_whole_signoff_eco.rst>`_: whole sign-off on the layout after the ECO of run 34, and CI 8de24fc with the function checks beside the layout chain
+     - sign-off (func timing at SS and FF, DRC, LVS)
+     - -1,113.0 at SS, -325.4 at FF (sign-off's extraction)
+     - (not summed)
+     - +11.1 at SS, -2.5 at FF
+     - 122.05% (CI 8de24fc)
+     - 10 rules, 1,091 shorts in LVS
+     - 41,022 (79%) at global routing (CI 8de24fc)
