@@ -73,7 +73,7 @@ DRC counts by rule, all where the router left its markers::
 Timing
 ------
 
-Three of the six mode and corner timings had ended by then. We read their
+Four of the six mode and corner timings had ended by then. We read their
 reports (``timing/MODE/CORNER/sta.tsv`` under the run's folder) before the
 slack, electrical and clocks checks had judged them.
 
@@ -104,10 +104,11 @@ slack, electrical and clocks checks had judged them.
      - -60.7 ps
      - -60.4 ps
      - -2.5 ps at 3 endpoints, scan inputs of bank 6's write register
-   * - hold and setup, shift, TT
+   * - hold and setup, shift, TT and FF
      - (hold -66.5 ps at SS)
      - -66.7 ps at SS
-     - hold +6.3 ps, setup +5.2 ns
+     - hold +6.3 ps at TT and -2.5 ps at FF (the same three scan inputs),
+       setup +5.2 ns and +6.2 ns
    * - pins over the slew limit, func, SS and FF
      - 235 and 64
      - 47 at SS
@@ -128,10 +129,17 @@ worst path outside it, at -779 ps, ends at bank 23's write register from
 stream 7. The slew and capacitance misses sit at the buffers that the ECO
 put on nets that the router laid among the shorts.
 
+The three hold misses at FF, in both modes, are scan hops inside bank 6
+(``rcap_data`` into ``write_data``'s scan input). The ECO left them at
++1.0 ps on placement values for the changed nets, short of its 5 ps margin,
+and sign-off's extraction of the rerouted nets gives -2.5 ps. A second ECO
+round on sign-off's extraction of this layout would repair them with the
+real wires; it was not run.
+
 Not run or not finished
 -----------------------
 
-Shift at SS and FF, func at TT, power, static drop, clocks and the record
+Shift at SS, func at TT, power, static drop, clocks and the record
 had not finished when this record was written, so the ``gadag_rdm:clocks``
 row keeps the figures of run 26 and ``gadag_rdm:record`` stays open. Power
 and static drop on this layout are those of run 34.
