@@ -11,7 +11,9 @@ since none of them reads a file that the chain writes. The rehearsal of
 commit 8de24fc on a clean clone with an empty HOME passed in 100 minutes,
 against 135 minutes for CI b307152, although the sign-off run below shared
 the machine with it all the way. Its layout figures equal those of CI
-b307152, since the flow and its thread counts are unchanged.
+b307152, since the flow and its thread counts are unchanged. The rehearsal
+of commit c6be4fd, which changes only documents and pending rows, passed in
+87 minutes with the same figures, beside the power step of the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ b307152, since the flow and its thread counts are unchanged.
      - 15 minutes beside the clock tree and global routing
    * - whole ``.ci/run``
      - 135 minutes
-     - 100 minutes
+     - 100 minutes (87 for c6be4fd)
 
 The mutant check caught 26 of 30 over all modules and 16 of 20 in control
 logic in both this rehearsal and the sign-off run below. The survivors are
@@ -57,6 +59,9 @@ not ended when this record was written. The checks that had ended:
    * - mutants
      - 26 of 30 and 16 of 20, pass
      - 25 of 30 and 16 of 20
+   * - power
+     - pass (4 of 4 items, after 4.8 hours of the run)
+     - pass
    * - lvs
      - 1,091 shorts between nets
      - 898
@@ -139,7 +144,9 @@ real wires; it was not run.
 Not run or not finished
 -----------------------
 
-Shift at SS, func at TT, power, static drop, clocks and the record
-had not finished when this record was written, so the ``gadag_rdm:clocks``
-row keeps the figures of run 26 and ``gadag_rdm:record`` stays open. Power
-and static drop on this layout are those of run 34.
+Shift at SS, func at TT, static drop, clocks, routing and the record had
+not finished when this record was written, so the ``gadag_rdm:clocks`` and
+``gadag_rdm:routing`` rows keep the figures of run 26 and
+``gadag_rdm:record`` stays open. Static drop on this layout is that of run
+34. The sign-off run was left running, and its verdict is not part of this
+record.
