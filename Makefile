@@ -28,7 +28,7 @@ all: place check-floorplan reports
 # The function checks share no file with the layout chain, so they run beside it, and the early
 # sign-off run reads only the placed DEF, so it runs beside the clock tree and routing. Each side
 # stops at its first failure, and the side logs are printed at the end.
-TEST_FUNCTION := model-test bench reset-check latency-check schedule-trace prep-check mutants
+TEST_FUNCTION := model-test bench reset-check latency-check ignored-check schedule-trace prep-check mutants
 TEST_PLACED   := check-netlist equivalence all check-slack check-vt scan-check
 TEST_BESIDE   := early
 TEST_ROUTED   := cts clock-tree idle-power check-route scan-check-routed equivalence-routed static-drop

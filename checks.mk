@@ -64,6 +64,22 @@ latency-check: $(LATENCY_SOURCES)
 	    status=$$?; grep -E '^(FIGURE|latency|value|block)|rror' $(LATENCY_DIR)/latency_check.log | head -60; \
 	    test $$status -eq 0 && grep -q '^latency check PASS' $(LATENCY_DIR)/latency_check.log
 
+# IGNORED ACROSS A CORE RESET
+# The IGNORED count is read back to back across core resets with a skew on each bit of its
+# crossing. IGNORED_RTL names the RTL folder, so that the check can also run on an earlier copy.
+.PHONY: ignored-check
+
+IGNORED_RTL     ?= rtl
+IGNORED_DIR     ?= $(CHECK_DIR)/ignored
+IGNORED_SOURCES  = $(sort $(wildcard $(IGNORED_RTL)/*.sv)) models/fakeregfile_64x64.sv tests/ignored_gray_tb.sv
+
+ignored-check: $(IGNORED_SOURCES)
+	@test -n "$(wildcard $(IGNORED_RTL)/*.sv)" || { echo "no RTL under $(IGNORED_RTL)"; exit 1; }
+	@mkdir -p $(IGNORED_DIR)
+	timeout 120 $(call simulate,ignored_gray_tb,$(IGNORED_SOURCES),$(CELL_MODELS),$(IGNORED_DIR)/ignored_check.log); \
+	    status=$$?; grep -E '^(read|delays|clear|source|ignored check)|rror' $(IGNORED_DIR)/ignored_check.log | head -60; \
+	    test $$status -eq 0 && grep -q '^ignored check PASS' $(IGNORED_DIR)/ignored_check.log
+
 # IDLE POWER
 # Each bench run is simulated twice: once to the end, to read its steady-state window from the
 # FIGURE lines, and once to write the activity of that window alone. The power script then

@@ -13,6 +13,7 @@ QUEUE_APPENDS = 4    # queue entries a stream can take at one edge (queue varian
 ROT_GAP = 2          # least banks from the old block's row 0 tail to the new block's row 0 head
 HOLD_HISTORY = 6     # a hold window needs ws_hold high for this many cycles, the current one included
 QM_CODE = {2: 0, 4: 1, 6: 2, 8: 3}
+ANCHORS = ("first", "ends")    # rows that set a new block's rotation: row 0, or row 0 and the last row
 
 
 # POSITION FUNCTION
@@ -92,6 +93,16 @@ def virtual_tail(announce):
     if spacing <= 0:
         spacing += nprime
     return start + spacing - 1
+
+
+def row_tails(announce):
+    """Words of every row's start and of its tail as if the row ran on without wrap or filler skip."""
+    tail = virtual_tail(announce)
+    spacing = tail + 1 - announce.row_start[0]
+    rows = 2 * (announce.qm + 1)
+    starts = [announce.row_start[i] >> 3 for i in range(rows)]
+    tails = [(announce.row_start[i] + spacing - 1) >> 3 for i in range(rows)]
+    return starts, tails
 
 
 def rotation_gap(ncb, least=ROT_GAP):
@@ -262,7 +273,8 @@ class Schedule:
 
     assign = staticmethod(stream_of)
 
-    def __init__(self, spill=SPILL, appends=APPENDS, least_gap=ROT_GAP):
+    def __init__(self, spill=SPILL, appends=APPENDS, least_gap=ROT_GAP, anchor="ends"):
+        self.anchor = anchor
         self.spill_size = spill
         self.appends = appends
         self.least_gap = least_gap
@@ -277,6 +289,9 @@ class Schedule:
         self.ann_tail_word = 31      # row 0 last word of the announced block, low bits
         self.ann_gap = least_gap
         self.tail_bank = 31          # bank of row 0's last word in the current block
+        self.ann_starts = [0] * 8
+        self.ann_tails = [31] * 8
+        self.tail_banks = [31] * 8
         self.open = [0] * 4
         self.rmw_open = 0
         self.hold = 0
@@ -295,7 +310,13 @@ class Schedule:
             yield from store
 
     def rot_new(self):
-        return (self.tail_bank + self.ann_gap - self.ann_start_word) & 31
+        offset = (self.tail_bank - self.ann_start_word) & 31
+        if self.anchor == "ends" and len(self.ann_starts) == len(self.tail_banks):
+            # the last row sets the rotation where it would come nearer its own tail than row 0
+            last = (self.tail_banks[-1] - self.ann_starts[-1]) & 31
+            if 1 <= (last - offset) & 31 <= 15:
+                offset = last
+        return (offset + self.ann_gap) & 31
 
     def decode(self, beat, cycle):
         """Words of a beat per stream, in lane order of their runs.
@@ -491,7 +512,9 @@ class Schedule:
                     continue
                 if blk["first"]:
                     self.rot[blk["buf"]] = self.rot_new()
-                    self.tail_bank = (self.ann_tail_word + self.rot_new()) & 31
+                    rot = self.rot_new()
+                    self.tail_bank = (self.ann_tail_word + rot) & 31
+                    self.tail_banks = [(tail + rot) & 31 for tail in self.ann_tails]
                 self.open[blk["buf"]] = 0 if blk["last"] else 1
                 if blk["rmw"]:
                     self.rmw_open = 0 if blk["last"] else 1
@@ -499,6 +522,7 @@ class Schedule:
         self.ann_start_word = (self.announced.row_start[0] >> 3) & 31
         self.ann_tail_word = (virtual_tail(self.announced) >> 3) & 31
         self.ann_gap = rotation_gap(self.announced.ncb, self.least_gap)
+        self.ann_starts, self.ann_tails = row_tails(self.announced)
         if announce is not None:
             self.announced = announce
         toggle = announce.serial & 1 if announce is not None else self.toggle_seen
@@ -640,6 +664,7 @@ class Result:
     max_wait: int = 0
     plain_wait: int = 0          # over values of blocks without repetition
     max_latency: int = 0
+    plain_latency: int = 0
     max_spill: int = 0
     max_appends: int = 0
     merges: int = 0
@@ -736,6 +761,7 @@ def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, ke
                 result.max_latency = max(result.max_latency, latency)
                 if not source.blocks[vid[0]].rmw:
                     result.plain_wait = max(result.plain_wait, wait)
+                    result.plain_latency = max(result.plain_latency, latency)
                     if wait > WAIT_LIMIT:
                         result.late.append((vid, wait))
                 outstanding[vid[0]] -= 1

@@ -15,11 +15,12 @@ QMS = (2, 4, 6, 8)
 LIFTING = sorted({a * 2 ** j for a in (2, 3, 5, 7, 9, 11, 13, 15) for j in range(8) if a * 2 ** j <= 384})
 FULL = (1 << 32) - 1
 REVIEW_DRAWS = 200     # ready seeds of the design review S9 case in the mixed section
-MISSES = (("random", 1007752), ("mixed", 1700631))    # cases over the wait limit on the present schedule
+MISSES = (("random", 1007752), ("mixed", 1700631))    # cases over the wait limit with the rotation from row 0
 
 # scheduler of the worker processes: None for the present one, else the queue variant's options
 QUEUE = None
 CHECK_ROUTING = False
+ANCHOR = "ends"
 
 
 def full_buffers():
@@ -297,19 +298,163 @@ def report_windows(results):
     return failures
 
 
+# LEGAL GROUPS
+
+LAYERS = 4                  # a group's two lengths lie at most LAYERS*Qm apart (TS 38.212 section 5.4.2.1)
+E_MAX = 65528
+LEGAL_VALUES = 150000       # values a legal case holds at most, to bound its run time
+LEGAL_REPEATS = 40000       # values of repetition blocks a legal group holds at most (one beat in seven cycles)
+
+
+def legal_buffer(rng):
+    """bg, zc, ncb, fcount and klen of a legal descriptor, with the filler range often near position 0."""
+    while True:
+        bg = rng.choice((1, 2))
+        zc = rng.choice(LIFTING)
+        n = (66 if bg == 1 else 50) * zc
+        if n < 512:
+            continue
+        ncb = min(n, 4096) if rng.random() < 0.5 else rng.randrange(512, min(n, 4096) + 1)
+        klen = (22 if bg == 1 else 10) * zc
+        room = klen - 2 * zc
+        roll = rng.random()
+        if roll < 0.3:
+            fcount = 0
+        elif roll < 0.5:
+            fcount = rng.randrange(0, room + 1)
+        elif roll < 0.75:
+            fcount = room - (rng.randrange(0, 18) if rng.random() < 0.8 else rng.randrange(0, room + 1))
+        else:
+            # K off its usual value, with fs drawn first
+            fs = rng.randrange(0, 18) if rng.random() < 0.6 else rng.randrange(0, ncb + 1)
+            fcount = rng.randrange(0, ncb - fs + 1)
+            klen = fs + fcount + 2 * zc
+        fs = klen - 2 * zc - fcount
+        if fcount < 0 or fs < 0 or fs + fcount > ncb or ncb - fcount < 512:
+            continue
+        return bg, zc, ncb, fcount, klen
+
+
+def legal_rows(rng, buffer, rv, qm):
+    """Values a row of the short blocks: uniform, near N', on one bank, a row end on a jump, or repeating."""
+    bg, zc, ncb, fcount, klen = buffer
+    probe = model.Block(bg, zc, ncb, fcount, rv, qm, 256 * qm, klen)
+    nprime = probe.nprime
+    lowest = -(-256 // qm)
+    highest = nprime // qm
+    roll = rng.random()
+    if roll < 0.25:
+        rows = rng.randrange(lowest, highest + 1)
+    elif roll < 0.4:
+        rows = highest - rng.randrange(-1, 8)
+    elif roll < 0.55:
+        rows = 256 * rng.randrange(1, 17) // rng.choice((1, 2, 4)) + rng.randrange(-3, 4)
+    elif roll < 0.75:
+        # row i ends, or row i + 1 starts, next to the wrap or the filler skip
+        jump = rng.choice((0, probe.fs))
+        meet = (jump - probe.q0) % nprime + nprime * rng.randrange(0, 2)
+        rows = max(1, meet + rng.randrange(-3, 4)) // rng.randrange(1, qm + 1)
+    elif roll < 0.85:
+        rows = rng.randrange(highest + 1, 3 * highest + 2)
+    else:
+        # repeating rows that meet the jumps together: E/Qm near a multiple of N'
+        rows = nprime * rng.randrange(1, 4) // rng.choice((1, 1, 2, qm)) + rng.randrange(-4, 5)
+    return max(lowest, min(rows, E_MAX // qm - LAYERS))
+
+
+def legal_group(rng, previous=None):
+    """A group within the length rule: Cs blocks of E_short, then blocks of E_short + n*Qm, n up to LAYERS.
+
+    previous, where given, is the buffer, Qm and lengths of a group to repeat with a new rv."""
+    if previous is None:
+        buffer = legal_buffer(rng)
+        qm = rng.choice(QMS)
+        rv = rng.randrange(4)
+        short = legal_rows(rng, buffer, rv, qm) * qm
+        lengths = (short, short + rng.randrange(0, LAYERS + 1) * qm)
+    else:
+        buffer, qm, lengths = previous
+        rv = rng.randrange(4)
+    bg, zc, ncb, fcount, klen = buffer
+    roll = rng.random()
+    count = rng.randrange(1, 4) if roll < 0.6 else rng.randrange(4, 9) if roll < 0.85 else rng.randrange(9, 17)
+    limit = LEGAL_REPEATS if lengths[1] > ncb - fcount else LEGAL_VALUES
+    count = max(1, min(count, limit // lengths[1]))
+    cs = rng.randrange(0, count + 1)
+    blocks = [model.Block(bg, zc, ncb, fcount, rv, qm, e, klen) for e in lengths]
+    return [blocks[0]] * cs + [blocks[1]] * (count - cs), (buffer, qm, lengths)
+
+
+def legal_case(seed):
+    """One to three legal groups. A following group has new parameters, or keeps the buffer and lengths
+    with a new rv and Qm, as back-to-back transport blocks do."""
+    rng = random.Random(seed)
+    groups = []
+    group, previous = legal_group(rng)
+    groups.append(group)
+    for _ in range(rng.choice((0, 1, 1, 2))):
+        if sum(b.e for g in groups for b in g) > LEGAL_VALUES:
+            break
+        group, previous = legal_group(rng, previous if rng.random() < 0.35 else None)
+        groups.append(group)
+    style = rng.randrange(4)
+    first_lanes = rng.randrange(1, 33)
+    density = rng.uniform(0.3, 1.0)
+
+    def pattern(index):
+        # a function of the beat alone, so that two sources of the case see the same lanes
+        lane_rng = random.Random(seed * 7919 + index)
+        if style == 0:
+            return FULL if index else (1 << first_lanes) - 1
+        if style == 1:
+            return sum(1 << lane for lane in range(32) if lane_rng.random() < density)
+        if style == 2:
+            return FULL if lane_rng.random() < 0.8 else lane_rng.randrange(FULL + 1)
+        return (1 << lane_rng.randrange(0, 33)) - 1
+
+    lead = 2 if rng.random() < 0.7 else None
+    return groups, pattern, lead
+
+
+def run_legal(seed):
+    groups, pattern, lead = legal_case(seed)
+    source = model.Source(groups, pattern)
+    past = max(model.beat_runs(source, index)[0] for index in range(len(source.beats)))
+    repetition = any(b.rmw for group in groups for b in group)
+    result = model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, cycle_limit=2000000,
+                       ready_model=ready_after_add if repetition else None, **engine())
+    record = summary("legal %d" % seed, groups, result)
+    record.update(past=past, plain_latency=result.plain_latency)
+    return record
+
+
+def report_legal(results, entries=model.SPILL, appends_limit=model.APPENDS):
+    failures = report("legal", results, entries, appends_limit)
+    plain = [r for r in results if r["plain"]]
+    print("  latency without repetition (cases by worst): %s" % dict(sorted(Counter(r["plain_latency"] for r in plain).items())))
+    print("  cases by most runs past a row's second in one beat: %s" % dict(sorted(Counter(r["past"] for r in results).items())))
+    for title, chosen in (("without repetition", [r for r in results if not r["repetition"]]),
+                          ("with repetition", [r for r in results if r["repetition"]])):
+        print("  %s: %d cases, %d over the wait limit, %d with runs past the decode's windows"
+              % (title, len(chosen), sum(r["plain"] and r["plain_wait"] > model.WAIT_LIMIT for r in chosen),
+                 sum(r["past"] > 2 for r in chosen)))
+    return failures
+
+
 # RUNS
 
-def configure(queue, check_routing):
-    global QUEUE, CHECK_ROUTING
+def configure(queue, check_routing, anchor="ends"):
+    global QUEUE, CHECK_ROUTING, ANCHOR
     QUEUE = queue
     CHECK_ROUTING = check_routing
+    ANCHOR = anchor
 
 
 def engine():
     """Keyword arguments of model.run for the scheduler under study."""
     options = dict(keep_writes=CHECK_ROUTING)
     if QUEUE is None:
-        options.update(spill=16, appends=16)
+        options["make_schedule"] = functools.partial(model.Schedule, 16, 16, anchor=ANCHOR)
     else:
         settings = dict(QUEUE)
         if settings.get("assign") == "word":
@@ -440,11 +585,13 @@ def main():
     parser.add_argument("--repetition", type=int, default=2000)
     parser.add_argument("--mixed", type=int, default=2000)
     parser.add_argument("--windows", type=int, default=3000)
+    parser.add_argument("--legal", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--skip-dense", action="store_true")
     parser.add_argument("--stride", type=int, default=1, help="take every n-th sweep and dense case")
     parser.add_argument("--sections", default="listed,sweep,dense,random,repetition,mixed",
-                        help="comma-separated, from listed, sequences, misses, windows, sweep, dense, random, repetition, mixed")
+                        help="comma-separated, from listed, sequences, misses, windows, legal, sweep, dense, random, "
+                             "repetition, mixed")
     parser.add_argument("--queue", action="store_true", help="run the queue variant in place of heads and spill stores")
     parser.add_argument("--depth", type=int, default=model.QUEUE_DEPTH, help="queue entries a stream (queue variant)")
     parser.add_argument("--queue-appends", type=int, default=model.QUEUE_APPENDS,
@@ -458,6 +605,8 @@ def main():
     parser.add_argument("--remainders", type=int, default=0,
                         help="entries beside each queue for the rest of a word granted at the same edge")
     parser.add_argument("--gap", type=int, default=model.ROT_GAP, help="least rotation gap")
+    parser.add_argument("--anchor", choices=model.ANCHORS, default="ends",
+                        help="rows that set a new block's rotation")
     parser.add_argument("--check-routing", action="store_true",
                         help="check that every value is written once at its bank, address and byte")
     parser.add_argument("--out")
@@ -473,7 +622,7 @@ def main():
         entries, appends = model.SPILL, model.APPENDS
         if args.gap != model.ROT_GAP:
             parser.error("--gap needs --queue")
-    configure(queue, args.check_routing)
+    configure(queue, args.check_routing, args.anchor)
 
     started = time.time()
     wanted = args.sections.split(",")
@@ -487,6 +636,7 @@ def main():
         sequences=(run_fixed, sequence_cases()),
         misses=(run_named, list(MISSES)),
         windows=(run_windows, range(base + 800000, base + 800000 + args.windows)),
+        legal=(run_legal, range(base + 900000, base + 900000 + args.legal)),
         sweep=(run_fixed, sweep_cases(args.seed)[::args.stride]),
         dense=(run_fixed, dense_cases()[::args.stride]) if "dense" in wanted else None,
         random=(run_random, range(base, base + args.random)),
@@ -499,13 +649,15 @@ def main():
 
     results = {}
     failed = 0
-    with multiprocessing.Pool(args.workers, initializer=configure, initargs=(queue, args.check_routing)) as pool:
+    with multiprocessing.Pool(args.workers, initializer=configure, initargs=(queue, args.check_routing, args.anchor)) as pool:
         for title, function, cases in sections:
             chunk = 8 if title not in ("listed", "sequences", "misses") else 1
             results[title] = pool.map(function, cases, chunksize=chunk)
             if title == "windows":
                 print("%s: %d cases" % (title, len(results[title])))
                 failed += len(report_windows(results[title]))
+            elif title == "legal":
+                failed += len(report_legal(results[title], entries, appends))
             else:
                 failed += len(report(title, results[title], entries, appends))
             print("  elapsed %.0f s" % (time.time() - started), flush=True)

@@ -60,11 +60,13 @@ module gadag_rdm #(
   // RESETS
   // The core reset has a synchronizer flop for each group of its loads.
   logic              core_reset;            // queue, front end and write schedule
+  logic              core_reset_next;       // core_reset after the next edge, for the port readies
   logic              gate_reset;            // branch enables and group registers
   logic [GROUPS-1:0] bank_reset;
   logic              read_reset;
   logic              control_reset;         // buffer control
   logic              apb_reset;
+  logic              apb_reset_next;        // apb_reset after the next edge
 
   // BRANCH CLOCKS
   logic                clk_front;
@@ -98,6 +100,8 @@ module gadag_rdm #(
 
   // QUEUE TO FRONT END
   logic         desc_valid;
+  logic [2:0]   desc_count;
+  logic [1:0]   desc_offset;
   logic [7:0]   desc_tag;
   logic [3:0]   desc_blocks_m1;
   logic [4:0]   desc_short_count;
@@ -205,17 +209,19 @@ module gadag_rdm #(
   rdm_reset_sync #(
     .COPIES (GROUPS + 4)
   ) u_core_reset_sync (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .test_mode (test_mode),
-    .reset     ({bank_reset, control_reset, read_reset, gate_reset, core_reset})
+    .clk        (clk),
+    .reset_n    (rst_n),
+    .test_mode  (test_mode),
+    .reset      ({bank_reset, control_reset, read_reset, gate_reset, core_reset}),
+    .reset_next (core_reset_next)
   );
 
   rdm_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .reset_n   (presetn),
-    .test_mode (test_mode),
-    .reset     (apb_reset)
+    .clk        (pclk),
+    .reset_n    (presetn),
+    .test_mode  (test_mode),
+    .reset      (apb_reset),
+    .reset_next (apb_reset_next)
   );
 
   // BRANCH CLOCK GATES
@@ -283,6 +289,7 @@ module gadag_rdm #(
   rdm_apb u_apb (
     .pclk             (pclk),
     .apb_reset        (apb_reset),
+    .apb_reset_next   (apb_reset_next),
     .psel             (psel),
     .penable          (penable),
     .pwrite           (pwrite),
@@ -332,6 +339,8 @@ module gadag_rdm #(
     .clk              (clk),
     .core_reset       (core_reset),
     .desc_valid       (desc_valid),
+    .desc_count       (desc_count),
+    .desc_offset      (desc_offset),
     .desc_tag         (desc_tag),
     .desc_blocks_m1   (desc_blocks_m1),
     .desc_short_count (desc_short_count),
@@ -353,6 +362,7 @@ module gadag_rdm #(
     .clk              (clk_front),
     .clk_root         (clk),
     .core_reset       (core_reset),
+    .reset_next       (core_reset_next),
     .in_valid         (in_valid),
     .in_ready         (in_ready),
     .in_lane_valid    (in_lane_valid),
@@ -366,6 +376,8 @@ module gadag_rdm #(
     .alloc_tag        (alloc_tag),
     .alloc_index      (alloc_index),
     .desc_valid       (desc_valid),
+    .desc_count       (desc_count),
+    .desc_offset      (desc_offset),
     .desc_tag         (desc_tag),
     .desc_blocks_m1   (desc_blocks_m1),
     .desc_short_count (desc_short_count),
@@ -551,6 +563,7 @@ module gadag_rdm #(
     .clk_root      (clk),
     .clk           (clk_read),
     .core_reset    (read_reset),
+    .reset_next    (core_reset_next),
     .run           (run),
     .bank_add_wait (bank_add_wait),
     .dec_req_valid (dec_req_valid),

@@ -2,6 +2,7 @@
 module rdm_apb (
   input  logic         pclk,
   input  logic         apb_reset,
+  input  logic         apb_reset_next,      // apb_reset after the next edge
 
   // APB
   input  logic         psel,
@@ -70,11 +71,13 @@ module rdm_apb (
 
   logic [5:0]  k0_factor;
   logic [17:0] k0_numerator;
-  logic [14:0] k0_denominator;
+  logic [15:0] k0_denominator;
   logic [20:0] k0_remainder [7];
   logic [5:0]  k0_quotient;
 
   logic [7:0]  ignored_gray_p;
+  logic [7:0]  ignored_gray_late;           // a cycle behind the synchronizer
+  logic [7:0]  ignored_gray_held;
   logic [7:0]  ignored_count;
 
   // ACCESS DECODE
@@ -86,8 +89,10 @@ module rdm_apb (
   assign seed_write    = write_access & (word_addr == ADDR_SEED);
 
   // Every write is refused while the APB side is in reset, SEED also while the
-  // queue is full, in reset or emptying.
-  assign write_refused = pwrite & (apb_reset | ((word_addr == ADDR_SEED) & ~push_ready));
+  // queue is full, in reset or emptying. The setup edge takes the reset that
+  // the registers will see at the access edge, so that pslverr and the
+  // register update follow the same reset.
+  assign write_refused = pwrite & (apb_reset_next | ((word_addr == ADDR_SEED) & ~push_ready));
 
   always_ff @(posedge pclk) begin
     pslverr <= setup_phase & write_refused;
@@ -162,7 +167,7 @@ module rdm_apb (
   end
 
   assign k0_numerator   = 18'(k0_factor * ncb);
-  assign k0_denominator = base_graph ? 15'(6'd50 * lift) : 15'(7'd66 * lift);
+  assign k0_denominator = base_graph ? 16'(6'd50 * lift) : 16'(7'd66 * lift);
 
   always_comb begin
     k0_remainder[6] = 21'(k0_numerator);
@@ -200,9 +205,21 @@ module rdm_apb (
     );
   end
 
+  // A core reset clears several bits of the word at once, so an edge can
+  // sample a word that was never a count. While the queue's reset handshake
+  // is seen here, the view takes only a word that two samples agree on. The
+  // word is taken a cycle late, because the handshake can arrive a cycle
+  // after the torn sample.
+  always_ff @(posedge pclk) begin
+    ignored_gray_late <= ignored_gray_p;
+    if (queue_ready || ignored_gray_late == ignored_gray_p) begin
+      ignored_gray_held <= ignored_gray_late;
+    end
+  end
+
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      ignored_count[bit_index] = ^(ignored_gray_p >> bit_index);
+      ignored_count[bit_index] = ^(ignored_gray_held >> bit_index);
     end
   end
 

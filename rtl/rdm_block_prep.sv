@@ -3,8 +3,10 @@ module rdm_block_prep (
   input  logic              clk,
   input  logic              core_reset,
 
-  // descriptor queue head
-  input  logic              desc_valid,
+  // descriptor queue, shown desc_offset entries past the head
+  input  logic              desc_valid,        // the head is there
+  input  logic [2:0]        desc_count,        // entries in the queue
+  output logic [1:0]        desc_offset,       // entry shown from the next edge on
   input  logic [7:0]        desc_tag,
   input  logic [3:0]        desc_blocks_m1,
   input  logic [4:0]        desc_short_count,
@@ -51,31 +53,126 @@ module rdm_block_prep (
   output logic              busy
 );
 
-  // NEXT GROUP RECORD
+  // NEXT GROUP
+  // The head's fields are copied from the queue, and its row starts and last
+  // positions are in its prepared record.
   logic [7:0]       next_tag;
   logic [3:0]       next_blocks_m1;
   logic [15:0]      next_e_short;
   logic [15:0]      next_e_long;
   logic [1:0]       next_qm;
   logic [12:0]      next_ncb;
-  logic [11:0]      next_k0;
   logic [12:0]      next_fs;
   logic [12:0]      next_fcount;
-  logic [12:0]      next_nprime;
-  logic             next_k0_early;     // k0 below fs
-  logic [13:0]      next_k0_less;      // k0 - F, negative below 0
-  logic [11:0]      next_qk0;
-  logic [7:0][11:0] next_pos_short;    // position of each row's first value
-  logic [7:0][11:0] next_pos_long;
-  logic [11:0]      next_end_short;    // compact index of the last value
-  logic [11:0]      next_end_long;
-  logic             next_rmw_short;
-  logic             next_rmw_long;
+
+  // PREPARED RECORDS
+  // One record for each queue entry, filled in queue order by the walk.
+  localparam int RECORDS = 4;
+
+  logic [RECORDS-1:0][7:0][11:0] record_pos_short;   // position of each row's first value
+  logic [RECORDS-1:0][7:0][11:0] record_pos_long;
+  logic [RECORDS-1:0][11:0]      record_last_short;
+  logic [RECORDS-1:0][11:0]      record_last_long;
+  logic [RECORDS-1:0]            record_rmw_short;
+  logic [RECORDS-1:0]            record_rmw_long;
+
+  logic [2:0] prepared;         // entries from the head with a finished record
+  logic [1:0] head_record;
+  logic [1:0] walk_record;
+  logic [1:0] current_record;   // record of the group that has just started
+  logic       head_loaded;      // the head's fields are copied
+
+  // WALKED DESCRIPTOR
+  logic [1:0]       walk_qm;
+  logic [12:0]      walk_ncb;
+  logic [11:0]      walk_k0;
+  logic [12:0]      walk_fs;
+  logic [12:0]      walk_fcount;
+  logic [15:0]      walk_e_short;
+  logic [15:0]      walk_e_long;
+  logic             walk_all_short;    // every block takes E_short
+
+  // WALK RESULTS
+  logic [12:0]      walk_nprime;
+  logic             walk_k0_early;     // k0 below fs
+  logic [13:0]      walk_k0_less;      // k0 - F, negative below 0
+  logic [11:0]      walk_qk0;
+  logic [11:0]      walk_end_short;    // compact index of the last value
+  logic [11:0]      walk_end_long;
+
+  // QUEUE POSITION
+  // The queue shows the first entry without a record to the walk, and the
+  // head while its fields are copied. Records of entries that leave the queue
+  // without a group start, by either reset, are voided.
+  logic       pop;
+  logic       void_records;
+  logic       walk_start;
+  logic       walk_done;
+  logic [2:0] prepared_next;
+  logic       head_loaded_next;
+
+  assign pop              = group_start & desc_valid;
+  assign void_records     = core_reset | !desc_valid | (pop & prepared == 3'd0);
+  assign prepared_next    = prepared + 3'(walk_done) - 3'(pop);
+  assign head_loaded_next = !void_records & !group_start;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_record <= 2'd0;
+      walk_record <= 2'd0;
+    end else begin
+      head_record <= head_record + 2'(pop);
+      if (void_records) begin
+        walk_record <= head_record + 2'(pop);
+      end else if (walk_done) begin
+        walk_record <= walk_record + 2'd1;
+      end
+    end
+  end
+
+  assign desc_offset = head_loaded_next ? prepared_next[1:0] : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (void_records) begin
+      prepared    <= 3'd0;
+      head_loaded <= 1'b0;
+      next_ready  <= 1'b0;
+    end else begin
+      prepared    <= prepared_next;
+      head_loaded <= head_loaded_next;
+      next_ready  <= head_loaded_next & (prepared_next != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_start) begin
+      current_record <= head_record;
+    end
+  end
+
+  // HEAD FIELDS
+  // They are copied only while no head is loaded, so that a queue emptied by
+  // a reset in the cycle before a group start leaves them whole.
+  always_ff @(posedge clk) begin
+    if (desc_valid && !head_loaded) begin
+      next_tag         <= desc_tag;
+      next_blocks_m1   <= desc_blocks_m1;
+      next_short_count <= desc_short_count;
+      next_e_short     <= desc_e_short;
+      next_e_long      <= desc_e_long;
+      next_cinit       <= desc_cinit;
+      next_qm          <= desc_qm;
+      next_ncb         <= desc_ncb;
+      next_fs          <= desc_fs;
+      next_fcount      <= desc_fcount;
+      next_first_len   <= (desc_short_count != 5'd0) ? desc_e_short : desc_e_long;
+    end
+  end
 
   // PREPARATION SEQUENCE
   // SETTLE gives the filler skip of the last position a cycle of its own
-  // before next_ready rises. The offset is formed with the columns, so the
-  // sequence keeps its length.
+  // before the record is finished. The offset is formed with the columns, so
+  // the sequence keeps its length.
   typedef enum logic [2:0] {
     IDLE,
     CONSTANTS,
@@ -96,14 +193,18 @@ module rdm_block_prep (
   logic [11:0] row_value;
   logic [15:0] length;
 
-  assign length = use_long ? next_e_long : next_e_short;
+  assign length = use_long ? walk_e_long : walk_e_short;
+
+  // A walk starts on the first entry without a record. The head needs only
+  // desc_valid, since desc_count lags a push. A later entry waits a cycle
+  // after a group start, while the new head's fields are copied.
+  assign walk_start = state == IDLE && (prepared == 3'd0 ? desc_valid : head_loaded && prepared < desc_count);
+  assign walk_done  = state == FINISH;
 
   // Only the lengths that the group uses are prepared, and only the rows of its Qm.
-  logic       all_short;
   logic [2:0] last_row;
 
-  assign all_short = next_short_count > {1'b0, next_blocks_m1};
-  assign last_row  = {next_qm, 1'b1};
+  assign last_row = {walk_qm, 1'b1};
 
   // SPLIT SUMS
   // The wide sums are split after bits 4 and 9, and each upper part is formed
@@ -147,18 +248,18 @@ module rdm_block_prep (
   logic [15:0] k0_from_fs;        // k0 - fs
   logic [15:0] k0_less_from_fs;   // k0 - F - fs, for k0 - F at or above 0
 
-  assign k0_from_fs      = sub_split(16'(next_k0), 16'(next_fs));
-  assign k0_less_from_fs = sub_split(16'(next_k0_less[12:0]), 16'(next_fs));
+  assign k0_from_fs      = sub_split(16'(walk_k0), 16'(walk_fs));
+  assign k0_less_from_fs = sub_split(16'(walk_k0_less[12:0]), 16'(walk_fs));
 
   // The last reduction step divides by N' itself, and sets columns_less for the
   // value that columns takes there. A taken step leaves columns - N', whose low
   // twelve bits less N' are columns - 2N' with bit 12 of columns - N' flipped in.
-  assign keep_less  = 13'(sub_split(16'(columns[11:0]), 16'(next_nprime)));
-  assign twice_less = 13'(sub_split(16'(columns[12:0]), 16'({next_nprime[11:0], 1'b0})));
+  assign keep_less  = 13'(sub_split(16'(columns[11:0]), 16'(walk_nprime)));
+  assign twice_less = 13'(sub_split(16'(columns[12:0]), 16'({walk_nprime[11:0], 1'b0})));
 
   // A block's last value is the last of row Qm-1, E/Qm - 1 columns past its
   // start. The span is registered during the row steps, so the end is ready in
-  // the cycle that finishes the last row, before next_ready rises.
+  // the cycle that finishes the last row.
   logic [11:0] span;           // columns less one
   logic [12:0] span_less;      // columns less one less N'
   logic [11:0] end_sum;
@@ -174,23 +275,22 @@ module rdm_block_prep (
   assign row_next    = row_wrapped[12] ? row_sum : row_wrapped[11:0];
 
   always_ff @(posedge clk) begin
-    if (core_reset || !desc_valid || group_start) begin
-      state      <= IDLE;
-      next_ready <= 1'b0;
+    if (void_records) begin
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (!next_ready) begin
+          use_long <= desc_short_count == 5'd0;
+          if (walk_start) begin
             state <= CONSTANTS;
           end
         end
         CONSTANTS: begin
-          use_long <= next_short_count == 5'd0;
-          state    <= COLUMNS;
+          state <= COLUMNS;
         end
         COLUMNS: begin
-          state   <= (next_qm == 2'd2) ? THIRD : REDUCE;
-          counter <= (next_qm == 2'd2) ? 3'd0 : 3'd5;
+          state   <= (walk_qm == 2'd2) ? THIRD : REDUCE;
+          counter <= (walk_qm == 2'd2) ? 3'd0 : 3'd5;
         end
         THIRD: begin
           counter <= counter + 3'd1;
@@ -210,7 +310,7 @@ module rdm_block_prep (
           counter <= counter + 3'd1;
           if (counter == last_row) begin
             use_long <= 1'b1;
-            if (use_long || all_short) begin
+            if (use_long || walk_all_short) begin
               state <= SETTLE;
             end else begin
               state <= COLUMNS;
@@ -221,8 +321,7 @@ module rdm_block_prep (
           state <= FINISH;
         end
         FINISH: begin
-          state      <= IDLE;
-          next_ready <= 1'b1;
+          state <= IDLE;
         end
         default: begin
           state <= IDLE;
@@ -234,52 +333,46 @@ module rdm_block_prep (
   // DATAPATH
   always_ff @(posedge clk) begin
     case (state)
-      // The record is taken only when a preparation starts, so that a queue
-      // emptied by a reset in the cycle before a group start leaves it whole.
+      // The shown entry is copied in every idle cycle, which keeps the wide
+      // load off walk_start and so off the branch clock enable.
       IDLE: begin
-        if (desc_valid && !next_ready) begin
-          next_tag         <= desc_tag;
-          next_blocks_m1   <= desc_blocks_m1;
-          next_short_count <= desc_short_count;
-          next_e_short     <= desc_e_short;
-          next_e_long      <= desc_e_long;
-          next_cinit       <= desc_cinit;
-          next_qm          <= desc_qm;
-          next_ncb         <= desc_ncb;
-          next_k0          <= desc_k0;
-          next_fs          <= desc_fs;
-          next_fcount      <= desc_fcount;
-          next_first_len   <= (desc_short_count != 5'd0) ? desc_e_short : desc_e_long;
-        end
+        walk_qm        <= desc_qm;
+        walk_ncb       <= desc_ncb;
+        walk_k0        <= desc_k0;
+        walk_fs        <= desc_fs;
+        walk_fcount    <= desc_fcount;
+        walk_e_short   <= desc_e_short;
+        walk_e_long    <= desc_e_long;
+        walk_all_short <= desc_short_count > {1'b0, desc_blocks_m1};
       end
       // A k0 at or above fs lies in the filler range when k0 - F is below fs,
       // so both terms of the offset are formed here and COLUMNS compares once.
       // Such a k0 takes compact index fs, which is N' where the fillers run to
       // the end of the buffer, so it is reduced to 0 there.
       CONSTANTS: begin
-        next_nprime   <= 13'(sub_split(16'(next_ncb), 16'(next_fcount)));
-        next_k0_early <= k0_from_fs[15];
-        next_k0_less  <= 14'(sub_split(16'(next_k0), 16'(next_fcount)));
+        walk_nprime   <= 13'(sub_split(16'(walk_ncb), 16'(walk_fcount)));
+        walk_k0_early <= k0_from_fs[15];
+        walk_k0_less  <= 14'(sub_split(16'(walk_k0), 16'(walk_fcount)));
       end
       COLUMNS: begin
-        if (next_k0_early) begin
-          next_qk0 <= next_k0;
-        end else if (next_k0_less[13] || k0_less_from_fs[15]) begin
-          next_qk0 <= (next_fs == next_nprime) ? 12'd0 : next_fs[11:0];
+        if (walk_k0_early) begin
+          walk_qk0 <= walk_k0;
+        end else if (walk_k0_less[13] || k0_less_from_fs[15]) begin
+          walk_qk0 <= (walk_fs == walk_nprime) ? 12'd0 : walk_fs[11:0];
         end else begin
-          next_qk0 <= next_k0_less[11:0];
+          walk_qk0 <= walk_k0_less[11:0];
         end
-        case (next_qm)
+        case (walk_qm)
           2'd1:    columns <= {1'b0, length[15:2]};
           2'd3:    columns <= {2'b0, length[15:3]};
           default: columns <= length[15:1];
         endcase
         if (use_long) begin
-          next_rmw_long <= length > {3'd0, next_nprime};
+          record_rmw_long[walk_record] <= length > {3'd0, walk_nprime};
         end else begin
-          next_rmw_short <= length > {3'd0, next_nprime};
+          record_rmw_short[walk_record] <= length > {3'd0, walk_nprime};
         end
-        divisor <= {next_nprime, 5'd0};
+        divisor <= {walk_nprime, 5'd0};
       end
       // Exact division by 3 multiplies by the inverse of 3 modulo 2^15 (0x2AAB),
       // built from x*5, x*0x55 and x*0x5555, because E is a multiple of Qm.
@@ -297,7 +390,7 @@ module rdm_block_prep (
         end
         columns_less <= reduce_take ? {twice_less[12] ^ reduce_diff[12], twice_less[11:0]} : keep_less;
         divisor      <= divisor >> 1;
-        row_value    <= next_qk0;
+        row_value    <= walk_qk0;
       end
       ROWS: begin
         row_value <= row_next;
@@ -310,57 +403,73 @@ module rdm_block_prep (
   end
 
   // ROW POSITION
-  // Each row start is finished one cycle after it is found, from row_value.
+  // Each row start is finished one cycle after it is found, from row_value,
+  // and stored in the record a cycle later, which keeps the load of the four
+  // records off the sum. The last row is stored at the edge that finishes the
+  // record.
   logic        finish_valid;
   logic [2:0]  finish_row;
   logic        finish_long;
   logic [13:0] finish_fill;
   logic [11:0] finish_pos;
+  logic        store_valid;
+  logic [2:0]  store_row;
+  logic        store_long;
+  logic [11:0] store_pos;
 
+  // A void also drops the stores in flight, whose record index has moved on.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (void_records) begin
       finish_valid <= 1'b0;
+      store_valid  <= 1'b0;
     end else begin
       finish_valid <= (state == REDUCE) || (state == ROWS);
+      store_valid  <= finish_valid;
     end
     finish_row  <= (state == ROWS) ? counter : 3'd0;
     finish_long <= use_long;
+    store_row   <= finish_row;
+    store_long  <= finish_long;
+    store_pos   <= finish_pos;
   end
 
-  assign finish_fill = 14'(sub_split(16'(next_fs), 16'(row_value)));
+  assign finish_fill = 14'(sub_split(16'(walk_fs), 16'(row_value)));
   assign finish_pos  = finish_fill[13] || finish_fill == '0
-                     ? 12'(add_split(16'(row_value), 16'(next_fcount[11:0]), 1'b0))
+                     ? 12'(add_split(16'(row_value), 16'(walk_fcount[11:0]), 1'b0))
                      : row_value;
 
   always_ff @(posedge clk) begin
-    if (finish_valid) begin
-      if (finish_long) begin
-        next_pos_long[finish_row] <= finish_pos;
+    if (store_valid) begin
+      if (store_long) begin
+        record_pos_long[walk_record][store_row] <= store_pos;
       end else begin
-        next_pos_short[finish_row] <= finish_pos;
+        record_pos_short[walk_record][store_row] <= store_pos;
       end
+    end
+    if (finish_valid) begin
       if (finish_row == last_row) begin
         if (finish_long) begin
-          next_end_long <= end_value;
+          walk_end_long <= end_value;
         end else begin
-          next_end_short <= end_value;
+          walk_end_short <= end_value;
         end
       end
     end
   end
 
   // LAST POSITIONS
-  // The end is kept as a compact index and skips the fillers a cycle later,
-  // in SETTLE for the last length prepared, so the announcement only chooses
+  // The end is kept as a compact index and skips the fillers in FINISH, a
+  // cycle after the last row is finished, so the announcement only chooses
   // between registers.
-  logic [11:0] next_last_short;
-  logic [11:0] next_last_long;
-
   always_ff @(posedge clk) begin
-    next_last_short <= ({1'b0, next_end_short} >= next_fs) ? 12'(add_split(16'(next_end_short), 16'(next_fcount[11:0]), 1'b0))
-                                                            : next_end_short;
-    next_last_long  <= ({1'b0, next_end_long} >= next_fs) ? 12'(add_split(16'(next_end_long), 16'(next_fcount[11:0]), 1'b0))
-                                                           : next_end_long;
+    if (state == FINISH) begin
+      record_last_short[walk_record] <= ({1'b0, walk_end_short} >= walk_fs)
+                                      ? 12'(add_split(16'(walk_end_short), 16'(walk_fcount[11:0]), 1'b0))
+                                      : walk_end_short;
+      record_last_long[walk_record]  <= ({1'b0, walk_end_long} >= walk_fs)
+                                      ? 12'(add_split(16'(walk_end_long), 16'(walk_fcount[11:0]), 1'b0))
+                                      : walk_end_long;
+    end
   end
 
   // CURRENT GROUP
@@ -368,8 +477,8 @@ module rdm_block_prep (
   // that only the announcement of a later block reads load at the next edge,
   // which keeps the wide load off group_start. That announcement comes when
   // the first block reaches edge 3, three cycles after the group start at the
-  // earliest, and the record of the next group loads at that next edge at
-  // the earliest.
+  // earliest. No walk writes the group's record before that next edge, since
+  // a walk waits a cycle after each group start.
   logic             group_started;
   logic [12:0]      current_ncb;
   logic [12:0]      current_fs;
@@ -393,8 +502,8 @@ module rdm_block_prep (
       current_blocks_m1   <= next_blocks_m1;
       current_short_count <= next_short_count;
       current_qm          <= next_qm;
-      current_rmw_short   <= next_rmw_short;
-      current_rmw_long    <= next_rmw_long;
+      current_rmw_short   <= record_rmw_short[head_record];
+      current_rmw_long    <= record_rmw_long[head_record];
     end
     if (group_started) begin
       current_e_short     <= next_e_short;
@@ -402,10 +511,10 @@ module rdm_block_prep (
       current_ncb         <= next_ncb;
       current_fs          <= next_fs;
       current_fcount      <= next_fcount;
-      current_pos_short   <= next_pos_short;
-      current_pos_long    <= next_pos_long;
-      current_last_short  <= next_last_short;
-      current_last_long   <= next_last_long;
+      current_pos_short   <= record_pos_short[current_record];
+      current_pos_long    <= record_pos_long[current_record];
+      current_last_short  <= record_last_short[current_record];
+      current_last_long   <= record_last_long[current_record];
     end
   end
 
@@ -453,9 +562,9 @@ module rdm_block_prep (
       source_short_count = next_short_count;
       source_short       = next_short_count != 5'd0;
       source_len         = source_short ? next_e_short : next_e_long;
-      source_rmw         = source_short ? next_rmw_short : next_rmw_long;
-      source_pos         = source_short ? next_pos_short : next_pos_long;
-      source_last_pos    = source_short ? next_last_short : next_last_long;
+      source_rmw         = source_short ? record_rmw_short[head_record] : record_rmw_long[head_record];
+      source_pos         = source_short ? record_pos_short[head_record] : record_pos_long[head_record];
+      source_last_pos    = source_short ? record_last_short[head_record] : record_last_long[head_record];
       source_qm          = next_qm;
       source_ncb         = next_ncb;
       source_fs          = next_fs;
@@ -504,6 +613,7 @@ module rdm_block_prep (
     end
   end
 
-  assign busy = (state != IDLE) | (desc_valid ^ next_ready) | (!announce_valid & next_ready) | (announce_of_next & !next_ready);
+  assign busy = (state != IDLE) | walk_start | (desc_valid ^ head_loaded) | (!desc_valid & prepared != 3'd0)
+              | (!announce_valid & next_ready) | (announce_of_next & !next_ready);
 
 endmodule

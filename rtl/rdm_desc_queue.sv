@@ -24,6 +24,8 @@ module rdm_desc_queue (
   input  logic         clk,
   input  logic         core_reset,
   output logic         desc_valid,
+  output logic [2:0]   desc_count,          // entries, a cycle late for a push
+  input  logic [1:0]   desc_offset,         // entry shown from the next edge on, counted from the head
   output logic [7:0]   desc_tag,
   output logic [3:0]   desc_blocks_m1,
   output logic [4:0]   desc_short_count,
@@ -42,7 +44,8 @@ module rdm_desc_queue (
 
   logic [WIDTH-1:0] entries [4];            // written on pclk, read on clk once the pointer shows them
   logic [WIDTH-1:0] push_entry;
-  logic [WIDTH-1:0] head_entry;
+  logic [WIDTH-1:0] shown_entry;
+  logic [1:0]       shown_index;             // entry on the desc fields
 
   // pclk side
   logic [2:0] write_count;
@@ -79,10 +82,10 @@ module rdm_desc_queue (
   assign push_entry = {push_tag, push_blocks_m1, push_short_count, push_e_short, push_e_long,
                        push_cinit, push_qm, push_ncb, push_k0, push_fs, push_fcount};
 
-  assign head_entry = entries[read_count[1:0]];
+  assign shown_entry = entries[shown_index];
 
   assign {desc_tag, desc_blocks_m1, desc_short_count, desc_e_short, desc_e_long,
-          desc_cinit, desc_qm, desc_ncb, desc_k0, desc_fs, desc_fcount} = head_entry;
+          desc_cinit, desc_qm, desc_ncb, desc_k0, desc_fs, desc_fcount} = shown_entry;
 
   // CROSSINGS
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_pointer_sync
@@ -208,8 +211,11 @@ module rdm_desc_queue (
   logic [2:0] read_gray_popped;
   logic [2:0] read_count_kept;
   logic [2:0] read_gray_kept;
+  logic [2:0] read_count_next;
+  logic [2:0] write_count_c;
 
-  assign desc_valid = ~core_blocked & (read_gray != write_gray_c);
+  assign write_count_c = {write_gray_c[2], write_gray_c[2] ^ write_gray_c[1], ^write_gray_c};
+  assign desc_valid    = ~core_blocked & (read_gray != write_gray_c);
 
   assign read_count_step   = read_count + 3'd1;
   assign read_count_popped = core_clear ? 3'd0 : read_count_step;
@@ -217,9 +223,17 @@ module rdm_desc_queue (
   assign read_count_kept   = core_clear ? 3'd0 : read_count;
   assign read_gray_kept    = core_clear ? 3'd0 : read_gray;
 
+  assign read_count_next = desc_pop ? read_count_popped : read_count_kept;
+
+  // The shown entry and the count are formed a cycle ahead, so that the
+  // fields leave registers through the mux alone and the count keeps the
+  // subtraction off the branch clock enable. The count lags a push by a
+  // cycle and a reset by a cycle, in which desc_valid is already low.
   always_ff @(posedge clk) begin
-    read_count <= desc_pop ? read_count_popped : read_count_kept;
-    read_gray  <= desc_pop ? read_gray_popped : read_gray_kept;
+    read_count  <= read_count_next;
+    read_gray   <= desc_pop ? read_gray_popped : read_gray_kept;
+    shown_index <= read_count_next[1:0] + desc_offset;
+    desc_count  <= core_blocked ? 3'd0 : write_count_c - read_count_next;
   end
 
   // CHECKS

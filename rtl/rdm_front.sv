@@ -5,6 +5,7 @@ module rdm_front #(
   input  logic                    clk,            // front-end branch, gated by fe_busy
   input  logic                    clk_root,
   input  logic                    core_reset,
+  input  logic                    reset_next,     // core_reset after the next edge
 
   // soft-value input
   input  logic                    in_valid,
@@ -24,8 +25,10 @@ module rdm_front #(
   output logic [7:0]              alloc_tag,
   output logic [3:0]              alloc_index,
 
-  // descriptor queue head
+  // descriptor queue
   input  logic                    desc_valid,
+  input  logic [2:0]              desc_count,
+  output logic [1:0]              desc_offset,
   input  logic [7:0]              desc_tag,
   input  logic [3:0]              desc_blocks_m1,
   input  logic [4:0]              desc_short_count,
@@ -85,17 +88,26 @@ module rdm_front #(
   logic [LANES-1:0][1:0]       s0_local_gap;
   logic [(LANES+3)/4-1:0][2:0] s0_group_empty;
   logic [6*LANES-1:0]          s0_soft;
+  logic                        keep;
+  logic [LANES-1:0]            keep_lane_valid;
+  logic                        resume;
+  logic                        keep_waiting;
 
   rdm_input #(
     .LANES (LANES)
   ) u_input (
     .clk_root         (clk_root),
     .core_reset       (core_reset),
+    .reset_next       (reset_next),
     .in_valid         (in_valid),
     .in_ready         (in_ready),
     .in_lane_valid    (in_lane_valid),
     .in_soft          (in_soft),
     .ready_next       (ready_next),
+    .keep             (keep),
+    .keep_lane_valid  (keep_lane_valid),
+    .resume           (resume),
+    .keep_waiting     (keep_waiting),
     .beat_valid       (s0_valid),
     .beat_lane_valid  (s0_lane_valid),
     .beat_local_gap   (s0_local_gap),
@@ -124,6 +136,8 @@ module rdm_front #(
     .clk                 (clk),
     .core_reset          (core_reset),
     .desc_valid          (desc_valid),
+    .desc_count          (desc_count),
+    .desc_offset         (desc_offset),
     .desc_tag            (desc_tag),
     .desc_blocks_m1      (desc_blocks_m1),
     .desc_short_count    (desc_short_count),
@@ -207,6 +221,7 @@ module rdm_front #(
     .current_qm          (current_qm),
     .current_rmw_short   (current_rmw_short),
     .current_rmw_long    (current_rmw_long),
+    .clean_valid         (clean_valid),
     .group_start         (group_start),
     .s1_valid            (s1_valid),
     .s1_lane_soft        (s1_lane_soft),
@@ -217,6 +232,8 @@ module rdm_front #(
     .gold_load           (gold_load),
     .gold_step           (gold_step),
     .gold_offset         (gold_offset),
+    .keep                (keep),
+    .keep_lane_valid     (keep_lane_valid),
     .s2_valid            (s2_valid),
     .s2_lane_valid       (s2_lane_valid),
     .s2_lane_slot        (s2_lane_slot),
@@ -345,9 +362,13 @@ module rdm_front #(
   // and the beat that may be accepted now. The checks look that far ahead, and
   // with none in flight they are exact, so a group's tail is never held for a
   // descriptor that has not been written.
+  // Without a clean buffer the input stops behind the first beat that can
+  // reach the block's end. Stage 1 cuts that beat at the end where it has to,
+  // and the rest waits in the input register until a buffer is clean, so the
+  // block's last values never wait for a free.
   logic [1:0]  uncounted;
   logic [3:0]  remain_within;  // remain at most u beats of values, u = 0 to 3
-  logic [3:0]  remain_below;   // remain below u + 1 beats of values
+  logic        ready_base;
   logic        group_possible;
   logic        block_possible;
 
@@ -356,13 +377,14 @@ module rdm_front #(
   // Compares with constants only, so that they settle while uncounted does.
   for (genvar u = 0; u < 4; u++) begin : g_reach
     assign remain_within[u] = s1_remain <= 16'(u * LANES);
-    assign remain_below[u]  = s1_remain < 16'((u + 1) * LANES);
   end
 
   assign group_possible = s1_done | (s1_last & remain_within[uncounted]);
-  assign block_possible = s1_fresh | group_possible | (!s1_last & remain_below[uncounted]);
+  assign block_possible = s1_fresh | group_possible | remain_within[uncounted];
 
-  assign ready_next = run & !ws_hold & !bank_add_wait
+  assign ready_base = run & !ws_hold & !bank_add_wait;
+  assign resume     = ready_base & clean_valid;
+  assign ready_next = ready_base & !keep & !keep_waiting
                     & (clean_valid | !block_possible)
                     & ((desc_valid & next_ready) | !group_possible);
 

@@ -30,10 +30,12 @@ module rdm_gold #(
   // The seed is formed in three registered steps: a copy of c_init beside the
   // window, x2 at 1600 to 1630 as parities of that copy, and the seed, stepped
   // on from those by the recurrence of x2. The masks obey the same recurrence,
-  // so only 31 parity trees are needed. c_init is loaded with the descriptor,
-  // more than ten cycles before next_ready rises, and holds until the group
-  // start, so the seed has settled when the group's first beat reads it in
-  // place of the window.
+  // so only 31 parity trees are needed. c_init is loaded when its descriptor
+  // becomes the queue head, as late as the edge at which next_ready rises two
+  // cycles after the previous group's start, and holds until its own group
+  // start. The seed settles three edges later, while the previous group's
+  // first beat still keeps the branch clock running, and long before the
+  // seven or more beats of that group have passed.
   logic [30:0]       cinit_near;
   logic [30:0]       seed_base;     // x2 at 1600 to 1630
   logic [WIDTH+30:0] seed_ext;

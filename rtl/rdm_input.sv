@@ -5,6 +5,7 @@ module rdm_input #(
 ) (
   input  logic                   clk_root,
   input  logic                   core_reset,
+  input  logic                   reset_next,        // core_reset after the next edge
 
   input  logic                   in_valid,
   output logic                   in_ready,
@@ -12,6 +13,10 @@ module rdm_input #(
   input  logic [6*LANES-1:0]     in_soft,
 
   input  logic                   ready_next,        // in_ready for the next cycle
+  input  logic                   keep,              // load the remainder of the beat in stage 1
+  input  logic [LANES-1:0]       keep_lane_valid,
+  input  logic                   resume,            // the remainder can enter at the edge after next
+  output logic                   keep_waiting,      // a remainder waits, and is not replayed at the next edge
 
   output logic                   beat_valid,
   output logic [LANES-1:0]       beat_lane_valid,
@@ -23,6 +28,8 @@ module rdm_input #(
   logic accept_ready;                       // in_ready, for the input register's own loads
   logic valid_ready;                        // in_ready, for beat_valid alone
   logic accept;
+  logic replay;                             // the remainder enters stage 0 at the next edge
+  logic keeping;                            // a remainder waits in the input register
 
   assign accept = in_valid & accept_ready;
 
@@ -30,37 +37,58 @@ module rdm_input #(
   // in_ready has a second flop for the enables of the input register, so that
   // the pin and the ready loop of the front end do not carry those loads, and
   // a third for beat_valid, which then sees in_valid through one gate.
+  // The ready flops take the reset an edge ahead of the core, from the
+  // synchronizer stage before its output flops. Otherwise they would still
+  // load a high ready on the edge that raises core_reset, and a beat taken on
+  // the next edge would be lost to the reset.
   always_ff @(posedge clk_root) begin
-    if (core_reset) begin
+    if (core_reset | reset_next) begin
       in_ready     <= 1'b0;
       accept_ready <= 1'b0;
       valid_ready  <= 1'b0;
-      beat_valid   <= 1'b0;
+      replay       <= 1'b0;
     end else begin
       in_ready     <= ready_next;
       accept_ready <= ready_next;
       valid_ready  <= ready_next;
-      beat_valid   <= in_valid & valid_ready;
+      replay       <= resume & (keep | keep_waiting);
     end
   end
 
+  always_ff @(posedge clk_root) begin
+    if (core_reset) begin
+      beat_valid <= 1'b0;
+      keeping    <= 1'b0;
+    end else begin
+      beat_valid <= (in_valid & valid_ready) | replay;
+      keeping    <= keep | keep_waiting;
+    end
+  end
+
+  assign keep_waiting = keeping & !replay;
+
   // BEAT DATA
-  // Lane valids are cleared with the beat so that a bubble counts no values.
-  // The first levels of the empty-lane count are taken here, where the input
+  // A bubble counts every lane as empty, so it carries no values. The lane
+  // valids and values are kept through bubbles, because a beat cut at a
+  // block's end is replayed from here with the lanes of its remainder. The
+  // first levels of the empty-lane count are taken here, where the input
   // delay leaves room, with the accept term last because in_valid comes late.
   logic [GROUPS-1:0][2:0] group_empty;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic [2:0] offered;
+      logic [2:0] kept;
       logic [2:0] lanes;
       offered = '0;
+      kept    = '0;
       lanes   = '0;
       for (int k = 4 * g; k < 4 * g + 4 && k < LANES; k++) begin
         offered = offered + 3'(!in_lane_valid[k]);
+        kept    = kept + 3'(!beat_lane_valid[k]);
         lanes   = lanes + 3'd1;
       end
-      group_empty[g] = accept ? offered : lanes;
+      group_empty[g] = replay ? kept : accept ? offered : lanes;
     end
   end
 
@@ -69,8 +97,8 @@ module rdm_input #(
       beat_lane_valid <= '0;
     end else if (accept) begin
       beat_lane_valid <= in_lane_valid;
-    end else begin
-      beat_lane_valid <= '0;
+    end else if (keep) begin
+      beat_lane_valid <= keep_lane_valid;
     end
     beat_group_empty <= group_empty;
   end
@@ -82,16 +110,19 @@ module rdm_input #(
     end else begin : g_some
       localparam int WIDTH = (l % 4 == 1) ? 1 : 2;
       logic [WIDTH-1:0] offered;
+      logic [WIDTH-1:0] kept;
 
       always_comb begin
         offered = '0;
+        kept    = '0;
         for (int k = 4 * (l / 4); k < l; k++) begin
           offered = offered + WIDTH'(!in_lane_valid[k]);
+          kept    = kept + WIDTH'(!beat_lane_valid[k]);
         end
       end
 
       always_ff @(posedge clk_root) begin
-        beat_local_gap[l][WIDTH-1:0] <= accept ? offered : WIDTH'(l % 4);
+        beat_local_gap[l][WIDTH-1:0] <= replay ? kept : accept ? offered : WIDTH'(l % 4);
       end
 
       if (WIDTH == 1) begin : g_top

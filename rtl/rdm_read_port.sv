@@ -5,6 +5,7 @@ module rdm_read_port #(
   input  logic                 clk_root,
   input  logic                 clk,            // branch clock of the read collection
   input  logic                 core_reset,
+  input  logic                 reset_next,     // core_reset after the next edge
   input  logic                 run,
   input  logic                 bank_add_wait,  // registered OR over the banks, a cycle late
 
@@ -55,20 +56,28 @@ module rdm_read_port #(
   // the flags of cycles k+1 to k+3 raise no second gap, and no add waits more
   // than four cycles.
   // The ready has two flops, one at the pin and one for the request logic.
+  // Both take the reset an edge ahead of the core, so that no request is
+  // accepted on the edge at which the read port resets.
   assign request_accept = dec_req_valid & request_ready;
   assign add_gap        = bank_add_wait & ~(|gap_history);
 
   always_ff @(posedge clk_root) begin
-    if (core_reset) begin
+    if (core_reset | reset_next) begin
       dec_req_ready <= 1'b0;
       request_ready <= 1'b0;
-      gap_history   <= 3'b000;
-      rq_valid      <= 1'b0;
     end else begin
       dec_req_ready <= run & ~add_gap;
       request_ready <= run & ~add_gap;
-      gap_history   <= {gap_history[1:0], add_gap};
-      rq_valid      <= request_accept;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (core_reset) begin
+      gap_history <= 3'b000;
+      rq_valid    <= 1'b0;
+    end else begin
+      gap_history <= {gap_history[1:0], add_gap};
+      rq_valid    <= request_accept;
     end
   end
 

@@ -5,7 +5,8 @@ module rdm_reset_sync #(
   input  logic              clk,
   input  logic              reset_n,
   input  logic              test_mode,
-  output logic [COPIES-1:0] reset
+  output logic [COPIES-1:0] reset,
+  output logic              reset_next   // value of reset after the next edge
 );
 
   logic              reset_n_sync;
@@ -31,5 +32,6 @@ module rdm_reset_sync #(
 
   assign test_reset = test_mode & ~reset_n;
   assign reset      = {COPIES{test_reset}} | ({COPIES{~test_mode}} & reset_q);
+  assign reset_next = test_reset | (~test_mode & ~reset_n_sync);
 
 endmodule

@@ -25,6 +25,7 @@ module rdm_segment #(
   input  logic [1:0]               current_qm,
   input  logic                     current_rmw_short,
   input  logic                     current_rmw_long,
+  input  logic                     clean_valid,
   output logic                     group_start,
 
   // stage 1
@@ -37,6 +38,8 @@ module rdm_segment #(
   output logic                     gold_load,     // the beat is the first of its group
   output logic                     gold_step,
   output logic [CW-1:0]            gold_offset,
+  output logic                     keep,          // the beat ends the block, and the next block has no buffer
+  output logic [LANES-1:0]         keep_lane_valid, // input lanes of the values past the block's end
 
   // stage 2
   output logic                     s2_valid,
@@ -163,6 +166,7 @@ module rdm_segment #(
   logic                      block_last;
   logic [15:0]               following_len;  // length of the next block, a cycle behind
   logic [HW-1:0]             following_high_less;
+  logic                      spill_allowed;  // a buffer was clean as the beat entered stage 1
 
   // OFFSET LOOP
   logic            active;
@@ -236,13 +240,23 @@ module rdm_segment #(
         after_row       = advance_row;
       end else if (block_last) begin
         after_done = 1'b1;
-      end else begin
+      end else if (spill_allowed) begin
         // E is at least 256, so a block that starts here is far from its end.
         after_small     = 1'b0;
         after_fresh     = spill == '0;
         after_remain    = following_less;
         after_high_less = following_low[CW] ? following_high_twice : following_high_less;
         after_row       = spill_row;
+        after_block     = s1_block + 4'd1;
+        after_new_block = 1'b1;
+      end else begin
+        // The values past the end wait in the input register, so the next
+        // block opens with none counted.
+        after_small     = 1'b0;
+        after_fresh     = 1'b1;
+        after_remain    = following_len;
+        after_high_less = following_high_less;
+        after_row       = 3'd0;
         after_block     = s1_block + 4'd1;
         after_new_block = 1'b1;
       end
@@ -266,9 +280,11 @@ module rdm_segment #(
       s1_short       <= 1'b0;
       s1_next_short  <= 1'b0;
       gold_load      <= 1'b0;
+      spill_allowed  <= 1'b1;
     end else begin
       s1_valid      <= in_beat;
       stage_valid   <= in_beat;
+      spill_allowed <= clean_valid;
       s1_lane_valid <= pack_valid[2];
       s1_count      <= count;
       beat_count    <= count;
@@ -338,8 +354,12 @@ module rdm_segment #(
 
   // GOLD WINDOW
   // The window takes the first beat of a group from its seed at offset 0, so
-  // the offset is not reset at the group start.
-  assign gold_sum  = {1'b0, gold_load ? CW'(0) : gold_offset} + {1'b0, window_count};
+  // the offset is not reset at the group start. A beat that is cut at the
+  // block's end moves the window by the values of the block alone.
+  logic [CW-1:0] window_step;
+
+  assign window_step = keep ? slot_remain : window_count;
+  assign gold_sum    = {1'b0, gold_load ? CW'(0) : gold_offset} + {1'b0, window_step};
   assign gold_step = gold_sum >= (CW+1)'(LANES);
 
   always_ff @(posedge clk) begin
@@ -409,6 +429,24 @@ module rdm_segment #(
 
   assign first_row = lane_slot[0] ? 3'd0 : s1_row;
 
+  // REMAINDER OF A CUT BEAT
+  // Without a clean buffer the beat passes with the block's own values. The
+  // input register, which still holds the beat's lane valids, keeps the lanes
+  // whose rank is at least the values left in the block. A lane's rank is the
+  // count of valid lanes below its group plus those below it in the group.
+  assign keep = !spill_allowed & slot_small & (s1_count > slot_remain) & !s1_last & !s1_done;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [CW:0] below;
+      below = (CW+1)'(4 * g);
+      for (int k = 4 * g; k < 4 * g + 4 && k < LANES; k++) begin
+        keep_lane_valid[k] = in_lane_valid[k] && below >= (CW+1)'(slot_remain) + (CW+1)'(group_shift[g]);
+        below = below + (CW+1)'(in_lane_valid[k]);
+      end
+    end
+  end
+
   // STAGE 2 REGISTERS
   logic beat_holds;
 
@@ -423,8 +461,8 @@ module rdm_segment #(
       s2_last       <= 1'b0;
     end else begin
       s2_valid      <= beat_holds;
-      s2_lane_valid <= lane_valid;
-      s2_second     <= beat_holds & crossing & (spill != '0) & !block_last;
+      s2_lane_valid <= lane_valid & ~(lane_slot & {LANES{!spill_allowed}});
+      s2_second     <= beat_holds & crossing & (spill != '0) & !block_last & spill_allowed;
       s2_first      <= beat_holds & block_fresh;
       s2_last       <= beat_holds & crossing;
     end

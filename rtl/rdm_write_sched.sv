@@ -59,7 +59,11 @@ module rdm_write_sched #(
   // A new block's row 0 head goes a few banks past the bank on which the previous block's row 0
   // would have ended without its wrap or filler skip, so every row carries on across the
   // boundary. The gap also keeps the new heads off the tails of the rows that lie past the wrap.
+  // Where the rows of the two blocks are spaced differently, the last row is placed instead if
+  // row 0's placement would leave its head nearer its own tail (both blocks of one Qm).
   logic [11:0] stage_start;        // first register stage, from the announcement
+  logic [7:0]  stage_last_start;   // start of row Qm-1
+  logic [1:0]  stage_qm;
   logic [12:0] stage_compact0;
   logic [12:0] stage_compact1;
   logic [12:0] stage_nprime;
@@ -101,51 +105,86 @@ module rdm_write_sched #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      stage_start    <= '0;
-      stage_compact0 <= '0;
-      stage_compact1 <= '0;
-      stage_nprime   <= '0;
-      stage_gap      <= 5'd2;
+      stage_start      <= '0;
+      stage_last_start <= '0;
+      stage_qm         <= '0;
+      stage_compact0   <= '0;
+      stage_compact1   <= '0;
+      stage_nprime     <= '0;
+      stage_gap        <= 5'd2;
     end else if (next_valid) begin
-      stage_start    <= next_row_start[0];
-      stage_compact0 <= compact0;
-      stage_compact1 <= compact1;
-      stage_nprime   <= next_ncb - next_fcount;
-      stage_gap      <= gap;
+      stage_start      <= next_row_start[0];
+      stage_last_start <= next_row_start[{next_qm, 1'b1}][7:0];
+      stage_qm         <= next_qm;
+      stage_compact0   <= compact0;
+      stage_compact1   <= compact1;
+      stage_nprime     <= next_ncb - next_fcount;
+      stage_gap        <= gap;
     end
   end
 
   logic [7:0] spacing;
   logic [7:0] virtual_tail;
+  logic [7:0] last_virtual_tail;
   logic [4:0] announce_start;     // row 0 first word, low bits
   logic [4:0] announce_tail;      // row 0 last word without wrap, low bits
+  logic [4:0] announce_last_start;
+  logic [4:0] announce_last_tail;
+  logic [1:0] announce_qm;
   logic [4:0] announce_gap;
   logic [4:0] tail_bank;
+  logic [4:0] tail_last_bank;     // bank of the last row's last word without wrap
+  logic [1:0] tail_qm;
   logic [4:0] rot_new;
 
-  assign spacing      = (stage_compact1 > stage_compact0) ? stage_compact1[7:0] - stage_compact0[7:0]
-                                                          : stage_compact1[7:0] - stage_compact0[7:0] + stage_nprime[7:0];
-  assign virtual_tail = stage_start[7:0] + spacing - 8'd1;
+  assign spacing           = (stage_compact1 > stage_compact0) ? stage_compact1[7:0] - stage_compact0[7:0]
+                                                               : stage_compact1[7:0] - stage_compact0[7:0] + stage_nprime[7:0];
+  assign virtual_tail      = stage_start[7:0] + spacing - 8'd1;
+  assign last_virtual_tail = stage_last_start + spacing - 8'd1;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      announce_start <= '0;
-      announce_tail  <= 5'd31;
-      announce_gap   <= 5'd2;
+      announce_start      <= '0;
+      announce_tail       <= 5'd31;
+      announce_last_start <= '0;
+      announce_last_tail  <= 5'd31;
+      announce_qm         <= 2'd3;
+      announce_gap        <= 5'd2;
     end else begin
-      announce_start <= stage_start[7:3];
-      announce_tail  <= virtual_tail[7:3];
-      announce_gap   <= stage_gap;
+      announce_start      <= stage_start[7:3];
+      announce_tail       <= virtual_tail[7:3];
+      announce_last_start <= stage_last_start[7:3];
+      announce_last_tail  <= last_virtual_tail[7:3];
+      announce_qm         <= stage_qm;
+      announce_gap        <= stage_gap;
     end
   end
 
-  assign rot_new = tail_bank + announce_gap - announce_start;
+  // anchor choice
+  logic [4:0] first_offset;
+  logic [4:0] last_offset;
+  logic [4:0] drift;
+  logic       use_last;
+
+  assign first_offset = tail_bank - announce_start;
+  assign last_offset  = tail_last_bank - announce_last_start;
+  assign drift        = last_offset - first_offset;
+  assign use_last     = (announce_qm == tail_qm) & (drift != 5'd0) & ~drift[4];
+  assign rot_new      = (use_last ? last_offset : first_offset) + announce_gap;
 
   // The decode needs the new block's rotation at edge 3, a cycle before rot_new holds it, so it
-  // takes the same sum from the first stage.
+  // takes the same choice from the first stage.
+  logic [4:0] first_offset_next;
+  logic [4:0] last_offset_next;
+  logic [4:0] drift_next;
+  logic       use_last_next;
   logic [4:0] rot_next;
 
-  assign rot_next = tail_bank + stage_gap - stage_start[7:3];
+  assign first_offset_next = tail_bank - stage_start[7:3];
+  assign last_offset_next  = tail_last_bank - stage_last_start[7:3];
+  assign drift_next        = last_offset_next - first_offset_next;
+  assign use_last_next     = (stage_qm == tail_qm) & (drift_next != 5'd0) & ~drift_next[4];
+  assign rot_next          = (use_last_next ? last_offset_next : first_offset_next) + stage_gap;
 
   // ANNOUNCED BLOCK
   // Row starts, jumps and row state of the announced block, for its first beat, and the jumps
@@ -486,16 +525,20 @@ module rdm_write_sched #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      rot       <= '0;
-      tail_bank <= 5'd31;
-      open      <= '0;
-      rmw_open  <= 1'b0;
+      rot            <= '0;
+      tail_bank      <= 5'd31;
+      tail_last_bank <= 5'd31;
+      tail_qm        <= 2'd3;
+      open           <= '0;
+      rmw_open       <= 1'b0;
     end else if (beat_valid) begin
       for (int s = 0; s < 2; s++) begin
         if (blk_valid[s]) begin
           if (blk_first[s]) begin
             rot[blk_buf[s]] <= rot_new;
             tail_bank       <= announce_tail + rot_new;
+            tail_last_bank  <= announce_last_tail + rot_new;
+            tail_qm         <= announce_qm;
           end
           open[blk_buf[s]] <= ~blk_last[s];
           if (blk_rmw[s]) begin
@@ -597,8 +640,8 @@ module rdm_write_sched #(
   // flight, so these fields are not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_fields;
-  assign unused_fields = ^{next_qm, next_rmw, next_len, next_ncb[2:0], filler_end[12],
-                           stage_start[11:8], stage_start[2:0], stage_nprime[12:8], virtual_tail[2:0]};
+  assign unused_fields = ^{next_rmw, next_len, next_ncb[2:0], filler_end[12], stage_start[11:8], stage_start[2:0],
+                           stage_nprime[12:8], virtual_tail[2:0], last_virtual_tail[2:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -19,6 +19,8 @@ SMALL_FS_SEED = 3000000
 MIXED_SEED = 1700000           # the first seed of the search's mixed section
 LANE_SEED = {16: 4000000, 40: 5000000}
 THREE_APPENDS = 1005055        # the random case that takes three spill entries at one edge
+# group starts with shorter rows, which wait 8 to 10 with the rotation from row 0 alone
+GROUP_STARTS = (("mixed", 1700631), ("legal", 3902537), ("legal", 3903104))
 
 
 # CASES
@@ -100,6 +102,10 @@ def case_list(size):
     for number in range(len(search.listed_cases())):
         cases.append(("listed_%02d" % number, 32, "listed", number))
     cases.append(("random_%d" % THREE_APPENDS, 32, "random", THREE_APPENDS))
+    for number in range(len(search.sequence_cases())):
+        cases.append(("sequence_%02d" % number, 32, "sequence", number))
+    for kind, seed in GROUP_STARTS:
+        cases.append(("%s_%d" % (kind, seed), 32, kind, seed))
     for index in range(counts["random"]):
         seed = RANDOM_SEED + index
         if seed != THREE_APPENDS:
@@ -129,9 +135,16 @@ def build(case):
     name, lanes, kind, argument, folder = case
     trace = []
     options = dict(lanes=lanes, trace=trace)
-    if kind == "listed":
-        title, groups, first = search.listed_cases()[argument]
+    if kind in ("listed", "sequence"):
+        listed = search.listed_cases() if kind == "listed" else search.sequence_cases()
+        title, groups, first = listed[argument]
         options.update(lane_pattern=first_beat(first, lanes))
+    elif kind == "legal":
+        groups, pattern, lead = search.legal_case(argument)
+        title = "legal %d" % argument
+        options.update(lane_pattern=pattern, announce_lead=lead, seed=argument, cycle_limit=2000000)
+        if any(block.rmw for group in groups for block in group):
+            options.update(ready_model=search.ready_after_add)
     elif kind in ("review", "mixed"):
         if kind == "review":
             title, groups, pattern, lead = "design review S9", search.review_groups(), None, 2

@@ -343,6 +343,8 @@ def test_search_slice():
 
 EXTRA_RUN = [[model.Block(1, 12, 792, 239, 0, 2, 430), model.Block(1, 12, 792, 239, 0, 2, 2208)]]
 APART = [[model.Block(2, 40, 1890, 319, 3, 4, 584), model.Block(2, 40, 1890, 319, 3, 4, 384)]]
+REPEAT_APART = [[model.Block(1, 15, 864, 69, 0, 2, 616, klen=100), model.Block(1, 15, 864, 69, 0, 2, 3176, klen=100)]]
+OUTSIDE = "outside the interface's legal range: the group's two lengths lie more than 4*Qm apart"
 
 
 def test_extra_run_beat_has_three_runs_past_the_second():
@@ -375,8 +377,129 @@ def test_runs_past_the_second_within_crossings():
             assert summary["worst"] <= 2
 
 
-@pytest.mark.xfail(strict=True, reason="design review S7: more runs past a row's second than the two windows")
-@pytest.mark.parametrize("groups", [EXTRA_RUN, APART], ids=["extra_run", "lengths_apart"])
-def test_open_window_cases_finish(groups):
-    result = model.run(groups)
+@pytest.mark.xfail(strict=True, reason="design review S7, " + OUTSIDE)
+@pytest.mark.parametrize("groups, lanes", [(EXTRA_RUN, 32), (APART, 32), (REPEAT_APART, 32), (REPEAT_APART, 16)],
+                         ids=["extra_run", "lengths_apart", "repetition_apart", "repetition_apart_16"])
+def test_open_window_cases_finish(groups, lanes):
+    result = model.run(groups, lane_pattern=lambda index: (1 << lanes) - 1, lanes=lanes)
     assert result.errors == []
+
+
+# LEGAL GROUPS
+
+ROW_ZERO = functools.partial(model.Schedule, anchor="first")    # rotation from row 0 alone
+LEGAL_SEEDS = range(3900000, 3900160)
+# repetition beats with more runs past a row's second than the two windows (design review S7)
+LEGAL_EXTRA_RUNS = {3900109, 3900154}
+
+
+def random_counts(seed):
+    rng = random.Random(seed)
+    return lambda index: (1 << rng.randrange(0, 33)) - 1
+
+
+def run_legal(seed, make_schedule):
+    groups, pattern, lead = search.legal_case(seed)
+    repetition = any(block.rmw for group in groups for block in group)
+    return model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, keep_writes=True,
+                     cycle_limit=2000000, make_schedule=make_schedule,
+                     ready_model=search.ready_after_add if repetition else None)
+
+
+def test_legal_groups_keep_the_length_rule():
+    for seed in range(3900000, 3900400):
+        groups, _, _ = search.legal_case(seed)
+        for group in groups:
+            lengths = sorted({block.e for block in group})
+            qm = group[0].qm
+            assert all(block.legal() and block.e <= search.E_MAX for block in group)
+            assert all(block.e % qm == 0 for block in group)
+            assert lengths[-1] - lengths[0] <= search.LAYERS * qm
+            assert [block.e for block in group] == sorted(block.e for block in group)
+            assert len({(b.bg, b.zc, b.ncb, b.fcount, b.klen, b.rv, b.qm) for b in group}) == 1
+
+
+@pytest.mark.parametrize("seed", [
+    pytest.param(seed, marks=pytest.mark.xfail(strict=True, reason="design review S7: repetition beat past the windows"))
+    if seed in LEGAL_EXTRA_RUNS else seed for seed in LEGAL_SEEDS])
+def test_legal_groups_meet_bound(seed):
+    result = run_legal(seed, None)
+    assert result.errors == []
+    assert result.plain_wait <= model.WAIT_LIMIT
+    assert result.plain_latency <= 14
+    check_routing(result)
+
+
+def fixed_case(name):
+    if name.startswith("S6"):
+        return next((groups, lambda index: FULL, 2, 0, None) for title, groups, _ in search.sequence_cases()
+                    if title == name)
+    kind, seed = name.split()
+    if kind == "legal":
+        groups, pattern, lead = search.legal_case(int(seed))
+        repetition = any(block.rmw for group in groups for block in group)
+        return groups, pattern, lead, int(seed), search.ready_after_add if repetition else None
+    if kind == "mixed":
+        groups, pattern, lead, _ = search.mixed_case(int(seed))
+        return groups, pattern, lead, int(seed), search.ready_after_add
+    groups, pattern, lead, _ = search.random_case(int(seed))
+    return groups, pattern, lead, int(seed), None
+
+
+# within the length rule, the rotation from row 0 alone misses at a group start where the rows of
+# the new group are shorter than those of the last block, and where an earlier such miss leaves
+# words behind
+ROTATION_MISSES = ["mixed 1700631", "S6 F 0 rv 2,2,2,1", "S6 F 832 rv 0,1,2,3", "legal 3902537", "legal 3903104"]
+
+
+def run_fixed_case(name, make_schedule=None):
+    groups, pattern, lead, seed, ready = fixed_case(name)
+    return model.run(groups, lane_pattern=pattern, announce_lead=lead, seed=seed, ready_model=ready,
+                     keep_writes=True, cycle_limit=400000, make_schedule=make_schedule)
+
+
+@pytest.mark.xfail(strict=True, reason="rotation from row 0: a group start with shorter rows (write_latency_search)")
+@pytest.mark.parametrize("name", ROTATION_MISSES)
+def test_row_zero_rotation_at_group_start(name):
+    result = run_fixed_case(name, ROW_ZERO)
+    assert result.plain_wait <= model.WAIT_LIMIT
+
+
+@pytest.mark.parametrize("name", ROTATION_MISSES)
+def test_rotation_from_both_end_rows(name):
+    result = run_fixed_case(name)
+    assert result.errors == []
+    assert result.plain_wait <= model.WAIT_LIMIT
+    check_routing(result)
+
+
+@pytest.mark.xfail(strict=True, reason="filler skip of one bank back inside an aligned block (write_latency_search)")
+@pytest.mark.parametrize("make_schedule", [ROW_ZERO, None], ids=["row0", "ends"])
+def test_filler_skip_in_aligned_block(make_schedule):
+    result = run_fixed_case("random 1007752", make_schedule)
+    assert result.plain_wait <= model.WAIT_LIMIT
+
+
+@pytest.mark.xfail(strict=True, reason="design review S7: repetition beats within the length rule past the windows")
+@pytest.mark.parametrize("seed", [3900109, 3905422])
+def test_legal_repetition_beats_fit_the_windows(seed):
+    groups, pattern, _ = search.legal_case(seed)
+    source = model.Source(groups, pattern)
+    assert max(model.beat_runs(source, index)[0] for index in range(len(source.beats))) <= 2
+
+
+# outside the interface's legal range: the rotation from both end rows brings E 2024 and 2016 after
+# E 4096 to 14, but not 1688 and 1856, and the rotation from row 0 none of them
+LENGTHS_APART = [
+    pytest.param(second, make_schedule, id="%s-%d" % (name, second),
+                 marks=[pytest.mark.xfail(strict=True, reason=OUTSIDE)] if name == "row0" or second in (1688, 1856) else [])
+    for name, make_schedule in (("row0", ROW_ZERO), ("ends", None)) for second in (2024, 1688, 1856, 2016)]
+
+
+@pytest.mark.parametrize("second, make_schedule", LENGTHS_APART)
+def test_lengths_apart_meet_bound(second, make_schedule):
+    # six groups of E 4096 then a far shorter block, at rv3 with k0 3465
+    groups = [[model.Block(1, 63, 4096, 0, 3, 8, 4096, klen=4222), model.Block(1, 63, 4096, 0, 3, 8, second, klen=4222)]
+              for _ in range(6)]
+    result = model.run(groups, lane_pattern=random_counts(0), make_schedule=make_schedule)
+    assert result.plain_latency <= 14
