@@ -243,6 +243,7 @@ package gadag_rdm_ref_pkg;
 
     // input and announcement bookkeeping
     longint first_cycle = -1;
+    longint enter_cycle = -1;          // edge the first value counts from, later for a cut beat
     longint last_cycle = -1;
     longint shown_cycle = -1;
     int refused = 0;                   // beats offered from this block and refused
@@ -300,6 +301,7 @@ package gadag_rdm_ref_pkg;
     rdm_block blocks[$];
     int first_beat_lanes = 0;          // lanes of the first beat, 0 for the usual pattern
     int ordinal = 0;
+    longint pushed_cycle = -1;         // clk cycle after its SEED write was taken
 
     function new(rdm_params p, value_mode_t mode, rdm_random random, int number);
       int total;

@@ -20,7 +20,7 @@ module gadag_rdm_tb;
   localparam bit [11:0] ADDR_STATUS = 12'h030;
   localparam bit [11:0] ADDR_IGNORED = 12'h034;
 
-  typedef enum int {PATTERN_FULL, PATTERN_RANDOM} pattern_t;
+  typedef enum int {PATTERN_FULL, PATTERN_RANDOM, PATTERN_COUNT} pattern_t;
   typedef enum int {CB_ALWAYS, CB_RANDOM, CB_HOLD} cb_policy_t;
   typedef enum int {SEED_AUTO, SEED_REFUSE} seed_expect_t;
 
@@ -174,6 +174,7 @@ module gadag_rdm_tb;
   longint buffer_take[4];
   longint buffer_free[4];
   int outstanding;                       // blocks started and not yet freed
+  rdm_block entering;                    // first value in a shared beat, edge not yet known
   rdm_block buffer_owner[4];
   rdm_block buffer_before[4];
   int expected_seq;
@@ -246,8 +247,17 @@ module gadag_rdm_tb;
   int req_gap_percent;
   int stray_percent;                     // reads of buffers whose data is not defined
   int free_delay_max;
+  bit req_fill;                          // a stray read in every cycle without a row to read
+  int free_batch;                        // frees held until this many blocks are held
   bit cb_ready_next;
   bit flush_ready_next;
+
+  // PROGRESS AND RESET EDGE STATE
+
+  int stall_limit;                       // cycles without any transfer, 0 for no limit
+  longint last_move;
+  bit edge_watch;
+  longint edge_requests[$];              // requests taken outside reset, by cycle
 
   function automatic int popcount(bit [LANES-1:0] lanes);
     int count = 0;
@@ -286,6 +296,7 @@ module gadag_rdm_tb;
       buffer_before[b] = null;
     end
     outstanding = 0;
+    entering = null;
     expected_seq = 0;
     ignored_expected = 0;
     repetition_open = 0;
@@ -345,6 +356,29 @@ module gadag_rdm_tb;
 
   // INPUT MONITOR
 
+  function automatic void enter_block(rdm_block block, longint at);
+    block.enter_cycle = at;
+    outstanding++;
+    if (outstanding > 4)
+      fail($sformatf("block %0d of tag %0d started while four blocks held every buffer",
+                     block.index, block.group.params.tag));
+  endfunction
+
+  // A beat that ends one block and holds values of the next is cut where no
+  // buffer is clean, and its rest enters at the edge before in_ready next
+  // rises. The bench cannot see when a cleared buffer turns clean, so it takes
+  // that edge for every such beat. Where in_ready stays high, that is the
+  // edge that took the beat.
+  function automatic void monitor_entry();
+    if (entering == null || !in_ready)
+      return;
+    enter_block(entering, cycle - 1);
+    if (debug && entering.enter_cycle > entering.first_cycle)
+      $display("cycle %0d: block %0d of tag %0d enters at cycle %0d, its first value was taken at cycle %0d",
+               cycle, entering.index, entering.group.params.tag, entering.enter_cycle, entering.first_cycle);
+    entering = null;
+  endfunction
+
   function automatic void take_values();
     rdm_group group = beat_group;
     for (int n = beat_first; n < beat_first + beat_count; n++) begin
@@ -364,10 +398,10 @@ module gadag_rdm_tb;
       k = n - block.start;
       if (k == 0) begin
         block.first_cycle = cycle;
-        outstanding++;
-        if (outstanding > 4)
-          fail($sformatf("block %0d of tag %0d started while four blocks held every buffer",
-                         block.index, group.params.tag));
+        if (n > beat_first)
+          entering = block;
+        else
+          enter_block(block, cycle);
         pending_announce.push_back(block);
         if (block.repeats)
           repetition_open++;
@@ -415,7 +449,12 @@ module gadag_rdm_tb;
   // ANNOUNCEMENT MONITOR
 
   function automatic void check_buffer_choice(rdm_block block, int chosen);
-    longint start = block.first_cycle;
+    longint start = block.enter_cycle;
+    if (start < 0) begin
+      fail($sformatf("block %0d of tag %0d announced before its first value entered", block.index,
+                     block.group.params.tag));
+      return;
+    end
     if (buffer_take[chosen] >= 0 && (buffer_free[chosen] < 0 || buffer_free[chosen] >= start))
       fail($sformatf("block %0d of tag %0d took buffer %0d, which was not clean at its first value",
                      block.index, block.group.params.tag, chosen));
@@ -460,7 +499,7 @@ module gadag_rdm_tb;
     block.seq = dec_cb_seq;
     buffer_before[dec_cb_buf] = buffer_owner[dec_cb_buf];
     buffer_owner[dec_cb_buf] = block;
-    buffer_take[dec_cb_buf] = block.first_cycle;
+    buffer_take[dec_cb_buf] = block.enter_cycle;
     buffer_free[dec_cb_buf] = -1;
     buffer_full[dec_cb_buf] = 1;
     buffer_seq[dec_cb_buf] = dec_cb_seq;
@@ -531,6 +570,8 @@ module gadag_rdm_tb;
         if (cb_block != null) begin
           held.push_back(cb_block);
           start_reading(cb_block);
+          if (free_batch > 0)
+            cb_block.hold_free = 1;
           cb_block.free_wait = (free_delay_max > 0) ? random.range(0, free_delay_max) : 0;
         end
         cb_block = null;
@@ -647,6 +688,60 @@ module gadag_rdm_tb;
       ignored_expected = (ignored_expected + 1) % 256;
   endfunction
 
+  // RESET EDGE MONITOR
+  // With rst_n falling just after edge e0, no beat or request may be taken
+  // from e4 until the core is out of reset and its clear. A request taken
+  // before e0 is answered four edges later, and one taken at e0 to e3 gets no
+  // response.
+  longint edge_zero;
+
+  function automatic string edge_name(longint at);
+    if (edge_zero < 0 || at < edge_zero - 8)
+      return "before the reset";
+    return $sformatf("edge e%0d", at - edge_zero);
+  endfunction
+
+  function automatic void monitor_reset_edge();
+    bit in_reset;
+    if (!rst_n && rst_low_edges == 1)
+      edge_zero = cycle - 1;
+    in_reset = (!rst_n && rst_low_edges >= 4) || (recovering && !flush_seen);
+    if (in_reset && in_valid && in_ready)
+      fail($sformatf("beat taken at %s, with the core in reset", !rst_n ? edge_name(cycle) : "the reset's end"));
+    if (in_reset && dec_req_valid && dec_req_ready)
+      fail($sformatf("read request taken at %s, with the core in reset", !rst_n ? edge_name(cycle) : "the reset's end"));
+    if (edge_requests.size() > 0 && edge_requests[0] + READ_LATENCY + 1 == cycle) begin
+      longint taken = edge_requests.pop_front();
+      bit dropped = edge_zero >= 0 && taken >= edge_zero && taken <= edge_zero + 3;
+      if (dropped && dec_rsp_valid)
+        fail($sformatf("response for the read request taken at cycle %0d (%s), which the reset drops", taken,
+                       edge_name(taken)));
+      else if (!dropped && !dec_rsp_valid)
+        fail($sformatf("no response for the read request taken at cycle %0d (%s)", taken, edge_name(taken)));
+    end
+    else if (dec_rsp_valid)
+      fail($sformatf("response at %s with no read request due", edge_name(cycle)));
+    if (!in_reset && dec_req_valid && dec_req_ready)
+      edge_requests.push_back(cycle);
+  endfunction
+
+  // STALL REPORT
+
+  function automatic string describe_stall();
+    string text;
+    int taken;
+    text = $sformatf("in_ready %0b, %0d blocks unannounced, %0d held, %0d reads open", in_ready,
+                     pending_announce.size(), held.size(), rsp_accept.size());
+    if (current_group == null)
+      return text;
+    taken = offer_next - ((beat_on && !beat_dummy && beat_group == current_group) ? beat_count : 0);
+    foreach (current_group.blocks[r])
+      if (current_group.blocks[r].holds(taken))
+        text = {text, $sformatf(", block %0d of tag %0d has %0d of %0d values in", r, current_group.params.tag,
+                                taken - current_group.blocks[r].start, current_group.blocks[r].length)};
+    return text;
+  endfunction
+
   // INPUT AGENT
 
   function automatic bit [LANES-1:0] pick_lanes(int remaining, bit group_start);
@@ -654,6 +749,21 @@ module gadag_rdm_tb;
     int choice;
     if (pattern == PATTERN_FULL)
       lanes = '1;
+    else if (pattern == PATTERN_COUNT) begin
+      int order[LANES];
+      int count = random.range(0, LANES);
+      for (int l = 0; l < LANES; l++)
+        order[l] = l;
+      for (int l = LANES - 1; l > 0; l--) begin
+        int other = random.range(0, l);
+        int swap = order[l];
+        order[l] = order[other];
+        order[other] = swap;
+      end
+      lanes = '0;
+      for (int i = 0; i < count; i++)
+        lanes[order[i]] = 1;
+    end
     else begin
       choice = random.range(0, 99);
       if (choice < 35)
@@ -774,10 +884,25 @@ module gadag_rdm_tb;
           else
             req_row = 7'(block.rows.pop_front());
         end
+        else if (req_fill) begin
+          req_on = 1;
+          req_buf = 2'(random.next());
+          req_row = 7'(random.next());
+        end
       end
     end
 
     // free
+    // A batching decoder frees nothing until it holds free_batch blocks, and
+    // then frees all of them as their reads end.
+    if (free_batch > 0) begin
+      int waiting = 0;
+      foreach (held[i])
+        waiting += held[i].hold_free;
+      if (waiting >= free_batch)
+        foreach (held[i])
+          held[i].hold_free = 0;
+    end
     free_on = 0;
     if (rst_n && inject_buf.size() > 0) begin
       free_on = 1;
@@ -832,10 +957,13 @@ module gadag_rdm_tb;
     bit request_accepted;
     cycle++;
     monitor_reset();
+    if (edge_watch)
+      monitor_reset_edge();
     beat_accepted = 0;
     request_accepted = 0;
     if (judging()) begin
       monitor_flush();
+      monitor_entry();
       beat_accepted = monitor_input();
       monitor_announcement();
       if (rst_n)
@@ -847,10 +975,15 @@ module gadag_rdm_tb;
       beat_accepted = in_valid && in_ready;
       request_accepted = dec_req_valid && dec_req_ready;
     end
+    if (beat_accepted || request_accepted || dec_rsp_valid || (dec_cb_valid && dec_cb_ready) || dec_free_valid ||
+        traffic_done())
+      last_move = cycle;
     plan_input(beat_accepted);
     plan_decoder(request_accepted);
     if (cycle > max_cycles)
       stop_failed($sformatf("watchdog: run %s passed %0d cycles", test_name, max_cycles));
+    if (stall_limit > 0 && cycle - last_move > stall_limit)
+      stop_failed($sformatf("watchdog: nothing moved for %0d cycles, %s", stall_limit, describe_stall()));
   end
 
   always @(negedge clk) begin
@@ -942,7 +1075,7 @@ module gadag_rdm_tb;
     shadow_valid = 1;
   endtask
 
-  task automatic push_group(rdm_group group);
+  task automatic push_descriptor(rdm_group group);
     bit [31:0] unused;
     bit error;
     int tries;
@@ -954,8 +1087,10 @@ module gadag_rdm_tb;
       while (queue_count >= 4 || $realtime - last_full_release < FULL_RELEASE_NS)
         @(posedge pclk);
       apb_access(1, ADDR_SEED, group.params.seed_word(), unused, error);
-      if (!error)
+      if (!error) begin
+        group.pushed_cycle = cycle;
         break;
+      end
       tries++;
       if (tries > 50) begin
         fail($sformatf("SEED write for tag %0d refused 50 times", group.params.tag));
@@ -963,6 +1098,10 @@ module gadag_rdm_tb;
       end
       repeat (4) @(posedge pclk);
     end
+  endtask
+
+  task automatic push_group(rdm_group group);
+    push_descriptor(group);
     send_queue.push_back(group);
   endtask
 
@@ -973,6 +1112,10 @@ module gadag_rdm_tb;
       apb_read(ADDR_STATUS, status);
     if (!status[4])
       fail("STATUS.ready stayed low after a reset");
+
+    // Up to here a group start can still take a descriptor from before the
+    // reset, so the count is kept until the queue reads empty on both sides.
+    queue_count = 0;
     apb_window = 0;
     presetn_window = 0;
   endtask
@@ -1071,7 +1214,6 @@ module gadag_rdm_tb;
     presetn = 0;
     apb_window = 1;
     presetn_window = 1;
-    queue_count = 0;
     send_queue.delete();
     shadow_valid = 0;
     repeat (low_cycles) @(negedge pclk);
@@ -1763,6 +1905,14 @@ module gadag_rdm_tb;
     end
     check_status(0);
 
+    // A group that the input had begun to offer before the core side emptied
+    // the queue lost its descriptor, so software pushes it again.
+    if (current_group != null && current_group.blocks[0].first_cycle < 0) begin
+      if (debug)
+        $display("cycle %0d: tag %0d pushed again after the APB reset", cycle, current_group.params.tag);
+      push_descriptor(current_group);
+    end
+
     // the open group ends and is announced, nothing stale follows
     wait_done(5000);
     probe_no_accept(300);
@@ -1995,6 +2145,249 @@ module gadag_rdm_tb;
     end
   endtask
 
+  // WIDE k0 DIVISOR
+  // Base graph 1 with Zc of 497 or more gives 66*Zc of 32,768 or more, so the
+  // divisor of k0 needs all 16 bits.
+  function automatic rdm_params wide_code(int zc, int ncb, int rv);
+    rdm_params p = code(1, zc, ncb, 0, 2, rv);
+    p.klen = 2000;
+    return lengths(p, 1, 0, 2048, 2048);
+  endfunction
+
+  task automatic test_k0_wide();
+    rdm_params cases[$];
+    rdm_group groups[$];
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    read_all_rows = 1;
+    measure_write_latency = 1;
+    for (int rv = 0; rv < 4; rv++)
+      cases.push_back(wide_code(500, 4096, rv));
+    for (int rv = 1; rv < 4; rv++)
+      cases.push_back(wide_code(507, 2891, rv));
+    cases.push_back(wide_code(497, 4096, 1));
+    cases.push_back(wide_code(511, 4096, 3));
+    cases.push_back(wide_code(496, 4096, 2));
+    foreach (cases[i]) begin
+      groups.push_back(new_group(cases[i]));
+      $display("%s", groups[i].params.describe());
+    end
+    foreach (groups[i])
+      push_group(groups[i]);
+  endtask
+
+  // RESETS ON THE EDGE
+  task automatic core_reset_after_edge(realtime delay, int low_cycles);
+    @(posedge clk);
+    #(delay);
+    rst_n = 0;
+    apb_window = 1;
+    repeat (low_cycles) @(posedge clk);
+    #(delay);
+    rst_n = 1;
+  endtask
+
+  // The caller stands just after pclk edge 0. The access phase ends at edge
+  // access_edge.
+  task automatic apb_write_at(int access_edge, bit [11:0] address, bit [31:0] data, output bit error);
+    repeat (access_edge - 2) @(posedge pclk);
+    @(negedge pclk);
+    psel = 1;
+    penable = 0;
+    pwrite = 1;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1;
+    @(posedge pclk);
+    error = pslverr;
+    @(negedge pclk);
+    psel = 0;
+    penable = 0;
+    apb_idle_time = $realtime;
+  endtask
+
+  // presetn falls just after edge p0, so apb_reset is high from p3 and the
+  // registers act on it from p4. It rises just after q0, apb_reset falls at q3,
+  // and the registers take writes again from q4.
+  task automatic apb_reset_edges(realtime delay, int low_cycles, int rise_edge);
+    bit [31:0] value;
+    bit error;
+    bit [31:0] late = 32'(600 + 16 * low_cycles + rise_edge);
+    @(posedge pclk);
+    #(delay);
+    presetn = 0;
+    apb_window = 1;
+    presetn_window = 1;
+    send_queue.delete();
+    shadow_valid = 0;
+    apb_write_at(4, ADDR_NCB, 32'd1000, error);
+    if (!error)
+      fail($sformatf("NCB write at pclk edge p4 after presetn fell taken without pslverr (%.2f ns after p0)", delay));
+    repeat (low_cycles - 4) @(posedge pclk);
+    #(delay);
+    presetn = 1;
+    apb_write_at(rise_edge, ADDR_NCB, late, error);
+    if (rise_edge <= 3 && !error)
+      fail($sformatf("NCB write at pclk edge q%0d after presetn rose taken without pslverr", rise_edge));
+    if (rise_edge >= 4 && error)
+      fail($sformatf("NCB write at pclk edge q%0d after presetn rose refused", rise_edge));
+    apb_read(ADDR_NCB, value);
+    if (rise_edge <= 3 && value != 0)
+      fail($sformatf("NCB reads %0d after a write refused at q%0d, expected 0", value, rise_edge));
+    if (rise_edge >= 4 && value != late)
+      fail($sformatf("NCB reads %0d after a write taken at q%0d, expected %0d", value, rise_edge, late));
+    wait_apb_ready();
+  endtask
+
+  task automatic test_reset_edge();
+    rdm_params p = code(1, 64, 4096, 0, 2, 0);
+    realtime delays[5] = '{0.005, 0.05, 0.2, 0.4, 0.65};
+    realtime apb_delays[6] = '{0.01, 1.0, 4.9, 5.1, 8.0, 9.9};
+    rdm_group group;
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    req_fill = 1;
+    keep_going = 1;
+    edge_watch = 1;
+
+    // APB side
+    for (int i = 0; i < 6; i++)
+      apb_reset_edges(apb_delays[i], 5 + i % 3, 3 + i % 2);
+
+    // core side
+    // Each group streams at full rate with a read request in every cycle,
+    // and rst_n falls at a different point of the group and clk phase.
+    for (int i = 0; i < 8; i++) begin
+      group = new_group(lengths(p, 2, 1, 1024 + 256 * (i % 3), 2048));
+      push_group(group);
+      while (current_group != group || offer_next < 200 + 331 * i)
+        @(posedge clk);
+      core_reset_after_edge(delays[i % 5], 8 + i % 4);
+      wait_flush(2000);
+
+      // STATUS.ready lags the core reset by a few pclk cycles
+      repeat (6) @(posedge pclk);
+      wait_apb_ready();
+    end
+    req_fill = 0;
+    push_group(new_group(lengths(p, 1, 0, 2048, 2048)));
+  endtask
+
+  // GROUP STARTS AT FULL RATE
+  // The input takes 32 values a cycle across a group start when no block
+  // repeats, a clean buffer waits for each new block and the queue already
+  // holds the group's descriptor (interface, Throughput and latency). Each
+  // batch here holds four blocks at most and starts when all four buffers
+  // have been clean and every descriptor of the batch queued for at least
+  // RATE_SETTLE cycles, and its beats follow each other with every lane
+  // valid, so every beat of the batch must be taken in its first cycle.
+  localparam int RATE_SETTLE = 100;
+
+  task automatic rate_batch(rdm_group batch[$]);
+    rdm_params first = batch[0].params;
+    rdm_group last = batch[batch.size() - 1];
+    longint drained;
+    longint queued;
+    longint span;
+    int beats;
+    int refused;
+    string starts;
+    input_pause = 1;
+    foreach (batch[g])
+      push_group(batch[g]);
+    queued = cycle;
+    while (pending_announce.size() > 0 || cb_shown || held.size() > 0 || rsp_accept.size() > 0)
+      @(posedge clk);
+    drained = cycle;
+    while (cycle < queued + RATE_SETTLE || cycle < drained + RATE_SETTLE)
+      @(posedge clk);
+    @(negedge clk);
+    input_pause = 0;
+    while (input_busy() || beat_on)
+      @(posedge clk);
+
+    // cycles lost at each group start, and beats refused anywhere
+    beats = 0;
+    refused = 0;
+    starts = "";
+    foreach (batch[g]) begin
+      foreach (batch[g].blocks[r])
+        refused += batch[g].blocks[r].refused;
+      if (g > 0) begin
+        rdm_group previous = batch[g - 1];
+        longint gap = batch[g].blocks[0].first_cycle - previous.blocks[previous.params.blocks - 1].last_cycle - 1;
+        starts = {starts, $sformatf(" %0d", gap)};
+      end
+      beats += (batch[g].params.total_length() + LANES - 1) / LANES;
+    end
+    span = last.blocks[last.params.blocks - 1].last_cycle - batch[0].blocks[0].first_cycle + 1;
+    if (debug)
+      $display("cycle %0d: batch from tag %0d, %0d beats in %0d cycles, gaps at group starts:%s", cycle,
+               first.tag, beats, span, starts);
+    if (refused > 0 || span != beats)
+      fail($sformatf("%0d groups from tag %0d (Qm %0d, E %0d/%0d): %0d beats took %0d cycles, %0d refused, gaps at the group starts:%s",
+                     batch.size(), first.tag, first.qm, first.e_short, first.e_long, beats, span, refused, starts));
+  endtask
+
+  task automatic rate_series(rdm_params p, int count, int per_batch);
+    rdm_group batch[$];
+    for (int g = 0; g < count; g++) begin
+      rdm_params q = p.copy();
+      q.rv = g % 4;
+      batch.push_back(new_group(q));
+      if (batch.size() == per_batch || g == count - 1) begin
+        rate_batch(batch);
+        batch.delete();
+      end
+    end
+  endtask
+
+  task automatic test_group_rate();
+    rdm_params p = code(1, 63, 4096, 0, 2, 0);
+    int qms[4] = '{2, 4, 6, 8};
+    int shorter[4] = '{268, 264, 276, 256};
+    int longer[4] = '{276, 280, 300, 288};
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    read_value_rows = 1;
+    keep_going = 1;
+
+    // one block a group
+    for (int q = 0; q < 4; q++) begin
+      p.qm = qms[q];
+      rate_series(lengths(p, 1, 0, (p.qm == 6) ? 288 : 256, (p.qm == 6) ? 288 : 256), 10, 4);
+    end
+
+    // two lengths NL*Qm apart, 17 or 18 full beats a group
+    for (int q = 0; q < 4; q++) begin
+      p.qm = qms[q];
+      rate_series(lengths(p, 2, 1, shorter[q], longer[q]), 4, 2);
+    end
+  endtask
+
+  // BATCHING DECODER
+  // The decoder takes every announcement at once and reads every row, but
+  // frees nothing until it holds four blocks. A beat may end one block and
+  // start the next, so the block that ends with three buffers held must still
+  // be completed and announced in its own buffer.
+  task automatic test_batching_decoder();
+    rdm_group group;
+    pattern = PATTERN_COUNT;
+    cb_policy = CB_ALWAYS;
+    read_all_rows = 1;
+    free_batch = 4;
+    stall_limit = 3000;
+    measure_write_latency = 1;
+    latency_after_transfer = 1;
+    group = new_group(lengths(code(1, 64, 4096, 0, 2, 0), 8, 0, 1024, 1024));
+    push_group(group);
+    wait_done(20000);
+    foreach (group.blocks[r])
+      if (group.blocks[r].passes == 0 || !group.blocks[r].freed)
+        fail($sformatf("block %0d of tag %0d not read and freed", r, group.params.tag));
+  endtask
+
   // MAIN
 
   initial begin
@@ -2072,6 +2465,12 @@ module gadag_rdm_tb;
     req_gap_percent = 0;
     stray_percent = 0;
     free_delay_max = 0;
+    req_fill = 0;
+    free_batch = 0;
+    stall_limit = 0;
+    last_move = 0;
+    edge_watch = 0;
+    edge_zero = -1;
     cb_ready_next = 0;
     flush_ready_next = 0;
 
@@ -2100,19 +2499,39 @@ module gadag_rdm_tb;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
-      "modes": test_modes();
+      "modes": begin
+        test_modes();
+        wait_done(20000);
+        test_k0_wide();
+      end
       "repetition": test_repetition();
       "repetition_groups": test_repetition_groups();
       "boundaries": test_boundaries();
       "boundaries_mixed": test_boundaries_mixed();
-      "short": test_short();
-      "core_reset": test_core_reset();
+      "short": begin
+        test_short();
+        wait_done(20000);
+        test_group_rate();
+      end
+      "core_reset": begin
+        test_core_reset();
+        wait_done(20000);
+        test_reset_edge();
+      end
       "apb_reset": test_apb_reset();
-      "frees": test_frees();
+      "frees": begin
+        test_frees();
+        wait_done(20000);
+        test_batching_decoder();
+      end
       "random": test_random();
       "extra_run": test_extra_run();
       "spill_overflow": test_spill_overflow();
       "plain_then_repetition": test_plain_then_repetition();
+      "k0_wide": test_k0_wide();
+      "reset_edge": test_reset_edge();
+      "group_rate": test_group_rate();
+      "batching_decoder": test_batching_decoder();
       default: stop_failed($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
