@@ -7,7 +7,9 @@ change that answers it and the test or run that shows the answer. Rows R1 to
 R18 come from the first review, rows S1 to S4 from a second reading of the
 plan, row S5 from the trial synthesis and first routing, rows S6 and S7 from
 the testbench, and rows S8 to S13 from a review of the bank without an add
-stage and of the dirty-row range taken from the announcement (run 15). A "not yet" in the last column means the test is planned and has not run.
+stage and of the dirty-row range taken from the announcement (run 15), and
+rows S14 to S16 from a review of the block preparation that runs ahead of the
+group start and of the beat cut at a block's end. A "not yet" in the last column means the test is planned and has not run.
 
 .. list-table::
    :header-rows: 1
@@ -201,14 +203,17 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        F 319, rv3, Qm 4, E 584 then 384). The ``windows`` search section
        found up to seven runs past the second in a repetition beat.
      - serious
-     - None yet. A hold on repetition traffic cannot close the case without
-       repetition, and does not reach the beat that holds a repetition
-       block's first value. A fix needs the front end to take a beat in two
-       passes, or a limit on the difference of the two lengths together with
-       such passes for repetition.
+     - Partly. The interface takes a group's two lengths at most ``4*Qm``
+       apart, as TS 38.212 section 5.4.2.1 gives them, which leaves the case
+       without repetition outside the legal range. Repetition beats within
+       that range still give up to six runs past the second (65 of 9,000
+       cases of the ``legal`` search section, none of its 2,883 cases
+       without repetition). A fix needs the front end to take such a beat
+       in two passes, and is open.
      - ``+test=extra_run`` (fails, kept out of the listed runs); model tests
-       of both beats, with the two cases run to the end as expected
-       failures; ``windows`` section of the schedule search; run 14
+       of both beats and of two legal repetition cases, run to the end as
+       expected failures; ``windows`` and ``legal`` sections of the schedule
+       search; run 14
    * - S8
      - The input hold for repetition starts while a repetition block is only
        announced, which it is for the whole of the block before it. A
@@ -303,3 +308,32 @@ stage and of the dirty-row range taken from the announcement (run 15). A "not ye
        Model tests of the case against py3gpp and in the schedule model.
        ``frees`` run: blocks of the case read against the model, shorter
        blocks after them in every buffer, and the case's clear time
+   * - S14
+     - An APB reset empties the queue in the cycle before a group start while
+       the walk of a later entry is finishing a row. The group starts on its
+       prepared record, and the walk's last row store, whose record index has
+       moved to the head, overwrites a row start of that record (BG1, Zc 64,
+       Ncb 4096, Qm 8, two blocks of E 1024, then a group of E 2048 pushed on
+       the third ``pclk`` edge of the reset). Block 1's values go to the next
+       group's row start.
+     - serious
+     - The void of the records also drops the row stores in flight.
+     - Review bench of the case at the top level and of the unit (fails
+       before, passes after); ``make prep-check``
+   * - S15
+     - With the walk ahead, a prepared head's ``c_init`` is loaded as late as
+       two cycles after the previous group's start, and the seed settles
+       three edges later. This holds only because that group's first beat
+       keeps the front-end branch clock running.
+     - minor
+     - None needed at present: every group is at least seven beats long. A
+       change to the branch enable must keep the seed's three edges.
+     - Comment at the seed in the Gold generator; ``+test=group_rate``
+   * - S16
+     - A descriptor that the queue count shows one cycle after a group start,
+       behind a prepared head, starts its walk a cycle later than one shown
+       at other times, so it needs one cycle more lead than the interface's
+       figure.
+     - minor
+     - None. It costs a gap only where the arrival lands on the bound.
+     - Not yet

@@ -55,25 +55,27 @@ acts synchronously.
      - effect
    * - ``rst_n``
      - 4 ``clk`` cycles, both clocks running
-     - Voids every buffer and announcement and clears all four buffers
-       (about 65 cycles). Empties the descriptor queue on both sides, while the
-       shadow and group registers keep their values. ``SEED`` writes are
-       refused until the queue is empty on both sides. After the reset
-       ``dec_flush_valid`` rises, and ``in_ready`` and ``dec_req_ready``
-       stay low until the flush transfer and the clear have ended.
+     - Voids every buffer and announcement and clears all four buffers.
+       Empties the descriptor queue on both sides, while the shadow and group
+       registers keep their values. Once the APB side has seen the reset,
+       ``SEED`` writes are refused until the queue is empty on both sides.
+       After the reset ``dec_flush_valid`` rises, and ``in_ready`` and
+       ``dec_req_ready`` stay low until the flush transfer and the clear have
+       ended (interface, Reset and flush).
    * - ``presetn``
      - 4 ``pclk`` cycles, both clocks running
-     - Resets the APB registers to 0 and empties the descriptor queue on
-       both sides. The group that the core is processing runs to its end and
-       its blocks are announced as usual. APB writes are refused with
-       ``pslverr`` until the queue is empty on both sides.
+     - Resets the registers from ``NCB`` to ``LENGTH`` to 0 and empties the
+       descriptor queue on both sides. The group that the core is processing
+       runs to its end and its blocks are announced as usual. APB writes are
+       refused with ``pslverr`` until the queue is empty on both sides.
 
 Neither reset needs the other, and a short pulse of either is acted on in
 both domains. The first ``clk`` cycle after ``rst_n`` rises has ``in_ready``
 and ``dec_req_ready`` low, and a write in the first ``pclk`` cycle after
 ``presetn`` rises is refused. ``STATUS.ready`` (bit 4 at 0x030) reads 1 once
 neither side is in reset or emptying the queue, and software should wait for
-it before the first ``SEED`` write.
+it before the first ``SEED`` write. After a core reset it should be read only
+once the APB side has seen the reset (interface, Reset and flush).
 
 Both reset pins are bounded by one ``clk`` period to the first synchronizer
 stage and have no hold check. In test mode the synchronizers are bypassed and
@@ -93,9 +95,9 @@ The decoder must answer three things besides its read requests.
   in ``IGNORED``.
 - Flush. After each core reset the block raises ``dec_flush_valid`` and
   holds it until ``dec_flush_ready``. The decoder must first drop each
-  announcement it took before the reset and stop sending frees for them, and
-  then raise ``dec_flush_ready``. Until that transfer no block is taken and
-  every free is ignored.
+  announcement it took before the reset, stop sending frees for them and give
+  up its unanswered reads, and then raise ``dec_flush_ready``. Until that
+  transfer no block is taken and every free is ignored.
 
 Sequence numbers restart at 0 after each core reset, so a decoder that kept
 an old announcement could free a new block with it. The flush is what makes
@@ -190,6 +192,16 @@ the bump sites, with each macro at 1.5 mW (an estimate, from the typical-only
 macro model). The routed block drops 2.67% on VDD and 2.55% on VSS (run 33).
 The chip's drop to those bumps comes on top and must fit
 the chip's share of the supply budget.
+
+The figures assume the following bumps over the block. The chip must provide
+them or a denser plan, because a sparser one raises the worst drop.
+
+- VDD and VSS bumps on a checkerboard of 35 um pitch, the first at 17.5 um
+  from the block's origin in x and y, VDD where the row and column indices
+  add to an even number.
+- Each bump pad is 16 um across and is joined to every M9 stripe of its net
+  that runs under it.
+- Each rail is then fed every 49.5 um along the diagonals.
 
 Hand-off views
 --------------

@@ -5,7 +5,8 @@ gadag-rdm is seen from outside through five interfaces: the soft-value input fro
 the demapper, the decoder read port, the decoder buffer handshake, an APB3 slave
 and the clock, reset and test pins. This document gives what is seen at each
 port and register, fully enough to verify the block from its ports alone.
-``LANES`` is 32.
+The RTL takes ``LANES`` from 16 to 40, and the block is built with 32. The
+cycle figures of this document hold for ``LANES`` = 32.
 
 All core interfaces are sampled on the rising edge of ``clk``. A transfer on a
 valid/ready pair takes place at a rising edge where both are high. Once a sender
@@ -170,7 +171,9 @@ Software describes one code-block group at a time. A group holds ``C`` code
 blocks (1 to 16). Block r has the rate-matched length ``E_r``: the first
 ``Cs`` blocks take ``E_short`` and the rest take ``E_long`` (TS 38.212 section
 5.4.2.1). Every ``E_r`` is a multiple of ``Qm`` and at least 256, and at most
-65,528.
+65,528. Where the group uses both lengths, ``E_long - E_short`` is ``Nl*Qm``
+with ``Nl`` from 0 to 4, the number of layers. A length that no block of the
+group uses is ignored and may hold any value.
 
 The input carries the values of each group in order. Within a beat, values are
 taken from the valid lanes in rising lane order. A beat may hold any pattern of
@@ -218,14 +221,29 @@ The codeword memory holds four buffers (0 to 3) of 4,096 positions. A buffer is
 clean, writing, full, reading or clearing.
 
 - A block takes the lowest buffer that is clean two cycles after its first
-  value is accepted. While the next block's first value could arrive and no
-  buffer is clean, ``in_ready`` is low.
+  value is accepted.
+- While no buffer is clean, the input takes beats up to the first one that
+  can reach the end of the open block, counting ``LANES`` values for each, and
+  then holds ``in_ready`` low. ``in_ready`` is low at edge e when no buffer
+  was clean after edge e-2 and one of the following holds: the beats accepted
+  up to edge e-4 end exactly at the end of a block or of the group, or the
+  open block has at most ``LANES*u`` values left after them. Here u counts the
+  edges e-3 and e-2 that accepted a beat, and edge e-1 if ``in_ready`` was
+  high for it. At full rate ``in_ready`` thus falls once 96 or fewer values of
+  the block remain before the three beats in flight.
+- Where the beat that reaches a block's end holds values past it, no buffer
+  is clean, and the block is not the group's last, the block takes only its
+  own values. The rest of the beat waits with ``in_ready`` low until a buffer
+  is clean. It then enters at the edge at which ``in_ready`` would first have
+  allowed a beat, as if accepted there, and the port can take its next beat
+  one edge later.
 - When the block's last write has committed, the buffer is full and the block
   is announced on ``dec_cb``. Announcements leave in the order of the blocks.
-  ``dec_cb_valid`` rises on the edge on which the block's last write commits,
-  unless an earlier announcement is still waiting. Where a read-add-write was
-  in one of the banks two cycles before that edge, it can rise one edge
-  later.
+  ``dec_cb_valid`` rises on the edge on which the block's last write commits.
+  Where a read-add-write was in one of the banks two cycles before that edge,
+  it can rise one edge later. Where an earlier announcement is still waiting
+  then, the block is shown from the edge that transfers the earlier one, and
+  ``dec_cb_valid`` stays high.
 - ``dec_cb_seq`` counts announcements from 0 after a core reset, modulo 256.
 - The transfer on ``dec_cb`` moves the buffer to reading.
 - A free is acted on only when ``dec_free_buf`` names a buffer in reading
@@ -245,7 +263,9 @@ cycles after the edge that accepted the request: a request taken at edge t is
 answered with ``dec_rsp_valid`` high after edge t+4. Responses come in request
 order, one for each request, and the decoder can always take them.
 
-Read data is defined for a buffer in the full or reading state. A read of a
+Read data is defined for a request accepted while the buffer is full or
+reading. The state up to the accepting edge decides, so a request taken on the
+edge that takes the buffer's free still returns the block's data. A read of a
 buffer in any other state returns data that is not specified, and has no effect.
 
 ``dec_req_ready`` is low while the core is in reset, during the clear that
@@ -264,38 +284,52 @@ stay low for at least four ``clk`` cycles and ``presetn`` for at least four
 
 A core reset (``rst_n``) alone:
 
-- voids every buffer and announcement, and clears all four buffers in full;
+- voids every buffer and announcement, and clears all four buffers in full.
+- drops the responses still in the read pipeline. A request accepted on the
+  last ``clk`` edge before ``rst_n`` falls or on one of the three edges after
+  it gets no response, and the decoder drops its outstanding reads with the
+  flush.
 - empties the descriptor queue on both sides, including entries written before
-  the reset; the shadow and group registers keep their values;
-- holds ``in_ready``, ``dec_req_ready`` and ``dec_cb_valid`` low, and refuses
-  APB writes to ``SEED`` with ``pslverr`` until the queue is empty on both sides;
+  the reset. The shadow and group registers keep their values.
+- holds ``in_ready``, ``dec_req_ready`` and ``dec_cb_valid`` low, so that no
+  beat or request is taken from the fourth ``clk`` edge after ``rst_n`` falls.
+  The APB side can miss the reset for the accesses that complete on the first
+  four ``pclk`` edges after ``rst_n`` falls. Such a read of ``STATUS`` can
+  still show ready, and such a ``SEED`` write can be lost without
+  ``pslverr``. Later ``SEED`` writes are refused with ``pslverr`` until the
+  queue is empty on both sides, and a write taken after that is kept.
 - raises ``dec_flush_valid`` once the reset ends. Until the flush transfer, no
-  block is taken and no free is acted on. ``in_ready`` rises after the
-  transfer and the clear.
+  block is taken and no free is acted on. ``dec_req_ready`` rises on the 71st
+  ``clk`` edge after ``rst_n`` rises, or on the second edge after the flush
+  transfer where that is later. ``in_ready`` rises on the same edge if the
+  next group's descriptor is queued and prepared by then (Throughput and
+  latency), and otherwise once it is.
+- restarts ``IGNORED`` at 0. Frees taken up to the third ``clk`` edge after
+  ``rst_n`` rises are not counted.
 
 An APB reset (``presetn``) alone:
 
-- resets every APB register to 0;
+- resets the registers from ``NCB`` to ``LENGTH`` to 0, and leaves the
+  ``IGNORED`` count.
 - empties the descriptor queue on both sides. The group that the core is
   processing runs to its end, and its later blocks are announced as usual.
-- refuses every write with ``pslverr`` while the APB side is in reset, which
-  lasts until the third ``pclk`` edge after ``presetn`` rises, and then writes
-  to ``SEED`` until the queue is empty on both sides.
+- refuses with ``pslverr`` every write that completes from the fourth
+  ``pclk`` edge after ``presetn`` falls to the third edge after it rises, and
+  then writes to ``SEED`` until the queue is empty on both sides. Writes on
+  the first three edges after the fall are taken before the registers reset.
 
 Neither reset needs the other. A short pulse of either is acted on in both
 domains. ``STATUS.ready`` reads 1 once neither side is in reset or emptying the
-queue. A write to ``SEED`` in the first ``pclk`` cycle after ``presetn`` rises
-is refused.
-The first core cycle after ``rst_n`` rises has ``in_ready`` and
-``dec_req_ready`` low.
+queue.
 
 APB registers
 -------------
 
 Writes take effect with zero wait states. ``paddr[1:0]`` is not decoded.
 Reads of unmapped addresses return 0 and writes to them are ignored without an
-error. ``pslverr`` is raised on a refused write to ``SEED`` and on every write
-while the APB side is in reset.
+error. Bits outside the fields read 0, and writes to them are ignored.
+``pslverr`` is raised on a refused write to ``SEED`` and on every write while
+the APB side is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +374,8 @@ while the APB side is in reset.
    * - 0x030
      - ``STATUS``
      - [2:0], [3], [4]
-     - read only: descriptors pushed and not yet taken by the core; queue full;
-       ready
+     - read only: descriptors pushed and not yet taken by the core; queue
+       full, 1 exactly when [2:0] reads 4; ready
    * - 0x034
      - ``IGNORED``
      - [7:0]
@@ -352,24 +386,38 @@ The registers from ``NCB`` to ``LENGTH`` read back what was written. A write to
 The push is refused with ``pslverr`` when the queue is full or either side is
 in reset or emptying the queue. The core takes a descriptor when the group's
 first value arrives, so ``in_ready`` is low at a group start while the queue is
-empty. ``STATUS[2:0]`` and ``IGNORED`` are sampled across the clock boundary and
-lag the core by a few ``pclk`` cycles. ``STATUS[2:0]`` reads 0 while the queue
-is being emptied.
+empty. ``STATUS[2:0]`` is sampled across the clock boundary and lags the core
+by a few ``pclk`` cycles. It reads 0 while the queue is being emptied.
+``IGNORED`` changes 3 ``pclk`` edges after the first edge that samples the
+core's new count, so 3 to 4 ``pclk`` cycles after the core. Across a core
+reset it keeps the count from before the reset until the cleared count has
+been sampled twice, and then reads 0, 3 or 4 edges after the first edge that
+samples it. It never reads a count that the core did not hold.
 
 Descriptor fields must describe a legal group: ``Zc >= 1``, ``Ncb <= N``
 (``66*Zc`` for base graph 1, ``50*Zc`` for base graph 2), ``Ncb - F >= 512``,
 ``fs >= 0``, ``fs + F <= Ncb``, ``E_r`` as above and ``Cs <= C``. ``S_r`` is
-the sum of the lengths of the blocks before block r. Buffer
-contents are not specified for other fields.
+the sum of the lengths of the blocks before block r. After a group with other
+fields, the behaviour of the block is not specified until the next core reset.
 
 Throughput and latency
 ----------------------
 
-The input takes 32 values a cycle while all of the following hold: the block is
-not in repetition, a clean buffer is ready for each new block, the queue holds
-the next group's descriptor at each group start, and no earlier beat is held by
-the write schedule. The specification derives the decoder turnover and APB rate
-that keep buffers clean and the queue ahead.
+The input takes ``LANES`` values a cycle while all of the following hold: the
+block is not in repetition, a clean buffer is ready for each new block, the
+next group's descriptor is queued and prepared at each group start, and no
+earlier beat is held by the write schedule. The specification derives the
+decoder turnover and APB rate that keep buffers clean and the queue ahead.
+
+Each queued group is prepared in queue order, one at a time, from the cycle
+its descriptor reaches the core side of the queue, which is two or three
+``clk`` edges after the ``SEED`` write. At an idle core the group's first beat
+can then be accepted 14, 16, 22 or 20 cycles later for Qm 2, 4, 6 or 8, and
+22, 26, 38 or 34 cycles later where its blocks have two lengths. ``in_ready``
+is low until then. A group that follows another starts without a gap when its
+descriptor reached the core side at least these figures less one cycle before
+the other group's last beat was accepted, or these figures where it arrived
+behind another queued descriptor. Otherwise the gap is the shortfall.
 
 A repetition block is taken one beat at a time, and the hold starts from its
 first value. Take the beat that holds that value accepted at edge a, with no
@@ -383,7 +431,9 @@ holds the repetition block's first value, unless an earlier repetition block
 still holds the input.
 
 - Write latency. A value accepted at edge t is committed to the memory by edge
-  t+14. ``write_latency_max`` is measured from the edge that accepts a block's
+  t+14. The values past a block's end that wait for a clean buffer (Buffers
+  and announcements) wait for a free, so no bound applies to them.
+  ``write_latency_max`` is measured from the edge that accepts a block's
   last value to the edge at which ``dec_cb_valid`` rises for it, with the
   decoder taking every announcement at once, and is at most 14.
 - Read latency. ``read_latency_max`` is exactly 4.

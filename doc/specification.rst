@@ -26,7 +26,8 @@ accepts it at the port, and the edges are those of the unit boundaries note.
      - work in the cycle before the edge
    * - 0
      - input register, on the ungated root
-     - ``in_valid`` meets ``in_ready``. A bubble clears the lane valids.
+     - ``in_valid`` meets ``in_ready``. A bubble counts every lane as empty,
+       and the lane valids are kept for the rest of a cut beat.
    * - 1
      - lane ranks, beat count, running offset
      - The prefix sum over the lane valids gives each lane its rank. The
@@ -63,27 +64,44 @@ the block's end, its later lanes go to block slot 1, the next block. Every
 first beat with values after a group's end pops the next descriptor and
 reloads the Gold window from its ``c_init``.
 
+Where no buffer is clean as such a beat enters stage 1, and the block is not
+the group's last, stage 1 cuts the beat at the block's end. The open block's
+values go on, and the rest of the beat stays in the input register with
+``in_ready`` low. With a clean buffer and no hold in cycle c, the rest enters
+again at edge c+2 as a beat of its own, and the port can take its next beat at
+edge c+3. The new block takes the lowest clean buffer two cycles after that
+re-entry. A block's last values therefore never wait for a free.
+
 The Gold generator keeps a window of ``2*LANES`` bits of ``c(n)`` and steps it
 ``LANES`` bits whenever the beat's values pass the middle of the window. The
 1,600-step advance from ``c_init`` is a constant GF(2) matrix. Its result, the
 seed, is formed in three registered steps beside the window: a copy of
 ``c_init``, the 31 bits of ``x2`` at 1,600 as parities of that copy, and the
-seed stepped on from them by the recurrence of ``x2``. The seed settles while
-the next group's row starts are prepared, and the group's first beat reads it
-in place of the window, so a new group starts without a gap.
+seed stepped on from them by the recurrence of ``x2``. The copy is taken when
+a descriptor becomes the queue head, so the seed has settled before that group
+can start. The group's first beat reads it in place of the window, so a new
+group starts without a gap.
 
-Block preparation computes the row starts of the next block while the
-current one streams, and announces them (``next_valid``) with the position of
-the block's last value at least two cycles before that block's first beat
-reaches edge 4. The write schedule uses the announcement to choose the new
-buffer's bank rotation and to start its row state, which holds the position
-of each row's next value. With the rank order and the row of lane 0 this
+Block preparation keeps a record for each of the four queue entries, which
+holds the row starts and the last position of each length that the group
+uses. One walk fills the records in queue order. It starts on the first entry
+without a record as soon as that entry is queued, so the groups behind the
+head are prepared while earlier groups stream. Either reset voids every
+record. ``next_ready`` is high once the queue head has a finished record, and
+a group starts only then. From the records, block preparation announces the
+next block's row starts (``next_valid``) with the position of the block's
+last value at least two cycles before that block's first beat reaches edge 4.
+The write schedule uses the announcement to choose the new buffer's bank
+rotation and to start its row state, which holds the position of each row's
+next value. With the rank order and the row of lane 0 this
 gives every lane its position, so the front end computes none.
 
 The write schedule packs the lanes into masked words, holds them in eight
 streams of slots and lets each bank take the oldest head that is ready for
 it (write schedule note). The wait w stays at 7 or less outside repetition
-blocks, so a value accepted at edge t is in the macro by edge t+14.
+blocks, so a value that enters the input register at edge t is in the macro
+by edge t+14. The rest of a cut beat enters it twice, and its values wait for
+a free in between, so no bound from their first acceptance applies.
 
 The decode takes up to two runs past a row's second in a beat. A beat has no
 more of them than it has crossings of the filler skip and the wrap within
@@ -103,9 +121,16 @@ edge.
 ``in_ready`` is a register set one cycle ahead. It is low during reset, the
 reset clear and the flush, and it drops when any of these holds:
 
-- A block could start within the beats in flight and no buffer is clean.
-- A group could start and its descriptor or the next block's row starts are
-  not ready.
+- No buffer is clean and a block could start. That is the case when the
+  group has ended, when no value of the open block is counted in stage 1, or
+  when the open block has at most ``LANES*u`` values not yet counted there,
+  with u (0 to 3) the number of beats in stage 1, in the input register and
+  the one that the port can take at the coming edge. At full rate ``in_ready``
+  falls once 96 or fewer values of the open block remain, so the input stops
+  behind the first beat that can reach the block's end.
+- The rest of a cut beat waits in the input register for a clean buffer.
+- A group could start and its descriptor is not in the queue or has no
+  finished record.
 - The write schedule holds the input (``ws_hold``). It does so only from the
   edge after a repetition block's first value passes edge 2 until the
   block's last word has left the schedule, and lets one beat in at a time
@@ -199,8 +224,8 @@ takes from the announcement when the block takes the buffer. The first is
 row 0's start and the last is the position of index ``E - 1``. Block
 preparation finds the last from row ``Qm - 1``'s start plus ``E/Qm - 1``
 modulo ``N'`` in the cycle in which that row's start is finished, and applies
-the filler skip to the stored value in the next cycle, before ``next_ready``
-rises, so the announcement keeps its timing. A block writes the compact
+the filler skip to the stored value in the next cycle, which finishes the
+record, so the announcement keeps its timing. A block writes the compact
 indices between those two circularly, so its dirty rows run from the row of
 the first value to the row of the last. When the last position lies below the
 first, the range runs from the first row to the row of ``Ncb - 1`` and on
@@ -212,17 +237,17 @@ range are cleared as well, which is harmless because no value reaches them.
 One buffer is cleared at a time, the lowest first. Each bank loads its
 selection of the 128-bit row map in two cycles and then zeroes one word a
 cycle in cycles that no write claims. A bank holds 16 words of a buffer, so
-the clear takes ``D_rows`` bank cycles, at most 16, as the throughput
-condition below assumes.
+the clear takes ``D_rows`` bank cycles, at most 16. Buffer turnover gives the
+time from the free to the clean buffer.
 
 Reset clear
 ~~~~~~~~~~~
 
 The macros power up with random contents. After a core reset every bank
-writes zeros to all 64 addresses, one a cycle, so all four buffers are clean
-about 65 cycles after the synchronized reset ends. ``in_ready`` and
-``dec_req_ready`` stay low until the clear has finished and the flush transfer
-has taken place.
+writes zeros to all 64 addresses, one a cycle. ``dec_req_ready`` rises 68
+cycles after ``core_reset`` falls, or 2 cycles after the flush transfer where
+that is later. ``in_ready`` rises on the same edge if the next group's
+descriptor is queued and prepared by then.
 
 Throughput condition
 --------------------
@@ -232,7 +257,8 @@ takes 32 values a cycle when the demapper fills every lane. Outside
 repetition blocks and write-schedule holds, two things can lower ``in_ready``:
 
 - no clean buffer for the next block's first value;
-- no descriptor in the queue at a group start.
+- no descriptor in the queue at a group start, or one whose row starts are
+  still being prepared.
 
 We derive both conditions below for a group of blocks of equal length ``E``,
 taken at full rate from a group start. A group of ``G`` values takes
@@ -262,7 +288,7 @@ its dirty rows are cleared after the decoder's free. We use these terms.
      - ``ceil(Ncb/32)`` when it reads every row
    * - ``D``
      - cycles from the free to the clean buffer
-     - at least ``D_rows``
+     - ``D_rows + 8`` with idle banks, more while writes claim bank cycles
    * - ``D_rows``
      - largest count of dirty rows in one class ``row mod 8``
      - 1 to 16
@@ -291,9 +317,9 @@ with ``a_i`` and ``z_i`` counted in edges from the group's first beat
 it reduces to two cases.
 
 - ``R <= B``. The decoder keeps pace and the condition is
-  ``3*B >= L + R + D + 6`` for every block. With ``R = B`` and ``D`` at most
-  16, this holds for every ``B`` of 18 or more. It also holds at
-  ``Ncb = 512``, where ``D`` is 2.
+  ``3*B >= L + R + D + 6`` for every block. With ``R = B``, ``L`` at its
+  bound of 14 and ``D`` at 40, the largest seen at full rate, this holds for
+  every ``B`` of 30 or more. It also holds in the ``Ncb = 512`` case below.
 - ``R > B``. The decoder falls behind by ``R - B`` cycles a block. The first
   ``4 + floor((2*B - L - D - 6)/(R - B))`` blocks from an idle start run at
   full rate (at least four, which find clean buffers). After that, one block
@@ -307,52 +333,74 @@ blocks.
 
 The clear writes zeros only to the rows that the block wrote. A row's four
 words lie in four consecutive banks, and each bank holds one word of every
-eighth row of a buffer, so the clear needs ``D_rows`` bank cycles at the least.
-The clear's own pipeline and the bank cycles that writes claim come on top and
-must fit into the slack of the condition.
+eighth row of a buffer, so each bank zeroes at most ``D_rows`` words. The
+clear's own pipeline, from the registered free to ``in_ready``, adds 8 cycles.
+A bank zeroes a word only in a cycle that no write claims, so each write that
+the last bank to finish takes during the clear adds one more. With idle banks
+``D`` is therefore ``D_rows + 8``. The writes of the blocks that stream
+meanwhile added 1 to 16 cycles in simulation, the most at Qm 8 (BG1,
+``Zc = 64``, ``Ncb = 4096``, ``F = 64``, rv1 and ``E = 4032`` at full rate
+gave ``D = 40``).
 
-.. list-table:: Worked cases, ``L = 14``, ``D = D_rows``
+The worked cases below take the ``L`` and ``D`` that the RTL shows in
+simulation for each case, with the decoder described above.
+
+.. list-table:: Worked cases
    :header-rows: 1
-   :widths: 34 8 8 8 42
+   :widths: 34 6 6 8 6 6 34
 
    * - case
      - ``B``
      - ``R``
      - ``D_rows``
+     - ``L``
+     - ``D``
      - result
-   * - ``Ncb = E = 4096``, ``F = 0``
+   * - ``Ncb = E = 4096``, ``F = 0`` (BG1, ``Zc = 64``, Qm 2, rv0)
      - 128
      - 128
      - 16
-     - full rate, slack 220 cycles a block
-   * - ``Ncb = E = 512``, ``F = 0``
+     - 8
+     - 28
+     - full rate, slack 214 cycles a block
+   * - ``Ncb = E = 512``, ``F = 0`` (BG1, ``Zc = 8``, Qm 8, rv0)
      - 16
      - 16
      - 2
-     - full rate, slack 10 cycles a block
-   * - ``Ncb = 4096``, ``F = 32``, ``E = 4064``
+     - 8
+     - 13
+     - full rate, slack 5 cycles a block
+   * - ``Ncb = 4096``, ``F = 32``, ``E = 4064`` (BG1, ``Zc = 64``, Qm 2, rv0)
      - 127
      - 128
      - 16
-     - full rate for 222 blocks, then ``E/R`` = 31.75 values a cycle
+     - 7
+     - 28
+     - full rate for 217 blocks, then ``E/R`` = 31.75 values a cycle
    * - design review R3: BG2, ``Zc = 80``, ``Ncb = 4000``, ``F = 0``, rv0,
        Qm 4, ``E = 1024``
      - 32
      - 125
      - 4
-     - four blocks at full rate, block 4 waits 53 cycles, then 8.2 values a
+     - 10
+     - 12
+     - four blocks at full rate, block 4 waits 57 cycles, then 8.2 values a
        cycle
    * - R3 with ``E = 256``
      - 8
      - 125
      - 1
-     - four blocks at full rate, then 2.0 values a cycle
+     - 7
+     - 9
+     - four blocks at full rate, block 4 waits 123 cycles, then 2.0 values a
+       cycle
 
 In the R3 cases the decoder's reads set the rate, not the clear. A clear of
-all 16 words a bank would only add 12 cycles to the wait of block 4. A decoder that reads only the rows holding values
-(``R = 32`` at ``E = 1024`` and rv0) keeps the full rate. At ``E = 256`` and
-``R = 8`` the condition misses by 5 cycles in every fourth block, which gives
-1024 values in 37 cycles, about 27.7 a cycle.
+all 16 words a bank would only add 12 cycles to the wait of block 4. A decoder
+that reads only the rows holding values (``R = 32`` at ``E = 1024`` and rv0)
+keeps the full rate. At ``E = 256`` and ``R = 8`` (``D = 10``) the condition
+misses by 7 cycles in every fourth block, which gives 1024 values in 39
+cycles, about 26.3 a cycle.
 
 Descriptor rate
 ~~~~~~~~~~~~~~~
@@ -369,13 +417,26 @@ group start at which the queue holds four descriptors, and with the driver
 writing as fast as the queue allows, group g (counted from that start, g >= 4)
 starts on time when
 
-    ``sum over h < g of ceil(G_h/32) >= 84*(g - 4) + 28 + 1 + Tp + Tc``
+    ``sum over h < g of ceil(G_h/32) >= 84*(g - 4) + 28 + Tp + Tc + Tg``
 
 Here 28 cycles is the ``SEED`` write of group 4, whose ``GROUP`` and ``LENGTH``
 can be written ahead. ``Tp`` is the time for a pop to be seen on the ``pclk``
 side (at most 42 cycles, three ``pclk`` cycles through a two-flop
 synchronizer) and ``Tc`` is the time for a push to reach the core side (at most
-3 cycles). The first four groups together then need at least 74 beats.
+3 cycles). ``Tg`` runs from there to the group's first beat. It holds the
+walk of block preparation, which must end before the previous group's last
+beat, and one cycle for ``in_ready``. It is the wait that the interface
+(Throughput and latency) gives for a group at an idle core, 14 to 38 cycles
+with Qm and the group's lengths, and one cycle more for a descriptor that
+arrives behind the queue head, because the core sees the queue's count a
+cycle after a push. The walks of queued groups run while earlier groups
+stream, so ``Tg`` counts once and leaves the average above unchanged.
+
+The first four groups together then need at least 87 beats where group 4 has
+Qm 2 and one length, and up to 112 where it has Qm 6 and two lengths. For
+example, four groups of 600 values (19 beats each) take 76 beats, so with
+``Tp`` and ``Tc`` at their bounds a fifth group of Qm 2 and one length starts
+up to 11 cycles late.
 
 .. list-table:: Worked cases of design review R12
    :header-rows: 1
@@ -478,7 +539,9 @@ and adds the derived fields ``k0`` and ``fs``.
    * - ``desc_e_short``, ``desc_e_long``
      - ``LENGTH``
      - 16 each
-     - multiple of Qm, 256 to 65,528
+     - multiple of Qm, 256 to 65,528. Where the group uses both,
+       ``E_long - E_short`` is ``Nl*Qm`` with ``Nl`` from 0 to 4. A length
+       that no block of the group uses is ignored and may hold any value.
    * - ``desc_cinit``
      - ``SEED[30:0]``
      - 31
@@ -536,8 +599,9 @@ for base graph 1 and 50 for base graph 2.
      - 43
 
 The dividend ``n*Ncb`` needs 18 bits (at most 229,376) and the divisor
-``d*Zc`` 16 bits (at most 33,726). The quotient is at most 3,522 and fits 12
-bits, and ``k0`` is always below ``Ncb`` because ``n < d``. Only the quotient
+``d*Zc`` 16 bits (at most 33,726). A legal ``Ncb`` is at most ``N = d*Zc``,
+so the quotient is at most ``n``, at most 56, and the divider forms 6 bits.
+``k0`` is always below ``Ncb`` because ``n < d``. Only the quotient
 needs a divider, and for ``Ncb = N`` the result is simply ``n*Zc``. A shadow
 write can be followed by the ``SEED`` write's access edge two ``pclk`` cycles
 later, and ``pready`` allows no wait state, so ``k0`` and ``fs`` must be settled
@@ -705,7 +769,10 @@ Crossings
      - levels, two-flop synchronizer
    * - ``IGNORED`` count
      - ``clk`` to ``pclk``
-     - 8-bit Gray code, two-flop synchronizer
+     - 8-bit Gray code, two-flop synchronizer and one more stage. While the
+       queue's reset handshake is seen on the ``pclk`` side, the view takes
+       a word only when two successive samples agree, because a core reset
+       clears several bits at once.
    * - ``rst_n``, ``presetn``
      - port to own clock
      - ``rdm_reset_sync``
@@ -1173,9 +1240,14 @@ checks cover the rest.
        runs without repetition
      - each value committed at most 14 edges after it was accepted
    * - block preparation
-     - runs ``rdm_block_prep`` alone on groups drawn from the model, among
-       them starts in fillers that end the buffer (``make prep-check``)
-     - each block's row starts and last position equal the model's
+     - runs ``rdm_block_prep`` alone beside a model of the queue, on groups
+       drawn from the model, among them starts in fillers that end the
+       buffer. Groups are pushed while the queue has room, the queue is left
+       full for four walks at times, and core resets and emptied queues drop
+       queued entries (``make prep-check``)
+     - each block's row starts and last position equal the model's, each
+       group starts with its own descriptor, and a group queued for four
+       walks starts without a wait
    * - utilization
      - core area against cell and macro area of the placed block
      - 60% at the start, at most 72% placed

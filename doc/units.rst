@@ -379,10 +379,14 @@ Descriptor queue
 ``rdm_apb`` (``pclk``) holds the APB registers, computes ``k0``, ``fs`` and the
 other derived fields and pushes the descriptor into ``rdm_desc_queue``, an
 asynchronous FIFO of four entries with Gray pointers. On the core side the
-queue presents ``desc_valid`` and the head entry (``desc_tag``,
-``desc_blocks_m1``, ``desc_short_count``, ``desc_e_short``, ``desc_e_long``,
-``desc_cinit``, ``desc_qm``, ``desc_ncb``, ``desc_k0``, ``desc_fs``,
-``desc_fcount``), and the front end pulses ``desc_pop`` when it takes it.
+queue presents ``desc_valid`` (the head is there), ``desc_count`` (entries
+held) and the fields of the entry ``desc_offset`` places past the head
+(``desc_tag``, ``desc_blocks_m1``, ``desc_short_count``, ``desc_e_short``,
+``desc_e_long``, ``desc_cinit``, ``desc_qm``, ``desc_ncb``, ``desc_k0``,
+``desc_fs``, ``desc_fcount``). Block preparation drives ``desc_offset``, and
+the queue shows that entry from the next edge on. ``desc_count`` is a
+register, so it lags a push by one cycle. The front end pulses ``desc_pop``
+when a group starts.
 Either reset empties both sides through a request and acknowledge handshake
 across the boundary, so a short reset of one domain is never missed by the
 other.
@@ -391,6 +395,29 @@ other.
 and drives them from registers in the access phase, so no port reaches them
 through logic. A write refused in the setup phase changes no register and
 pushes nothing.
+
+Block preparation
+-----------------
+
+``rdm_block_prep`` in the front end keeps one record for each queue entry,
+four in all. A record holds the row starts, the last position and the
+repetition flag of each length that the group uses. One walk fills the
+records in queue order, and it starts on the first entry without a record as
+soon as that entry is queued. The head needs only ``desc_valid``. A later
+entry needs ``desc_count`` to show it and the head's fields to be held, which
+they are again a cycle after each group start. The walk's length depends on
+Qm and on whether the group has two lengths, and the specification
+(Descriptor rate) gives the time from a descriptor's arrival to its group's
+first beat.
+
+- ``next_ready``: the head has a finished record. A group starts only then.
+- ``desc_offset``: the entry to show next, counted from the head. It is the
+  number of finished records while the head's fields are held, else 0.
+- Every record is voided whenever the queue shows no head, as after either
+  reset, and the walk starts again from the new head.
+
+At a group start the head's record becomes the current group's, and the block
+announcements (``next_valid`` and its fields) are taken from it.
 
 Wrappers
 --------

@@ -230,6 +230,15 @@ the input register keeps its beat. More windows do not bound the first case
 either, since a repetition beat can cross two jumps in each of eight rows.
 The fault stays open (design review S7).
 
+The ``legal`` section (Search below) keeps to the length rule. Of its 9,000
+cases, 65 had a beat with more than two runs past the second (40 with 3, 20
+with 4, 4 with 5 and 1 with 6), and every one of them holds a repetition block.
+None of the 2,883 cases without repetition had more than two. The first such
+beat of 57 of the 65 cases holds a block boundary, and the other 8 have a jump
+length below 16. In 18 cases both jump lengths are 16 or more (``fs`` up to
+1,343, or ``F`` 0), and the beat holds a block boundary of rows that lie
+within 16 values of a multiple of ``N'``.
+
 Merge and spill
 ~~~~~~~~~~~~~~~
 
@@ -304,19 +313,24 @@ of the design review all eight rows sit on one bank at once. Steady streaming
 keeps such a block at a wait of exactly 7. At a boundary the new block's row
 heads must therefore land where the old block's row tails do not, and a
 stream should carry on much as if the block had not ended. The rotation of the
-new block's buffer is
+new block's buffer places one row, the anchor, a few banks past that row's
+tail in the previous block:
 
-``rot_new = tail_bank + gap - (row_start[0] div 8)   (mod 32)``
+``rot_new = off + gap   (mod 32)``
 
 with these terms.
 
-- ``tail_bank`` is the bank of the previous block's row 0 tail, taken as if
-  the row ran on from its start without wrap or filler skip. It is
-  ``(virtual_tail div 8 + rot) mod 32``, where
-  ``virtual_tail = row_start[0] + spacing - 1`` and ``spacing`` is the
-  compact distance from ``row_start[0]`` to ``row_start[1]``, plus ``N'``
-  when that is not positive. This keeps every row but the one holding the
-  wrap in step with its own tail, whichever row that is.
+- ``off_r = tail_bank[r] - (row_start[r] div 8)   (mod 32)`` for row r of the
+  new block. ``tail_bank[r]`` is the bank of row r's tail in the previous
+  block, taken as if the row ran on from its start without wrap or filler
+  skip. It is ``((row_start[r] + spacing - 1) div 8 + rot) mod 32`` of that
+  block, where ``spacing`` is the compact distance from ``row_start[0]`` to
+  ``row_start[1]``, plus ``N'`` when that is not positive. This keeps every
+  row but the one holding the wrap in step with its own tail, whichever row
+  that is. The schedule keeps the tail banks of row 0 and of the last row
+  (row ``Qm - 1``).
+- ``off`` is ``off_last`` where the previous block has the same Qm and
+  ``(off_last - off_0) mod 32`` lies from 1 to 15, and ``off_0`` otherwise.
 - ``gap`` is the smallest value from 2 up that is not within one bank of 0,
   ``s`` or ``-s``, with ``s = -(Ncb div 8) mod 32`` from the new block's
   announcement. Rows past the wrap sit ``s`` banks off the others in both
@@ -325,24 +339,41 @@ with these terms.
   and long lengths of a group. Over Ncb from 512 to 4096 the gap is 2 for
   2,913 values and 3, 4 or 5 for 224 each.
 
+Placed from row 0, row i's head lands about
+``i * (values a row, old - values a row, new) / 8`` banks off the place that
+the gap gives row 0 relative to its own tail.
+Within a group the long blocks follow the short ones, so the heads drift away
+from the tails by at most 3.5 banks. At a group start the new rows can be
+shorter, and the heads then drift back onto the tails. With rows of 511 values
+before a group of rows of 509 (BG2, Zc 88, Ncb 4096, Qm 8), row 0 alone puts
+the heads of rows 3 to 6 on the banks of their own old tails, and their first
+words wait 8 or 9 cycles in the spill store behind the tail words. The
+difference ``off_last - off_0`` is the last row's drift. Where it lies from 1
+to 15, the last row is the one that would come nearest its own tail, and
+anchoring it puts the other rows further past theirs. Where it is 0 or
+negative, row 0 is already the nearest. The rows of blocks with different Qm
+do not pair up, so row 0 is then the anchor.
+
 The schedule computes the terms from the next-block announcement in two
-register stages (compact indices and the gap, then the tail and start words),
-so it uses the announcement of the cycle two before the block's first beat
-reaches edge 4. The unit boundaries note guarantees that lead. ``rot[b]`` and
-``tail_bank`` are written at the edge after the first beat. After a core
-reset ``rot`` is 0 and ``tail_bank`` is 31.
+register stages (compact indices, the last row's start, Qm and the gap, then
+the start and tail words of both rows), so it uses the announcement of the
+cycle two before the block's first beat reaches edge 4. The unit boundaries
+note guarantees that lead. ``rot[b]``, both tail banks and the block's Qm are
+written at the edge after the first beat. After a core reset ``rot`` is 0,
+both tail banks are 31 and the kept Qm is 8.
 
 The decode needs the new rotation while the first beat is at edge 3, a cycle
-before the second stage holds it. It takes ``tail_bank + gap - start word``
-from the first stage, which that lead has loaded by then, and keeps the
-rotation of the block in slot 0 in a register of its own for the later beats.
-An assertion checks that this rotation equals the one written to ``rot``.
+before the second stage holds it. It makes the same choice from the first
+stage, which that lead has loaded by then, and keeps the rotation of the block
+in slot 0 in a register of its own for the later beats. An assertion checks
+that this rotation equals the one written to ``rot``.
 
 We tried a gap of 1 with the row 0 tail taken as it is. That missed by one
 cycle (wait 8) between short and long blocks of one group, and by up to three
 (wait 10) where row 0 held the wrap (BG2, Zc 72, Ncb 3600, rv3, Qm 6, E near
 3072). A gap of 2 with the actual tail still missed by one cycle at BG2, Zc 56,
 Ncb 2800, rv2 and rv3, Qm 8, E 2048 to 2064, which the wrap-aware gap fixed.
+The model keeps the rotation from row 0 alone as ``anchor="first"``.
 
 Input hold
 ----------
@@ -469,6 +500,22 @@ sections are these.
   random group, a group without repetition followed by one with repetition,
   and the reverse. Lane patterns and the announcement lead are drawn as in the
   random section.
+- Legal: one to three groups within the length rule of TS 38.212 section
+  5.4.2.1 for up to four layers, ``Cs`` blocks of ``E_short`` and then blocks
+  of ``E_short + n*Qm`` with n from 0 to 4. A group holds 1 to 16 blocks and
+  any ``Cs``. Base graph, lifting size, full or limited ``Ncb``, F, rv and Qm
+  are random. A quarter of the buffers have ``fs`` mostly below 18, and another
+  quarter have K off ``22*Zc`` or ``10*Zc`` with ``fs`` mostly below 18 as
+  well. ``E_short`` is drawn uniformly, near
+  ``N'``, with ``E/Qm`` near a multiple of 64, 128 or 256, with a row's end or
+  start next to a jump, with repetition up to three times ``N'``, or near a
+  multiple of ``N'``. A following group has new parameters, or the buffer, Qm
+  and lengths of the group before it with a new rv. Beats take the three lane
+  styles of the random section or a random count, the announcement lead is
+  drawn as there, and groups with repetition take the ready model of the
+  repetition section. A case holds at most 150,000 values, and a repetition
+  group at most 40,000. The section also counts the most runs past the
+  second in any beat of a case.
 
 Three more sections run only when named with ``--sections``: ``sequences``
 holds the 16 sequences of four groups from design review S6, ``misses``
@@ -476,13 +523,15 @@ holds the two cases listed under Misses below, and ``windows`` counts the
 runs past a row's second in each beat (Runs past the second above). ``--check-routing`` checks
 that every value is written exactly once at its own bank, address and byte
 with its own value. ``--queue`` runs the queue variant of run 17 in place of
-the heads and spill stores.
+the heads and spill stores, and ``--anchor first`` runs the rotation from row
+0 alone (Bank rotation above).
 
 Results
 ~~~~~~~
 
 The figures below come from one run of the whole search on the model with
-plain words granted first (design review S9). It took 31 min 22 s with four
+plain words granted first (design review S9) and the rotation from row 0
+alone. It took 31 min 22 s with four
 workers, on a machine shared with the schedule traces and the testbench. The
 repetition and mixed rows come from a later run of those two sections alone
 (``--sections repetition,mixed``, 6 min 48 s with four workers) on the model
@@ -565,6 +614,42 @@ flight, three repetition cases (1500124, 1500230 and 1500652) needed three
 spill entries, against two cases before, and the mixed section's worst wait,
 its failing case and the S9 draws are unchanged.
 
+The ``legal`` section ran once with each rotation on the same 9,000 cases
+(``--sections legal,misses,sequences --legal 9000 --seed 3``, 214.8 million
+values). It took 30 minutes with three processes for the rotation from row 0
+alone and 24 minutes with four for the rotation from both end rows, on a
+shared machine. The same run from both end rows also took the listed section,
+3,000 random and 400 mixed cases with the S9 draws (seed 3), and a second run
+took every tenth sweep and dense case (seed 1). None of those failed. The
+sweep and dense sections were not run in full from both end rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rotation
+     - cases over wait 7 without repetition
+     - worst latency without repetition
+     - cases needing 1, 2, 3, 4 spill entries
+     - most appends at one edge
+     - cases past the windows
+   * - row 0 alone
+     - 2 of 2,883 (3902537, 3903104)
+     - 17
+     - 3,112, 294, 10, 2
+     - 3
+     - 65
+   * - both end rows
+     - 0
+     - 14
+     - 3,132, 277, 13, 1
+     - 3
+     - 65
+
+With the rotation from row 0 alone the ``sequences`` section fails two of
+its 16 cases (wait 9 and 8) and the ``misses`` section both of its cases.
+From both end rows every sequence waits 7, and of the misses only random case
+1007752 remains.
+
 Coverage
 ~~~~~~~~
 
@@ -585,8 +670,8 @@ F 128, Qm 8 with two blocks of E 2048 each, rv 1 three times and then rv 2,
 overflows a spill store of three entries at full rate. The model, given the
 sequence back to back, needs four spill entries in one stream, so a stream now
 has four, and ``+test=spill_overflow`` passes. Back to back with rv 2, 2, 2
-and 1 the model still waits 9 cycles once (a write latency of 16), which
-stays a listed miss. A repetition block of BG1, Zc 12, Ncb 792, F 239
+and 1 the model waited 9 cycles once (a write latency of 16) with the
+rotation from row 0 alone, and it waits 7 from both end rows. A repetition block of BG1, Zc 12, Ncb 792, F 239
 (fillers from position 1), Qm 2 and E 2208 gives a row three runs past its
 second in one beat. The model stops on that beat (Runs past the second
 above), and the fault stays open.
@@ -603,8 +688,23 @@ three runs of one row uses set 2. For the runs past the second it checks the
 beat of the S7 case and the beat of lengths apart above (three crossings and
 three runs past the second each, on which the model stops), and that no beat
 of 90 cases drawn as in the ``windows`` section has more runs past the
-second than crossings, nor more than two with lengths at most ``4*Qm`` apart. The two
-cases run to the end stand as expected failures until the fault is fixed.
+second than crossings, nor more than two with lengths at most ``4*Qm`` apart. Those
+two cases and the repetition case of BG1, Zc 15, Ncb 864, F 69, K 100, rv0,
+Qm 2 with E 616 and then 3176 (at 32 and 16 lanes) run to the end as expected
+failures, marked as outside the interface's legal range.
+
+For the length rule it checks that 400 cases of the ``legal`` section keep
+the rule, and runs 160 of them (seeds 3900000 to 3900159) with the rotation
+from both end rows, checking the wait, the latency and the routing. Two of
+them (3900109 and 3900154) stand as expected failures, since a repetition
+beat goes past the windows, and two more seeds (3900109 and 3905422) check
+that beat alone. The five group-start misses run as expected failures with
+the rotation from row 0 alone and must pass from both end rows. Random case
+1007752 stands as an expected failure with either rotation. The groups of
+E 4096 and then 2024, 1688, 1856 or 2016 (one lane seed) are expected
+failures from row 0 alone, and from both end rows for 1688 and 1856, all
+marked as outside the legal range. The whole of ``python3 -m pytest -q tests`` took
+2 min 17 s and 2 min 31 s in two runs on a shared machine.
 These checks failed with crossings left uncounted and with one run too few
 counted past the second. Three of its tests run a deliberately broken
 schedule and expect the checks to catch it: the plan's fixed rotation (R1
@@ -629,10 +729,11 @@ end holds it. A trace gives every input of a cycle as the model sees it at
 edge 4, so the testbench reads one line ahead and drives the control of a beat
 (``early_*``) from the next cycle's line, as the front end presents it. The
 first line of a trace holds no beat, and the last reset cycle shows its
-control. Every set also holds the listed cases of the search, random
-case 1005055, the S9 case with 8 or 64 ready draws and the first 48 or 400
-cases of the mixed section. Every fourth random case may hold repetition
-blocks.
+control. Every set also holds the listed cases of the search, the 16
+sequences of design review S6, the group starts of mixed case 1700631 and
+legal cases 3902537 and 3903104, random case 1005055, the S9 case with 8 or
+64 ready draws and the first 48 or 400 cases of the mixed section. Every
+fourth random case may hold repetition blocks.
 
 .. list-table::
    :header-rows: 1
@@ -643,19 +744,22 @@ blocks.
      - writes compared
      - run time
    * - quick (in ``make test``)
-     - 48, 547, 48
-     - 759,126
-     - 1,276,224
-     - 2 min 4 s
+     - 48, 566, 48
+     - 778,225
+     - 1,335,961
+     - 1 min 7 s
    * - large (``TRACE_SET=large``)
-     - 400, 4,975, 400
-     - 6,547,251
-     - 11,051,831
-     - 12 min 44 s
+     - 400, 4,994, 400
+     - 6,566,715
+     - 11,111,552
+     - 7 min 13 s
 
-Both rows come from the RTL and model whose throttle starts from the values
-in flight (design review S8), on a machine shared with other runs, and no
-output differed. In 157 of the 643 quick traces ``rmw_in_flight`` is high in
+Both rows come from the RTL and model with the rotation from both end rows,
+on a machine shared with other runs, and no output differed. The RTL with the
+rotation from row 0 alone differed on 25, 245 and 20 of the quick traces at
+16, 32 and 40 lanes. Traces of the sequences and group starts written with
+``anchor="first"`` matched that RTL, and five of them wait 8 to 10 (the five
+group-start cases under Misses below). In 157 of the 643 quick traces ``rmw_in_flight`` is high in
 some cycle. With the announcement put back into the throttle the RTL differed
 on 31 of the 547 quick traces at 32 lanes, and with the repetition
 announcement put back into ``ws_busy`` on 19. The RTL before plain words were
@@ -769,6 +873,14 @@ moves by 200 to 400 ps between equivalent versions, so single runs decide
 little. Between 104,806 and 111,337 cells the versions gave -1,962 to
 -2,353 ps.
 
+The rotation from both end rows was measured against the unit just before it,
+each synthesized once in the same way (SS, RVT and LVT cells, 714 ps).
+It adds 29 registers (10,083 to 10,112) and takes the cells from 126,911 to
+128,122. The worst path from the rotation registers runs from
+``tail_last_bank`` into the decode's edge 4 registers at -625 ps, against
+-561 ps from ``tail_bank`` before. The unit's worst path lies in the slots
+(-1,350 and -1,123 ps in the two runs).
+
 We tried these and kept none of them.
 
 .. list-table::
@@ -878,24 +990,71 @@ These items are still open.
 Misses
 ~~~~~~
 
-Two cases of the whole search wait 8 cycles, a write latency of 15. The first
-is random case 1007752, a group of BG1, Zc 52, Ncb 3432, F 1016, rv0, Qm 8 with
-E 2040 and 2048 (lanes with random counts), followed by a group with Qm 4. All
-eight rows are aligned, and row 0 of the second block skips the filler range
-at column 24. The skip is 127 words, one bank back, so row 0 puts two words on
-bank 4 within one beat and bank 4 takes nine words in the window of the
-aligned rows. The value is block 1's index 199 (row 7), the last of the nine.
-No rotation can help here, because the skip lies inside the block.
+Every group that the search found over wait 7 keeps to the length rule. Of
+these, only random case 1007752 still waits 8. The other five waited 8 to 10
+with the rotation from row 0 alone and wait 7 from both end rows.
 
-The second is mixed case 1700631, a group of BG1, Zc 24, Ncb 1584, rv3, Qm 8
-with two blocks of E 1544, followed by a group of BG1, Zc 72, Ncb 4096, rv3,
-Qm 8 with E 4096 and 4104 (the announcement early, lanes at random counts).
-Block 2, the first of the new group, has no repetition, and its indices 7 and
-15 (row 7) wait 8 on bank 21. That bank also takes the last words of rows 3
-and 7 of block 1 at the boundary. The same wait comes with ``wr_ready`` always
-high, with the repetition block left out and with the oldest-first order, so it
-is a miss of the rotation rule at a group boundary. It has not been looked at
-further.
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - groups
+     - worst wait, row 0 alone
+     - worst wait, both end rows
+     - cause
+   * - random 1007752
+     - BG1, Zc 52, Ncb 3432, F 1016, rv0, Qm 8, E 2040 and 2048, then a group
+       with Qm 4
+     - 8
+     - 8
+     - filler skip inside an aligned block
+   * - mixed 1700631
+     - BG1, Zc 24, Ncb 1584, rv3, Qm 8, two blocks of E 1544, then BG1, Zc 72,
+       Ncb 4096, rv3, Qm 8, E 4096 and 4104
+     - 8
+     - 7
+     - rotation at the group start
+   * - sequence S6, F 0, rv 2, 2, 2, 1
+     - four groups of BG1, Zc 54, Ncb 3564, Qm 8, two blocks of E 2048
+     - 9
+     - 7
+     - rotation at the group start
+   * - sequence S6, F 832, rv 0, 1, 2, 3
+     - as above with F 832
+     - 8
+     - 7
+     - rotation at the group start
+   * - legal 3902537
+     - BG2, Zc 256, Ncb 4096, rv2, Qm 8, groups of E 4088, then E 4072 and 4088
+     - 9
+     - 7
+     - rotation at the group start
+   * - legal 3903104
+     - BG1, Zc 176, Ncb 4096, rv3, Qm 8, groups of E 2024 and 2056
+     - 10
+     - 7
+     - rotation at the group start
+
+In random case 1007752 all eight rows of the second block are aligned, and
+row 0 skips the filler range at column 24. The skip is 127 words, one bank
+back, so row 0 puts two words on bank 4 within one beat and bank 4 takes nine
+words in the window of the aligned rows. The value is block 1's index 199
+(row 7), the last of the nine. No rotation can help here, because the skip
+lies inside the block.
+
+In the other five the rows of the new group are spaced so that, with row 0
+placed, the heads of the last rows land on or just behind their own tails
+(Bank rotation above). In mixed case 1700631 block 2's row 7 waited 8 on bank
+21, which also takes the last words of rows 3 and 7 of block 1. In sequence S6
+rv 2, 2, 2, 1 the wait of 9 came in the second block of the last group.
+
+Groups whose lengths lie more than ``4*Qm`` apart are outside TS 38.212, and
+the interface does not yet exclude them. Six groups of BG1, Zc 63, Ncb 4096,
+F 0, K 4222, rv3, Qm 8 with E 4096 and then 2024 waited 9 to 11 with the
+rotation from row 0 alone (latency 16 to 18 over 80 lane seeds), and 1688,
+1856 and 2016 in place of 2024 reached 15 to 17. From both end rows, 2024 and
+2016 stay at 14 over 16 lane seeds at rv0 and rv3, while 1688 and 1856 still
+reach 15.
 
 Random case 1005055 is the one that needs three appends: a group of BG1, Zc
 26, Ncb 1716, rv1 (full buffer), Qm 2, E 614, followed by a group of BG2,
@@ -920,8 +1079,8 @@ not been shown that the merge cannot happen.
 Inputs not used
 ~~~~~~~~~~~~~~~
 
-The schedule does not use ``next_qm``, ``next_rmw`` or ``next_len``, and the
-front end sends it no lane positions, rows or columns, only the row of lane 0.
+The schedule does not use ``next_rmw`` or ``next_len``, and the front end
+sends it no lane positions, rows or columns, only the row of lane 0.
 The rank order, the announced row starts and filler range, and the row state
 carry what it needs. The throttle takes repetition from ``rmw_in_flight`` and
 the block fields of the beat, not from the announcement.
