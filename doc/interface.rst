@@ -408,6 +408,9 @@ block is not in repetition, a clean buffer is ready for each new block, the
 next group's descriptor is queued and prepared at each group start, and no
 earlier beat is held by the write schedule. The specification derives the
 decoder turnover and APB rate that keep buffers clean and the queue ahead.
+An APB reset alone does not lower ``in_ready`` within a group whose first
+beat has been taken. A group whose first beat has not been taken when the
+core side empties the queue does not start.
 
 Each queued group is prepared in queue order, one at a time, from the cycle
 its descriptor reaches the core side of the queue, which is two or three

@@ -298,3 +298,11 @@ through the macro rest on its typical-only view and are estimates.
      - 122.05% (CI 8de24fc)
      - 10 rules, 1,091 shorts in LVS
      - 41,022 (79%) at global routing (CI 8de24fc)
+   * - `36 <36_rtl_repairs.rst>`_: RTL repairs from failing tests (k0 width, reset edges, preparation ahead, cut beat, rotation on the last row, IGNORED), and the flow on the repaired RTL (CI 521de8a)
+     - detailed routing, static drop
+     - -869.5 placed, -1,366.7 at global routing
+     - -4,450 placed
+     - -16.5 at global routing (FF)
+     - 120.15%
+     - 3,564,035 router markers
+     - 40,928 (79%) at global routing; 2.53% drop on VDD, 2.32% on VSS
