@@ -5,7 +5,9 @@ Seven faults were shown by directed cases at the ports and in the schedule
 model. Each got a test that fails on the RTL of commit e95283a, and the RTL
 was changed for all of them at once (commit 97820c3). The testbench runs went
 in with commit c327f44 and the documents with 521de8a. The flow then ran on
-the repaired RTL in the CI rehearsal of 521de8a. The ECO of the routes and the
+the repaired RTL in the CI rehearsal of 521de8a, which passed in 51 minutes on
+a clean clone with an empty HOME, with every figure below equal to those of
+its layout chain run alone on 97820c3. The ECO of the routes and the
 whole sign-off have not run on this layout, so every sign-off figure in
 ``signoff/pending`` is still that of the layout of run 34 and 35.
 
@@ -132,9 +134,19 @@ added under 1% of the cells. The clock tree report gives the port registers
 within 31.6 ps and every macro ahead of its bank's earliest flop by 12.1 ps
 at least (bank 24).
 
+Sign-off's logic checks on the routed netlist of this layout (``signoff run
+-D stage=9_routed --only size,equiv,rtl,structure,crossings``) pass structure,
+equiv, rtl and crossings. Size fails at 178,390 cells without buffers and ties
+against 123,000 (``gadag_rdm:size``). The mutant check (``make mutants``,
+commit c327f44) catches 28 of 30 over all modules and 16 of 20 in control
+logic. Its survivors are 6, 27, 92 and 108 of run 27's kinds, and two new
+ones in the changed units: 91, the walk's copy of ``fs`` loaded in every
+state, and 103, the core side's queue clear without the APB side's
+acknowledge.
+
 Not run
 -------
 
-The ECO on sign-off's extraction of these routes, the GDS, and the whole
-sign-off. The sign-off rows of ``signoff/pending`` keep the figures of run
+The ECO on sign-off's extraction of these routes, the GDS, the gate-level
+bench (``gatesim``) and the whole sign-off. The sign-off rows of ``signoff/pending`` keep the figures of run
 35, which read the layout of the RTL before these repairs.
