@@ -139,10 +139,56 @@ Sign-off's logic checks on the routed netlist of this layout (``signoff run
 equiv, rtl and crossings. Size fails at 178,390 cells without buffers and ties
 against 123,000 (``gadag_rdm:size``). The mutant check (``make mutants``,
 commit c327f44) catches 28 of 30 over all modules and 16 of 20 in control
-logic. Its survivors are 6, 27, 92 and 108 of run 27's kinds, and two new
-ones in the changed units: 91, the walk's copy of ``fs`` loaded in every
-state, and 103, the core side's queue clear without the APB side's
-acknowledge.
+logic. Its survivors were 6, 27, 92 and 108 of run 27's kinds, and two new
+ones in the changed units:
+
+- 91, the walk's copy of ``fs`` loaded in every state. It shows where a group
+  starts while a later entry is walked, because the queue then shows another
+  entry for one cycle. The ``short`` run now ends with two such starts
+  (groups with ``fs = 0`` ahead of one with its fillers at the buffer's end),
+  which read wrong values under the mutant. The check then catches 17 of 20
+  in control logic.
+- 103, the core side's queue clear without the APB side's acknowledge. It
+  ends the core's reset request one ``clk`` cycle early, about ten cycles
+  before the APB side samples it, so a single reset shows nothing. A second
+  core reset in the cycle after the first acknowledge is folded into the
+  running handshake by the RTL and runs a second one under the mutant
+  (``STATUS.ready`` after 76 against 160 cycles in one case of 60), and the
+  interface sets no time for the emptying, so no test at the ports can tell
+  them apart.
+
+Sign-off's extraction of these routes, which ``make eco`` runs first, also
+timed each mode and corner before any ECO. Read from its reports:
+
+.. list-table:: Sign-off timing on the routes of CI 521de8a, before any ECO
+   :header-rows: 1
+
+   * - figure
+     - func SS
+     - func FF
+     - shift SS
+   * - worst setup slack
+     - -1,249.4 ps (16,184 of 50,032 endpoints)
+     - -391.6 ps (4,514)
+     - +2,813.8 ps
+   * - worst hold slack
+     - -7.4 ps (6, scan inputs of the read port)
+     - -12.1 ps (76, scan inputs)
+     - -25.9 ps (7, APB reset synchronizer)
+   * - output setup
+     - -99.9 ps at ``in_ready``
+     - +124.4 ps
+     - met
+   * - pins over the slew and capacitance limits
+     - 242 and 11
+     - (not read)
+     - (not read)
+
+The queue entries' crossing bound of 714 ps into block preparation's copy of
+``c_init`` misses by 116.6 ps at SS. The copy is now taken from the entry
+that the queue shows at an offset, and whether the layout before the repairs
+met this bound was not looked up. The ECO
+stage that follows was still running when this was written.
 
 Not run
 -------

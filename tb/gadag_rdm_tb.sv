@@ -2366,6 +2366,31 @@ module gadag_rdm_tb;
     end
   endtask
 
+  // GROUP START DURING A LATER PREPARATION
+  // Two groups wait in the queue and the first starts while the third is
+  // still being prepared. The waiting groups have fs = 0, and the third has
+  // its filler range at the end of the buffer, so a row start placed with
+  // the wrong fs moves by F. The delays after the SEED write put the start in
+  // the row steps of that preparation.
+  task automatic test_start_during_preparation();
+    rdm_params waiting = code(1, 32, 2112, 96, 8, 0);
+    rdm_params late = code(1, 64, 1344, 64, 8, 0);
+    int delays[2] = '{2, 6};
+    waiting.klen = 2 * waiting.lift + waiting.filler;
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    foreach (delays[i]) begin
+      input_pause = 1;
+      push_group(new_group(lengths(waiting, 1, 0, 256, 256)));
+      push_group(new_group(lengths(waiting, 1, 0, 256, 256)));
+      push_group(new_group(lengths(late, 1, 0, 1024, 1024)));
+      wait_cycles(delays[i]);
+      @(negedge clk);
+      input_pause = 0;
+      wait_done(20000);
+    end
+  endtask
+
   // BATCHING DECODER
   // The decoder takes every announcement at once and reads every row, but
   // frees nothing until it holds four blocks. A beat may end one block and
@@ -2512,6 +2537,8 @@ module gadag_rdm_tb;
         test_short();
         wait_done(20000);
         test_group_rate();
+        wait_done(20000);
+        test_start_during_preparation();
       end
       "core_reset": begin
         test_core_reset();
