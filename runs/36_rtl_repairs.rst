@@ -7,7 +7,8 @@ was changed for all of them at once (commit 97820c3). The testbench runs went
 in with commit c327f44 and the documents with 521de8a. The flow then ran on
 the repaired RTL in the CI rehearsal of 521de8a, which passed in 51 minutes on
 a clean clone with an empty HOME, with every figure below equal to those of
-its layout chain run alone on 97820c3. The ECO of the routes and the
+its layout chain run alone on 97820c3. The rehearsal of e600b71, which adds
+the testbench case for mutant 91, passed in 44 minutes with the same figures. The ECO of the routes and the
 whole sign-off have not run on this layout, so every sign-off figure in
 ``signoff/pending`` is still that of the layout of run 34 and 35.
 
