@@ -71,6 +71,14 @@ class Block:
         return self.position(i) if i < self.qm else 0
 
 
+def pass_limit(block):
+    """Values of a repeating block in one beat: each row takes at most the shorter jump length."""
+    jump = min(block.fs, block.nprime - block.fs)
+    if block.fcount == 0 or jump >= 16 or block.qm * max(jump, 1) >= 32:
+        return 32
+    return block.qm * max(jump, 1)
+
+
 def predecessor(pos, ncb, fs, fcount):
     # compact-order predecessor of a position outside the filler range
     if fcount and pos == fs + fcount:
@@ -167,9 +175,11 @@ class Source:
 
     groups: list of lists of Block; lane_pattern(beat_index_in_group) gives a lane mask whose
     count of set lanes is the number of values offered in that beat, on lanes 0 upwards.
+    With passes, an offered beat is cut as the front end cuts it: at a block's end where either
+    block repeats, and in a repeating block at its pass limit, the rest following as further beats.
     """
 
-    def __init__(self, groups, lane_pattern, lanes=32):
+    def __init__(self, groups, lane_pattern, lanes=32, passes=True):
         self.lanes = lanes
         self.items = []       # (block_index, k) per value in input order, grouped by beat
         self.blocks = []
@@ -187,10 +197,24 @@ class Source:
                 beat_in_group += 1
                 # the front end presents the offered values in rank order
                 count = min(bin(mask & ((1 << lanes) - 1)).count("1"), len(values) - cursor)
-                chosen = [(lane, values[cursor + lane]) for lane in range(count)]
+                offered = values[cursor:cursor + count]
                 cursor += count
-                self.beats.append(chosen)
+                while offered:
+                    cut = self.cut(offered) if passes else len(offered)
+                    self.beats.append(list(enumerate(offered[:cut])))
+                    offered = offered[cut:]
         self.value_count = sum(b.e for b in self.blocks)
+
+    def cut(self, offered):
+        """Values of the first pass of an offered beat (front end, passes of a repeating block)."""
+        block = self.blocks[offered[0][0]]
+        own = sum(1 for index, _ in offered if index == offered[0][0])
+        cut = len(offered)
+        if own < len(offered) and (block.rmw or self.blocks[offered[own][0]].rmw):
+            cut = own
+        if block.rmw:
+            cut = min(cut, pass_limit(block))
+        return cut
 
     def make_beat(self, chosen, buffers, value_base):
         lanes = [None] * self.lanes
@@ -681,15 +705,17 @@ class Result:
 
 
 def run(groups, lane_pattern=None, ready_model=None, announce_lead=2, seed=0, keep_writes=False,
-        cycle_limit=200000, lanes=32, trace=None, spill=SPILL, appends=APPENDS, make_schedule=None):
+        cycle_limit=200000, lanes=32, trace=None, spill=SPILL, appends=APPENDS, make_schedule=None,
+        make_source=None):
     """Drive the schedule from a source, with in_valid held high.
 
-    make_schedule, where given, returns the scheduler in place of Schedule(spill, appends)."""
+    make_schedule, where given, returns the scheduler in place of Schedule(spill, appends), and
+    make_source the source in place of Source(groups, lane_pattern, lanes)."""
     if lane_pattern is None:
         full = (1 << lanes) - 1
         lane_pattern = lambda index: full
     rng = random.Random(seed)
-    source = Source(groups, lane_pattern, lanes)
+    source = (make_source or Source)(groups, lane_pattern, lanes)
     schedule = make_schedule() if make_schedule is not None else Schedule(spill, appends)
     result = Result()
 

@@ -27,6 +27,9 @@ module rdm_block_prep (
   output logic [15:0]       next_first_len,
   output logic [4:0]        next_short_count,
   output logic [30:0]       next_cinit,
+  output logic              next_rmw_first,    // the group's first block repeats
+  output logic              next_narrow,       // a repeating block of the group is taken in passes
+  output logic [5:0]        next_pass_limit,   // values a pass of a repeating block, where narrow
 
   // current group
   output logic [7:0]        current_tag,
@@ -37,6 +40,8 @@ module rdm_block_prep (
   output logic [1:0]        current_qm,
   output logic              current_rmw_short,
   output logic              current_rmw_long,
+  output logic              current_narrow,
+  output logic [5:0]        current_pass_limit,
 
   // announcement of the next block
   output logic              announce_valid,
@@ -168,6 +173,32 @@ module rdm_block_prep (
       next_first_len   <= (desc_short_count != 5'd0) ? desc_e_short : desc_e_long;
     end
   end
+
+  // PASS LIMIT
+  // A row takes at most the shorter jump length of values in a pass of a
+  // repeating block, so that it never crosses both jumps in one pass. The
+  // limit follows the head a cycle later, long before the head is prepared.
+  logic [12:0] jump_after_skip;
+  logic [12:0] jump_short;
+  logic [3:0]  jump_values;
+  logic [6:0]  pass_product;
+
+  assign jump_after_skip = next_ncb - next_fs - next_fcount;
+  assign jump_short      = (next_fs < jump_after_skip) ? next_fs : jump_after_skip;
+  assign jump_values     = (jump_short == '0) ? 4'd1 : jump_short[3:0];
+  assign pass_product    = {next_qm, 1'b0} * jump_values + {3'd0, jump_values, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (next_fcount == '0 || jump_short >= 13'd16 || pass_product >= 7'd32) begin
+      next_pass_limit <= 6'd32;
+      next_narrow     <= 1'b0;
+    end else begin
+      next_pass_limit <= pass_product[5:0];
+      next_narrow     <= 1'b1;
+    end
+  end
+
+  assign next_rmw_first = (next_short_count != 5'd0) ? record_rmw_short[head_record] : record_rmw_long[head_record];
 
   // PREPARATION SEQUENCE
   // SETTLE gives the filler skip of the last position a cycle of its own
@@ -504,6 +535,8 @@ module rdm_block_prep (
       current_qm          <= next_qm;
       current_rmw_short   <= record_rmw_short[head_record];
       current_rmw_long    <= record_rmw_long[head_record];
+      current_narrow      <= next_narrow;
+      current_pass_limit  <= next_pass_limit;
     end
     if (group_started) begin
       current_e_short     <= next_e_short;

@@ -89,9 +89,12 @@ module rdm_front #(
   logic [(LANES+3)/4-1:0][2:0] s0_group_empty;
   logic [6*LANES-1:0]          s0_soft;
   logic                        keep;
+  logic                        keep_clean;
   logic [LANES-1:0]            keep_lane_valid;
   logic                        resume;
+  logic                        resume_clean;
   logic                        keep_waiting;
+  logic                        replay;
 
   rdm_input #(
     .LANES (LANES)
@@ -105,9 +108,12 @@ module rdm_front #(
     .in_soft          (in_soft),
     .ready_next       (ready_next),
     .keep             (keep),
+    .keep_clean       (keep_clean),
     .keep_lane_valid  (keep_lane_valid),
     .resume           (resume),
+    .resume_clean     (resume_clean),
     .keep_waiting     (keep_waiting),
+    .replay           (replay),
     .beat_valid       (s0_valid),
     .beat_lane_valid  (s0_lane_valid),
     .beat_local_gap   (s0_local_gap),
@@ -122,6 +128,11 @@ module rdm_front #(
   logic [15:0]      next_first_len;
   logic [4:0]       next_short_count;
   logic [30:0]      next_cinit;
+  logic             next_rmw_first;
+  logic             next_narrow;
+  logic [5:0]       next_pass_limit;
+  logic             current_narrow;
+  logic [5:0]       current_pass_limit;
   logic [7:0]       current_tag;
   logic [3:0]       current_blocks_m1;
   logic [4:0]       current_short_count;
@@ -155,6 +166,9 @@ module rdm_front #(
     .next_first_len      (next_first_len),
     .next_short_count    (next_short_count),
     .next_cinit          (next_cinit),
+    .next_rmw_first      (next_rmw_first),
+    .next_narrow         (next_narrow),
+    .next_pass_limit     (next_pass_limit),
     .current_tag         (current_tag),
     .current_blocks_m1   (current_blocks_m1),
     .current_short_count (current_short_count),
@@ -163,6 +177,8 @@ module rdm_front #(
     .current_qm          (current_qm),
     .current_rmw_short   (current_rmw_short),
     .current_rmw_long    (current_rmw_long),
+    .current_narrow      (current_narrow),
+    .current_pass_limit  (current_pass_limit),
     .announce_valid      (next_valid),
     .announce_qm         (next_qm),
     .announce_rmw        (next_rmw),
@@ -199,6 +215,9 @@ module rdm_front #(
   logic                     s2_last;
   logic [1:0]               s2_blk_rmw;
   logic [3:0]               s2_first_index;
+  logic                     s1_pair_rmw;
+  logic                     s1_narrow;
+  logic                     s1_narrow_next;
 
   rdm_segment #(
     .LANES (LANES),
@@ -221,6 +240,10 @@ module rdm_front #(
     .current_qm          (current_qm),
     .current_rmw_short   (current_rmw_short),
     .current_rmw_long    (current_rmw_long),
+    .current_narrow      (current_narrow),
+    .current_pass_limit  (current_pass_limit),
+    .next_rmw_first      (next_rmw_first),
+    .next_pass_limit     (next_pass_limit),
     .clean_valid         (clean_valid),
     .group_start         (group_start),
     .s1_valid            (s1_valid),
@@ -233,7 +256,11 @@ module rdm_front #(
     .gold_step           (gold_step),
     .gold_offset         (gold_offset),
     .keep                (keep),
+    .keep_clean          (keep_clean),
     .keep_lane_valid     (keep_lane_valid),
+    .s1_pair_rmw         (s1_pair_rmw),
+    .s1_narrow           (s1_narrow),
+    .s1_narrow_next      (s1_narrow_next),
     .s2_valid            (s2_valid),
     .s2_lane_valid       (s2_lane_valid),
     .s2_lane_slot        (s2_lane_slot),
@@ -366,27 +393,46 @@ module rdm_front #(
   // reach the block's end. Stage 1 cuts that beat at the end where it has to,
   // and the rest waits in the input register until a buffer is clean, so the
   // block's last values never wait for a free.
+  // Where the open block or the next one repeats, the input stops there as
+  // well, since stage 1 cuts every such beat at the block's end. A narrow
+  // repeating block takes a beat only while no other is between the input
+  // and stage 1, so that stage 0 sees the block's state when it cuts a pass.
   logic [1:0]  uncounted;
+  logic [2:0]  in_flight;      // uncounted beats and a remainder on its way
   logic [3:0]  remain_within;  // remain at most u beats of values, u = 0 to 3
+  logic [4:0]  remain_below;   // remain below u + 1 beats of values, u = 0 to 4
   logic        ready_base;
   logic        group_possible;
   logic        block_possible;
+  logic        repeat_end;
+  logic        narrow_ahead;
 
   assign uncounted = 2'(s1_valid) + 2'(s0_valid) + 2'(in_ready);
+  assign in_flight = 3'(s1_valid) + 3'(s0_valid) + 3'(in_ready) + 3'(replay);
 
   // Compares with constants only, so that they settle while uncounted does.
   for (genvar u = 0; u < 4; u++) begin : g_reach
     assign remain_within[u] = s1_remain <= 16'(u * LANES);
   end
 
+  for (genvar u = 0; u < 5; u++) begin : g_below
+    assign remain_below[u] = s1_remain < 16'((u + 1) * LANES);
+  end
+
   assign group_possible = s1_done | (s1_last & remain_within[uncounted]);
   assign block_possible = s1_fresh | group_possible | remain_within[uncounted];
+  assign repeat_end     = s1_pair_rmw & !s1_done & !s1_last & remain_within[uncounted];
+  assign narrow_ahead   = (!s1_done & (s1_narrow | (s1_narrow_next & !s1_last & remain_below[in_flight])))
+                        | (next_ready & next_rmw_first & next_narrow & (s1_done | (s1_last & remain_below[in_flight])));
 
-  assign ready_base = run & !ws_hold & !bank_add_wait;
-  assign resume     = ready_base & clean_valid;
-  assign ready_next = ready_base & !keep & !keep_waiting
-                    & (clean_valid | !block_possible)
-                    & ((desc_valid & next_ready) | !group_possible);
+  assign ready_base   = run & !ws_hold & !bank_add_wait;
+  assign resume       = ready_base;
+  assign resume_clean = ready_base & clean_valid;
+  assign ready_next   = ready_base & !keep & !keep_waiting
+                      & (clean_valid | !block_possible)
+                      & !repeat_end
+                      & !(narrow_ahead & (in_ready | s0_valid | replay))
+                      & ((desc_valid & next_ready) | !group_possible);
 
   // LANE ORDER
   // Lanes hold the beat's values in rank order, slot 0 values below slot 1.

@@ -14,9 +14,12 @@ module rdm_input #(
 
   input  logic                   ready_next,        // in_ready for the next cycle
   input  logic                   keep,              // load the remainder of the beat in stage 1
+  input  logic                   keep_clean,        // the remainder opens a block
   input  logic [LANES-1:0]       keep_lane_valid,
-  input  logic                   resume,            // the remainder can enter at the edge after next
+  input  logic                   resume,            // a remainder can enter at the edge after next
+  input  logic                   resume_clean,      // and one that opens a block
   output logic                   keep_waiting,      // a remainder waits, and is not replayed at the next edge
+  output logic                   replay,            // the remainder enters stage 0 at the next edge
 
   output logic                   beat_valid,
   output logic [LANES-1:0]       beat_lane_valid,
@@ -28,8 +31,9 @@ module rdm_input #(
   logic accept_ready;                       // in_ready, for the input register's own loads
   logic valid_ready;                        // in_ready, for beat_valid alone
   logic accept;
-  logic replay;                             // the remainder enters stage 0 at the next edge
   logic keeping;                            // a remainder waits in the input register
+  logic clean_wait;                         // and waits for a clean buffer
+  logic clean_needed;
 
   assign accept = in_valid & accept_ready;
 
@@ -51,7 +55,7 @@ module rdm_input #(
       in_ready     <= ready_next;
       accept_ready <= ready_next;
       valid_ready  <= ready_next;
-      replay       <= resume & (keep | keep_waiting);
+      replay       <= (keep | keep_waiting) & (clean_needed ? resume_clean : resume);
     end
   end
 
@@ -59,11 +63,15 @@ module rdm_input #(
     if (core_reset) begin
       beat_valid <= 1'b0;
       keeping    <= 1'b0;
+      clean_wait <= 1'b0;
     end else begin
       beat_valid <= (in_valid & valid_ready) | replay;
       keeping    <= keep | keep_waiting;
+      clean_wait <= clean_needed;
     end
   end
+
+  assign clean_needed = keep ? keep_clean : clean_wait;
 
   assign keep_waiting = keeping & !replay;
 

@@ -25,6 +25,10 @@ module rdm_segment #(
   input  logic [1:0]               current_qm,
   input  logic                     current_rmw_short,
   input  logic                     current_rmw_long,
+  input  logic                     current_narrow,
+  input  logic [5:0]               current_pass_limit,
+  input  logic                     next_rmw_first,
+  input  logic [5:0]               next_pass_limit,
   input  logic                     clean_valid,
   output logic                     group_start,
 
@@ -38,8 +42,12 @@ module rdm_segment #(
   output logic                     gold_load,     // the beat is the first of its group
   output logic                     gold_step,
   output logic [CW-1:0]            gold_offset,
-  output logic                     keep,          // the beat ends the block, and the next block has no buffer
-  output logic [LANES-1:0]         keep_lane_valid, // input lanes of the values past the block's end
+  output logic                     keep,          // the rest of the beat waits in the input register
+  output logic                     keep_clean,    // and needs a clean buffer
+  output logic [LANES-1:0]         keep_lane_valid, // input lanes of the values past the cut
+  output logic                     s1_pair_rmw,   // the open block or the one after it repeats
+  output logic                     s1_narrow,     // the open block is taken in passes
+  output logic                     s1_narrow_next,
 
   // stage 2
   output logic                     s2_valid,
@@ -167,6 +175,32 @@ module rdm_segment #(
   logic [15:0]               following_len;  // length of the next block, a cycle behind
   logic [HW-1:0]             following_high_less;
   logic                      spill_allowed;  // a buffer was clean as the beat entered stage 1
+  logic                      narrow_keep;    // the beat was cut at its pass limit
+
+  // PASSES OF A NARROW REPEATING BLOCK
+  // Where a repeating block has a jump length below 16, one row can cross
+  // both jumps in a beat, while the decode has windows for two runs past a
+  // row's second. Such a block is taken in passes that give each row at most
+  // the shorter jump length of values, and the rest of the beat waits in the
+  // input register. The input takes a beat of such a block only while stage 1
+  // is empty, so the state read here is that of the beat's own block.
+  logic          open_rmw;       // the open block repeats
+  logic          after_rmw;      // the block after it repeats
+  logic          pass_rmw;
+  logic [5:0]    pass_limit;
+  logic          pass_cut;
+  logic [CW-1:0] pass_count;
+
+  assign open_rmw    = s1_short ? current_rmw_short : current_rmw_long;
+  assign after_rmw   = s1_next_short ? current_rmw_short : current_rmw_long;
+  assign pass_rmw    = group_done ? next_rmw_first : open_rmw;
+  assign pass_limit  = group_done ? next_pass_limit : current_pass_limit;
+  assign pass_cut    = in_beat & !stage_valid & pass_rmw & ({1'b0, count} > 7'(pass_limit));
+  assign pass_count  = pass_cut ? CW'(pass_limit) : count;
+
+  assign s1_pair_rmw    = open_rmw | after_rmw;
+  assign s1_narrow      = open_rmw & current_narrow;
+  assign s1_narrow_next = after_rmw & current_narrow;
 
   // OFFSET LOOP
   logic            active;
@@ -177,6 +211,8 @@ module rdm_segment #(
   logic [2:0]      advance_row;
   logic [2:0]      spill_row;
   logic [CW:0]     gold_sum;
+
+  logic            cut_at_end;       // a beat that reaches the block's end stops there
 
   logic            after_done;
   logic            after_fresh;
@@ -192,6 +228,7 @@ module rdm_segment #(
   // Both rows are formed from the count and the remain modulo Qm, which come
   // straight from registers, so no sum reaches the row in series.
   assign active        = !group_done && beat_count != '0;
+  assign cut_at_end    = !spill_allowed | open_rmw | after_rmw;
   assign crossing      = remain_small & (beat_count >= remain[CW-1:0]);
   assign spill         = beat_count - remain[CW-1:0];
   assign later_short   = {1'b0, s1_block} + 5'd2 < current_short_count;
@@ -240,7 +277,7 @@ module rdm_segment #(
         after_row       = advance_row;
       end else if (block_last) begin
         after_done = 1'b1;
-      end else if (spill_allowed) begin
+      end else if (!cut_at_end) begin
         // E is at least 256, so a block that starts here is far from its end.
         after_small     = 1'b0;
         after_fresh     = spill == '0;
@@ -281,14 +318,16 @@ module rdm_segment #(
       s1_next_short  <= 1'b0;
       gold_load      <= 1'b0;
       spill_allowed  <= 1'b1;
+      narrow_keep    <= 1'b0;
     end else begin
       s1_valid      <= in_beat;
       stage_valid   <= in_beat;
       spill_allowed <= clean_valid;
       s1_lane_valid <= pack_valid[2];
-      s1_count      <= count;
-      beat_count    <= count;
-      window_count  <= count;
+      narrow_keep   <= pass_cut;
+      s1_count      <= pass_count;
+      beat_count    <= pass_count;
+      window_count  <= pass_count;
       gold_load     <= group_start;
       if (group_start) begin
         s1_done        <= 1'b0;
@@ -358,7 +397,7 @@ module rdm_segment #(
   // block's end moves the window by the values of the block alone.
   logic [CW-1:0] window_step;
 
-  assign window_step = keep ? slot_remain : window_count;
+  assign window_step = keep_clean ? slot_remain : window_count;
   assign gold_sum    = {1'b0, gold_load ? CW'(0) : gold_offset} + {1'b0, window_step};
   assign gold_step = gold_sum >= (CW+1)'(LANES);
 
@@ -430,18 +469,23 @@ module rdm_segment #(
   assign first_row = lane_slot[0] ? 3'd0 : s1_row;
 
   // REMAINDER OF A CUT BEAT
-  // Without a clean buffer the beat passes with the block's own values. The
-  // input register, which still holds the beat's lane valids, keeps the lanes
-  // whose rank is at least the values left in the block. A lane's rank is the
-  // count of valid lanes below its group plus those below it in the group.
-  assign keep = !spill_allowed & slot_small & (s1_count > slot_remain) & !s1_last & !s1_done;
+  // Without a clean buffer, or where either block repeats, a beat that ends a
+  // block passes with the block's own values. The input register, which still
+  // holds the beat's lane valids, keeps the lanes whose rank is at least the
+  // cut. A lane's rank is the count of valid lanes below its group plus those
+  // below it in the group.
+  logic [CW-1:0] cut_point;
+
+  assign keep_clean = cut_at_end & slot_small & (s1_count > slot_remain) & !s1_last & !s1_done;
+  assign keep       = keep_clean | narrow_keep;
+  assign cut_point  = keep_clean ? slot_remain : CW'(current_pass_limit);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic [CW:0] below;
       below = (CW+1)'(4 * g);
       for (int k = 4 * g; k < 4 * g + 4 && k < LANES; k++) begin
-        keep_lane_valid[k] = in_lane_valid[k] && below >= (CW+1)'(slot_remain) + (CW+1)'(group_shift[g]);
+        keep_lane_valid[k] = in_lane_valid[k] && below >= (CW+1)'(cut_point) + (CW+1)'(group_shift[g]);
         below = below + (CW+1)'(in_lane_valid[k]);
       end
     end
@@ -461,10 +505,17 @@ module rdm_segment #(
       s2_last       <= 1'b0;
     end else begin
       s2_valid      <= beat_holds;
-      s2_lane_valid <= lane_valid & ~(lane_slot & {LANES{!spill_allowed}});
-      s2_second     <= beat_holds & crossing & (spill != '0) & !block_last & spill_allowed;
+      s2_lane_valid <= lane_valid & ~(lane_slot & {LANES{cut_at_end}});
+      s2_second     <= beat_holds & crossing & (spill != '0) & !block_last & !cut_at_end;
       s2_first      <= beat_holds & block_fresh;
       s2_last       <= beat_holds & crossing;
+    end
+  end
+
+  // A repeating block never has more than its pass limit of values in a beat.
+  always_ff @(posedge clk) begin
+    if (!core_reset && beat_holds) begin
+      assert (!(open_rmw && {1'b0, s1_count} > 7'(current_pass_limit)));
     end
   end
 

@@ -1472,6 +1472,19 @@ module gadag_rdm_tb;
     push_group(new_group(lengths(code(1, 8, 512, 0, 4, 3), 1, 0, 2052, 2052)));
   endtask
 
+  // repetition beats within the length rule
+  // In the first group rows of both blocks meet a jump in the boundary beat.
+  // The other groups have fs 1, so a row meets both jumps within two values.
+  task automatic test_legal_repetition();
+    pattern = PATTERN_FULL;
+    cb_policy = CB_ALWAYS;
+    decoder_continuous = 1;
+    push_group(new_group(lengths(code(2, 28, 1400, 27, 6, 0), 2, 1, 4122, 4128)));
+    push_group(new_group(lengths(code(1, 12, 792, 239, 2, 0), 2, 1, 2200, 2208)));
+    push_group(new_group(lengths(code(1, 12, 792, 239, 4, 0), 1, 0, 2208, 2208)));
+    wait_done(40000);
+  endtask
+
   task automatic test_repetition_groups();
     pattern = PATTERN_RANDOM;
     gap_percent = 5;
@@ -1640,8 +1653,8 @@ module gadag_rdm_tb;
 
   // Row 1 of the repetition block meets the wrap and the filler skip in the
   // beat that also ends the short block, so three runs past a row's second
-  // fall in one beat where the schedule has two windows. This run fails on
-  // the present schedule and stays out of the listed runs.
+  // would fall in one beat. The two lengths lie further apart than the
+  // interface allows, so this run stays out of the listed runs.
   task automatic test_extra_run();
     pattern = PATTERN_FULL;
     cb_policy = CB_ALWAYS;
@@ -1650,8 +1663,7 @@ module gadag_rdm_tb;
   endtask
 
   // The plain block before a repetition block keeps the full rate, since no
-  // value of the repeating block is in flight while it streams. This run
-  // fails on the present schedule and stays out of the listed runs.
+  // value of the repeating block is in flight while it streams.
   task automatic test_plain_then_repetition();
     rdm_params base = code(1, 64, 4096, 0, 2, 0);
     rdm_group plain;
@@ -2529,7 +2541,11 @@ module gadag_rdm_tb;
         wait_done(20000);
         test_k0_wide();
       end
-      "repetition": test_repetition();
+      "repetition": begin
+        test_repetition();
+        wait_done(40000);
+        test_legal_repetition();
+      end
       "repetition_groups": test_repetition_groups();
       "boundaries": test_boundaries();
       "boundaries_mixed": test_boundaries_mixed();
@@ -2553,6 +2569,7 @@ module gadag_rdm_tb;
       end
       "random": test_random();
       "extra_run": test_extra_run();
+      "legal_repetition": test_legal_repetition();
       "spill_overflow": test_spill_overflow();
       "plain_then_repetition": test_plain_then_repetition();
       "k0_wide": test_k0_wide();

@@ -348,7 +348,7 @@ OUTSIDE = "outside the interface's legal range: the group's two lengths lie more
 
 
 def test_extra_run_beat_has_three_runs_past_the_second():
-    source = model.Source(EXTRA_RUN, lambda index: FULL)
+    source = model.Source(EXTRA_RUN, lambda index: FULL, passes=False)
     beat = source.beats[13]
     rows = {}
     for _, (index, k) in beat:
@@ -356,8 +356,18 @@ def test_extra_run_beat_has_three_runs_past_the_second():
     assert rows[(1, 0)] == [0] + list(range(240, 248))
     assert rows[(1, 1)] == [790, 791, 0] + list(range(240, 246))
     assert model.beat_runs(source, 13) == (3, 3)
-    result = model.run(EXTRA_RUN)
+    result = model.run(EXTRA_RUN, make_source=functools.partial(model.Source, passes=False))
     assert result.errors[0][0] == "runs"
+
+
+def test_extra_run_passes_fit_the_windows():
+    # cut at the block boundary, then two values a pass, since fs is 1
+    source = model.Source(EXTRA_RUN, lambda index: FULL)
+    assert [len(beat) for beat in source.beats[13:16]] == [14, 2, 2]
+    assert max(model.beat_runs(source, index)[0] for index in range(len(source.beats))) == 0
+    assert model.pass_limit(EXTRA_RUN[0][1]) == 2
+    result = model.run(EXTRA_RUN)
+    assert result.errors == []
 
 
 def test_lengths_apart_without_repetition_exceed_the_windows():
@@ -377,9 +387,11 @@ def test_runs_past_the_second_within_crossings():
             assert summary["worst"] <= 2
 
 
-@pytest.mark.xfail(strict=True, reason="design review S7, " + OUTSIDE)
-@pytest.mark.parametrize("groups, lanes", [(EXTRA_RUN, 32), (APART, 32), (REPEAT_APART, 32), (REPEAT_APART, 16)],
-                         ids=["extra_run", "lengths_apart", "repetition_apart", "repetition_apart_16"])
+@pytest.mark.parametrize("groups, lanes", [
+    (EXTRA_RUN, 32),
+    pytest.param(APART, 32, marks=pytest.mark.xfail(strict=True, reason="design review S7, " + OUTSIDE)),
+    (REPEAT_APART, 32),
+    (REPEAT_APART, 16)], ids=["extra_run", "lengths_apart", "repetition_apart", "repetition_apart_16"])
 def test_open_window_cases_finish(groups, lanes):
     result = model.run(groups, lane_pattern=lambda index: (1 << lanes) - 1, lanes=lanes)
     assert result.errors == []
@@ -389,8 +401,6 @@ def test_open_window_cases_finish(groups, lanes):
 
 ROW_ZERO = functools.partial(model.Schedule, anchor="first")    # rotation from row 0 alone
 LEGAL_SEEDS = range(3900000, 3900160)
-# repetition beats with more runs past a row's second than the two windows (design review S7)
-LEGAL_EXTRA_RUNS = {3900109, 3900154}
 
 
 def random_counts(seed):
@@ -419,9 +429,7 @@ def test_legal_groups_keep_the_length_rule():
             assert len({(b.bg, b.zc, b.ncb, b.fcount, b.klen, b.rv, b.qm) for b in group}) == 1
 
 
-@pytest.mark.parametrize("seed", [
-    pytest.param(seed, marks=pytest.mark.xfail(strict=True, reason="design review S7: repetition beat past the windows"))
-    if seed in LEGAL_EXTRA_RUNS else seed for seed in LEGAL_SEEDS])
+@pytest.mark.parametrize("seed", LEGAL_SEEDS)
 def test_legal_groups_meet_bound(seed):
     result = run_legal(seed, None)
     assert result.errors == []
@@ -480,10 +488,11 @@ def test_filler_skip_in_aligned_block(make_schedule):
     assert result.plain_wait <= model.WAIT_LIMIT
 
 
-@pytest.mark.xfail(strict=True, reason="design review S7: repetition beats within the length rule past the windows")
 @pytest.mark.parametrize("seed", [3900109, 3905422])
 def test_legal_repetition_beats_fit_the_windows(seed):
     groups, pattern, _ = search.legal_case(seed)
+    offered = model.Source(groups, pattern, passes=False)
+    assert max(model.beat_runs(offered, index)[0] for index in range(len(offered.beats))) > 2
     source = model.Source(groups, pattern)
     assert max(model.beat_runs(source, index)[0] for index in range(len(source.beats))) <= 2
 
