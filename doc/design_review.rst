@@ -203,17 +203,19 @@ group start and of the beat cut at a block's end. A "not yet" in the last column
        F 319, rv3, Qm 4, E 584 then 384). The ``windows`` search section
        found up to seven runs past the second in a repetition beat.
      - serious
-     - Partly. The interface takes a group's two lengths at most ``4*Qm``
-       apart, as TS 38.212 section 5.4.2.1 gives them, which leaves the case
-       without repetition outside the legal range. Repetition beats within
-       that range still give up to six runs past the second (65 of 9,000
-       cases of the ``legal`` search section, none of its 2,883 cases
-       without repetition). A fix needs the front end to take such a beat
-       in two passes, and is open.
-     - ``+test=extra_run`` (fails, kept out of the listed runs); model tests
-       of both beats and of two legal repetition cases, run to the end as
-       expected failures; ``windows`` and ``legal`` sections of the schedule
-       search; run 14
+     - The interface takes a group's two lengths at most ``4*Qm`` apart, as
+       TS 38.212 section 5.4.2.1 gives them, which leaves the case without
+       repetition outside the legal range. The front end cuts a beat at a
+       block's end where either block repeats, and cuts the beats of a
+       repetition block with fillers into parts of ``Qm*max(J, 1)`` values
+       where J, the shorter jump length, is below 16. A row of a repetition
+       beat then crosses one jump at most.
+     - The ``repetition`` run ends with three legal groups whose beats would
+       give a row three runs past its second, which lose values on the RTL
+       before the cuts and pass after them. ``+test=extra_run`` passes too
+       and stays out of the listed runs, since its lengths lie outside the
+       legal range. Model tests of the S7 beats and of the legal repetition
+       seeds; ``windows`` and ``legal`` sections of the schedule search
    * - S8
      - The input hold for repetition starts while a repetition block is only
        announced, which it is for the whole of the block before it. A

@@ -422,16 +422,29 @@ descriptor reached the core side at least these figures less one cycle before
 the other group's last beat was accepted, or these figures where it arrived
 behind another queued descriptor. Otherwise the gap is the shortfall.
 
+A beat never carries values of a repetition block together with values of
+another block. Where the open block or the next block of its group repeats,
+the input stops behind the first beat that can reach the open block's end.
+The front end takes that beat up to the end, and the rest of the beat follows
+as a beat of its own two cycles later. A repetition block with fillers whose
+shorter jump length J (``fs``, or ``N'`` less ``fs``) is below 16 is also taken
+in parts of at most ``Qm*max(J, 1)`` values where that is below 32, so
+that no row meets both jumps in one beat. Every beat of such a block is cut
+into parts of that size, and the input takes no beat at the two edges after
+each beat or part that it takes.
+
 A repetition block is taken one beat at a time, and the hold starts from its
-first value. Take the beat that holds that value accepted at edge a, with no
+first value. Take the beat that holds that value entering at edge a, with no
 value of an earlier repetition block still on its way to the banks. Beats may
 then still be accepted at edges a+1 to a+4, and none is accepted at edges a+5
 to a+10. After that, and from edge a on where an earlier repetition block
 still had values on their way, at most one beat is accepted in any seven
-consecutive cycles until the block's values have reached the banks. A block
-before a repetition block therefore keeps the full rate up to the beat that
-holds the repetition block's first value, unless an earlier repetition block
-still holds the input.
+consecutive cycles until the block's values have reached the banks. The parts
+of a cut beat count as beats here. A block before a repetition block keeps the
+full rate up to its last value where its beats carry ``LANES`` values, unless
+an earlier repetition block still holds the input. With fewer values a beat,
+the input can stop for a few cycles at a time once 96 or fewer of that
+block's values are left.
 
 - Write latency. A value accepted at edge t is committed to the memory by edge
   t+14. The values past a block's end that wait for a clean buffer (Buffers

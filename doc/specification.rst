@@ -64,13 +64,23 @@ the block's end, its later lanes go to block slot 1, the next block. Every
 first beat with values after a group's end pops the next descriptor and
 reloads the Gold window from its ``c_init``.
 
-Where no buffer is clean as such a beat enters stage 1, and the block is not
-the group's last, stage 1 cuts the beat at the block's end. The open block's
-values go on, and the rest of the beat stays in the input register with
-``in_ready`` low. With a clean buffer and no hold in cycle c, the rest enters
-again at edge c+2 as a beat of its own, and the port can take its next beat at
-edge c+3. The new block takes the lowest clean buffer two cycles after that
-re-entry. A block's last values therefore never wait for a free.
+Where no buffer is clean as such a beat enters stage 1, or where the open
+block or the next one repeats, and the block is not the group's last, stage 1
+cuts the beat at the block's end. The open block's values go on, and the rest
+of the beat stays in the input register with ``in_ready`` low. With a clean
+buffer and no hold in cycle c, the rest enters again at edge c+2 as a beat of
+its own, and the port can take its next beat at edge c+3. The new block takes
+the lowest clean buffer two cycles after that re-entry. A block's last values
+therefore never wait for a free, and no beat holds values of a repetition
+block and of another block.
+
+A repetition block with fillers whose shorter jump length J (``fs``, or
+``N'`` less ``fs``) is below 16 is taken in parts of at most ``Qm*max(J, 1)``
+values where that is below 32, so each row gets at most J values of a part.
+Stage 0 cuts the beat at that limit, and the rest stays in the input register
+and enters again in the same way, without waiting for a buffer. Stage 0 reads
+the block's state from stage 1, so the port takes a beat that can hold values
+of such a block only while stage 0 and stage 1 are empty.
 
 The Gold generator keeps a window of ``2*LANES`` bits of ``c(n)`` and steps it
 ``LANES`` bits whenever the beat's values pass the middle of the window. The
@@ -106,11 +116,11 @@ a free in between, so no bound from their first acceptance applies.
 The decode takes up to two runs past a row's second in a beat. A beat has no
 more of them than it has crossings of the filler skip and the wrap within
 rows, and a beat without repetition crosses at most two jumps where its
-blocks' lengths differ by at most ``4*Qm``. More crossings arise in beats of
-repetition blocks, and at the boundary of blocks whose lengths differ by
-more than ``4*Qm`` where ``fs`` is below a row's values in a beat. Such a
-beat is not yet taken in full (write schedule note, section Runs past the
-second, and design review S7).
+blocks' lengths differ by at most ``4*Qm``, as the interface requires. A beat
+of a repetition block holds that block alone and gives each row at most the
+shorter jump length of values, so each row crosses one jump at most and no
+run passes a row's second (write schedule note, section Runs past the
+second).
 
 Buffer control marks a buffer full in the first cycle in which the block's
 last beat has passed edge 4 and no word of that buffer waits in a slot, a
@@ -128,7 +138,13 @@ reset clear and the flush, and it drops when any of these holds:
   the one that the port can take at the coming edge. At full rate ``in_ready``
   falls once 96 or fewer values of the open block remain, so the input stops
   behind the first beat that can reach the block's end.
-- The rest of a cut beat waits in the input register for a clean buffer.
+- The open block or the next one repeats, the block is not the group's last,
+  and it could end within the beats counted by u as above.
+- The rest of a cut beat waits in the input register, for a clean buffer
+  where it opens a block.
+- A beat that can hold values of a repetition block with a part limit below
+  32 could come next, and a beat is in the input register, on its way back
+  there, or could be taken at the coming edge.
 - A group could start and its descriptor is not in the queue or has no
   finished record.
 - The write schedule holds the input (``ws_hold``). It does so only from the
@@ -918,9 +934,9 @@ hold it fixed.
    * - pair pitch and channel between pin edges
      - 34.830 um and 15.950 um
 
-The freeze leaves a known fault of the write schedule open (design review
-S7), and placed timing 880 ps short of the period. Their fixes are RTL
-changes with such reasons.
+Placed timing was 880 ps short of the period at the freeze, and its fix is
+an RTL change with such a reason. The RTL changes since the freeze came from
+failing tests (runs 36 and 37).
 
 The frozen RTL does not route in this outline. Global routing needs 121.65%
 of the resources on M2 to M7, and 106.21% in an outline of 1.43 times the

@@ -415,6 +415,10 @@ first beat.
   number of finished records while the head's fields are held, else 0.
 - Every record is voided whenever the queue shows no head, as after either
   reset, and the walk starts again from the new head.
+- ``next_pass_limit``: the values of a repetition block in one beat of the
+  head's group, ``Qm*max(J, 1)`` with J the shorter jump length, where the
+  group has fillers, J is below 16 and the product is below 32, and 32
+  otherwise. It is formed from the head's fields a cycle after they are held.
 
 At a group start the head's record becomes the current group's, and the block
 announcements (``next_valid`` and its fields) are taken from it.

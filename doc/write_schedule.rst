@@ -174,17 +174,17 @@ blocks of a beat differ in length by at most ``4*Qm``, as TS 38.212 section
 new block's row heads lie on separate stretches of compact positions. The
 beat then crosses at most two jumps and the two windows are enough.
 
-The windows fall short in two cases.
+Two kinds of beat would cross more jumps.
 
 - Repetition. The rows of a block with ``E > N'`` pass each position more
   than once, so several rows can cross one jump in the same beat, most of
   all where ``E/Qm`` lies within a few values of a multiple of ``N'``. With a
   block boundary in the beat, or a jump length (``fs`` or
-  ``Ncb - fs - F``) below a row's values in a beat, the beat crosses more
-  than two jumps. In the case of design review S7 (BG1, Zc 12, Ncb 792,
+  ``Ncb - fs - F``) below a row's values in a beat, the beat would cross
+  more than two jumps. In the case of design review S7 (BG1, Zc 12, Ncb 792,
   F 239, rv0, Qm 2, E 430 then 2208, full beats) the beat that ends the short
-  block holds row 0's positions 0 and 240 to 247 and row 1's 790, 791, 0 and
-  240 to 245 of the repetition block, which is three crossings and three
+  block would hold row 0's positions 0 and 240 to 247 and row 1's 790, 791, 0
+  and 240 to 245 of the repetition block, which is three crossings and three
   runs past the second.
 - Lengths apart without repetition. Where ``E_short`` and ``E_long`` differ
   by more than ``4*Qm``, row i of one length can end on a jump at the
@@ -192,14 +192,27 @@ The windows fall short in two cases.
   boundary beat cross it. With ``fs`` below a row's values in a beat, the
   other jump adds one or two crossings. BG2, Zc 40, Ncb 1890, F 319 (``fs``
   1), rv3, Qm 4 with E 584 then 384 at full beats crosses three jumps in
-  beat 18, and the model stops on the third run past the second.
+  beat 18, and the model stops on the third run past the second. The
+  interface excludes such lengths.
+
+The front end cuts repetition beats so that the first kind never reaches the
+decode (specification, Data flow). A beat that reaches a block's end where
+either block repeats is cut there, so a repetition block shares no beat. A
+repetition block with fillers whose shorter jump length J is below 16 comes in
+parts of ``Qm*max(J, 1)`` values where that is below 32. A row then has at
+most J values of a repetition beat, or at most 16 where J is 16 or more, and
+a stretch of that many consecutive compact positions holds one jump at most.
+Each row crosses one jump at most, has two runs, and no run passes its
+second. The model's source cuts its beats the same way.
 
 The ``windows`` section of the search counts the runs past the second in
-every beat, without running the schedule. It draws three kinds of groups,
-with ``fs`` mostly below 17, and for the second and third kind also lengths
-that put a row's end or several rows on one jump. The figures come from one
-run of 12,000 cases (``--sections windows --windows 12000``, 110 s with four
-workers). No beat had more runs past the second than crossings.
+every beat as the source cuts them, without running the schedule. It draws
+three kinds of groups, with ``fs`` mostly below 17, and for the second and
+third kind also lengths that put a row's end or several rows on one jump. The
+figures come from one run of 12,000 cases (``--sections windows --windows
+12000``, 50 s with four workers). No beat had more runs past the second than
+crossings. Before the cuts the same repetition cases had 4,216,588 beats, and
+1,320 cases had a beat with one to seven runs past the second.
 
 .. list-table::
    :header-rows: 1
@@ -218,26 +231,14 @@ workers). No beat had more runs past the second than crossings.
      - 0: 3,288, 1: 659, 2: 49, 3: 4
    * - with repetition
      - 4,000
-     - 4,216,588
-     - 0: 2,680, 1: 811, 2: 331, 3: 104, 4: 50, 5: 10, 6: 11, 7: 3
-
-An input hold cannot close the second case, because blocks without
-repetition never hold the input, and it cannot close the first at the beat
-that holds a repetition block's first value, because the beat behind it is
-accepted before the front end knows the beat's rows. A hold that splits beats
-would need the front end to stop its stages behind edge 3 for a cycle while
-the input register keeps its beat. More windows do not bound the first case
-either, since a repetition beat can cross two jumps in each of eight rows.
-The fault stays open (design review S7).
+     - 6,855,130
+     - 0: 4,000
 
 The ``legal`` section (Search below) keeps to the length rule. Of its 9,000
-cases, 65 had a beat with more than two runs past the second (40 with 3, 20
-with 4, 4 with 5 and 1 with 6), and every one of them holds a repetition block.
-None of the 2,883 cases without repetition had more than two. The first such
-beat of 57 of the 65 cases holds a block boundary, and the other 8 have a jump
-length below 16. In 18 cases both jump lengths are 16 or more (``fs`` up to
-1,343, or ``F`` 0), and the beat holds a block boundary of rows that lie
-within 16 values of a multiple of ``N'``.
+cases none had a beat with more than two runs past the second (8,373 cases
+with none, 612 with one, 15 with two). Before the cuts, 65 of them had such a
+beat (40 with 3, 20 with 4, 4 with 5 and 1 with 6), each with a repetition
+block.
 
 Merge and spill
 ~~~~~~~~~~~~~~~
@@ -517,10 +518,12 @@ sections are these.
   group at most 40,000. The section also counts the most runs past the
   second in any beat of a case.
 
-Three more sections run only when named with ``--sections``: ``sequences``
+Four more sections run only when named with ``--sections``: ``sequences``
 holds the 16 sequences of four groups from design review S6, ``misses``
-holds the two cases listed under Misses below, and ``windows`` counts the
-runs past a row's second in each beat (Runs past the second above). ``--check-routing`` checks
+holds the two cases listed under Misses below, ``windows`` counts the
+runs past a row's second in each beat (Runs past the second above), and
+``bound`` gives groups with aligned rows the least wait that any schedule
+can reach (Misses below). ``--check-routing`` checks
 that every value is written exactly once at its own bank, address and byte
 with its own value. ``--queue`` runs the queue variant of run 17 in place of
 the heads and spill stores, and ``--anchor first`` runs the rotation from row
@@ -621,7 +624,10 @@ alone and 24 minutes with four for the rotation from both end rows, on a
 shared machine. The same run from both end rows also took the listed section,
 3,000 random and 400 mixed cases with the S9 draws (seed 3), and a second run
 took every tenth sweep and dense case (seed 1). None of those failed. The
-sweep and dense sections were not run in full from both end rows.
+sweep and dense sections were not run in full from both end rows. With the
+front end's cuts of repetition beats the section ran again from both end rows
+with the same command (216.6 million values, 34 minutes with four processes),
+and the other sections were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -644,6 +650,12 @@ sweep and dense sections were not run in full from both end rows.
      - 3,132, 277, 13, 1
      - 3
      - 65
+   * - both end rows, repetition beats cut
+     - 0
+     - 14
+     - 2,369, 181, 9, 1
+     - 3
+     - 0
 
 With the rotation from row 0 alone the ``sequences`` section fails two of
 its 16 cases (wait 9 and 8) and the ``misses`` section both of its cases.
@@ -671,10 +683,11 @@ overflows a spill store of three entries at full rate. The model, given the
 sequence back to back, needs four spill entries in one stream, so a stream now
 has four, and ``+test=spill_overflow`` passes. Back to back with rv 2, 2, 2
 and 1 the model waited 9 cycles once (a write latency of 16) with the
-rotation from row 0 alone, and it waits 7 from both end rows. A repetition block of BG1, Zc 12, Ncb 792, F 239
-(fillers from position 1), Qm 2 and E 2208 gives a row three runs past its
-second in one beat. The model stops on that beat (Runs past the second
-above), and the fault stays open.
+rotation from row 0 alone, and it waits 7 from both end rows. A repetition
+block of BG1, Zc 12, Ncb 792, F 239 (fillers from position 1), Qm 2 and
+E 2208 gave a row three runs past its second in one beat. The front end now
+cuts that beat (Runs past the second above), and the model and the
+testbench take the case in full.
 
 Verification
 ------------
@@ -685,26 +698,27 @@ repetition and mixed cases, and checks that every value is written exactly
 once at its own bank, address and byte with its own value. It also checks that
 the model's front end presents values in rank order and that the beat with
 three runs of one row uses set 2. For the runs past the second it checks the
-beat of the S7 case and the beat of lengths apart above (three crossings and
-three runs past the second each, on which the model stops), and that no beat
-of 90 cases drawn as in the ``windows`` section has more runs past the
-second than crossings, nor more than two with lengths at most ``4*Qm`` apart. Those
-two cases and the repetition case of BG1, Zc 15, Ncb 864, F 69, K 100, rv0,
-Qm 2 with E 616 and then 3176 (at 32 and 16 lanes) run to the end as expected
-failures, marked as outside the interface's legal range.
+offered beat of the S7 case and the beat of lengths apart above (three
+crossings and three runs past the second each, on which the model stops),
+the S7 case's cut beats (no run past the second, and the case runs to the
+end), and that no beat of 90 cases drawn as in the ``windows`` section has
+more runs past the second than crossings, nor more than two with lengths at
+most ``4*Qm`` apart. The S7 case and the repetition case of BG1, Zc 15,
+Ncb 864, F 69, K 100, rv0, Qm 2 with E 616 and then 3176 (at 32 and 16 lanes)
+run to the end. The case of lengths apart runs as an expected failure,
+marked as outside the interface's legal range.
 
 For the length rule it checks that 400 cases of the ``legal`` section keep
 the rule, and runs 160 of them (seeds 3900000 to 3900159) with the rotation
-from both end rows, checking the wait, the latency and the routing. Two of
-them (3900109 and 3900154) stand as expected failures, since a repetition
-beat goes past the windows, and two more seeds (3900109 and 3905422) check
-that beat alone. The five group-start misses run as expected failures with
+from both end rows, checking the wait, the latency and the routing. Two
+seeds (3900109 and 3905422) check that their offered beats go past the
+windows and their cut beats do not. The five group-start misses run as expected failures with
 the rotation from row 0 alone and must pass from both end rows. Random case
 1007752 stands as an expected failure with either rotation. The groups of
 E 4096 and then 2024, 1688, 1856 or 2016 (one lane seed) are expected
 failures from row 0 alone, and from both end rows for 1688 and 1856, all
-marked as outside the legal range. The whole of ``python3 -m pytest -q tests`` took
-2 min 17 s and 2 min 31 s in two runs on a shared machine.
+marked as outside the legal range. The whole of ``python3 -m pytest -q tests``
+(341 passed, 14 expected failures) took 2 min 12 s on a shared machine.
 These checks failed with crossings left uncounted and with one run too few
 counted past the second. Three of its tests run a deliberately broken
 schedule and expect the checks to catch it: the plan's fixed rotation (R1
@@ -1036,11 +1050,49 @@ with the rotation from row 0 alone and wait 7 from both end rows.
      - rotation at the group start
 
 In random case 1007752 all eight rows of the second block are aligned, and
-row 0 skips the filler range at column 24. The skip is 127 words, one bank
-back, so row 0 puts two words on bank 4 within one beat and bank 4 takes nine
-words in the window of the aligned rows. The value is block 1's index 199
-(row 7), the last of the nine. No rotation can help here, because the skip
-lies inside the block.
+row 0 skips the filler range at column 24, from word 2 to word 130. That is
+128 words, so row 0's next word lands on the bank that it has just written
+instead of the next one. The beat at edge 4 in cycle 97 then holds values of
+nine words of block 1 on one bank (bank 6 from both end rows, bank 4 from
+row 0 alone): row 0's words 2 and 130 and the words at offset 24 of rows 1
+to 7. Each needs its own write, a bank takes one word a cycle and the first
+grant comes in the cycle after edge 5, so the last of them (block 1's index
+199, row 7) waits 8 in any order. The rotation moves every word of a buffer
+together and cannot part them. With each of the 1,024 pairs of block
+rotations forced in the model, the case waits 8, 11 or 13.
+
+No schedule can mend such a group, so the miss stays open. The ``bound``
+section counts the words of one block on one bank in one beat, which gives
+the least wait that any schedule can reach with the present bank mapping. It
+draws legal groups whose rows lie within three values of a multiple of 256,
+with full beats after a first beat of 1 to 32 values (``--sections bound
+--bound 40000 --seed 3``, 71 s with four workers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Qm
+     - cases
+     - cases by least wait
+   * - 2
+     - 3,879
+     - 0: 44, 1: 3,643, 2: 191, 3: 1
+   * - 4
+     - 2,612
+     - 1: 33, 2: 608, 3: 1,914, 4: 57
+   * - 6
+     - 2,000
+     - 2: 16, 3: 445, 4: 459, 5: 1,061, 6: 19
+   * - 8
+     - 31,509
+     - 1: 108, 2: 563, 3: 5,483, 4: 4,107, 5: 6,792, 6: 3,047, 7: 11,222,
+       8: 187
+
+In the 187 groups at Qm 8 a filler skip or the wrap lands on its own bank
+while the rows are aligned. The model ran the first 12 of them and waited 8
+(a write latency of 15) in 11 and 9 in one (aligned case 3601210, latency
+16). A wait of 7 in these groups needs a bank mapping that keeps a jump off
+its own bank, or a write latency of 15.
 
 In the other five the rows of the new group are spaced so that, with row 0
 placed, the heads of the last rows land on or just behind their own tails

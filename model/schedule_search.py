@@ -298,6 +298,79 @@ def report_windows(results):
     return failures
 
 
+# LEAST WAIT OF ALIGNED ROWS
+
+def least_wait(groups, pattern, lanes=32):
+    """Least worst wait that any write schedule can give, with the bank of each word fixed by its buffer.
+
+    The words of one block on one bank that take values in one beat need a write each, and a bank takes
+    one a cycle, so n of them leave one waiting n - 1 cycles. Blocks without repetition only."""
+    source = model.Source(groups, pattern, lanes)
+    worst = 0
+    where = None
+    for index, chosen in enumerate(source.beats):
+        words = {}
+        for _, (block_index, k) in chosen:
+            block = source.blocks[block_index]
+            if not block.rmw:
+                word = block.position(k) // 8
+                words.setdefault((block_index, word % model.BANKS), set()).add(word)
+        for (block_index, bank), found in words.items():
+            if len(found) - 1 > worst:
+                worst = len(found) - 1
+                where = (index, block_index, bank, sorted(found))
+    return worst, where
+
+
+def aligned_case(seed):
+    """A legal group without repetition whose rows lie within three values of a multiple of 256, with full
+    beats after a first beat of 1 to 32 values. Three draws in four take Qm 8."""
+    rng = random.Random(seed)
+    while True:
+        bg, zc, ncb, fcount, klen = legal_buffer(rng)
+        qm = rng.choice((2, 4, 6, 8)) if seed % 4 == 0 else 8
+        rv = rng.randrange(4)
+        top = (ncb - fcount) // qm // 256
+        if top < 1:
+            continue
+        rows = 256 * rng.randrange(1, top + 1) + rng.randrange(-3, 4)
+        rows = max(-(-256 // qm), min(rows, (ncb - fcount) // qm - 4))
+        lengths = (rows * qm, (rows + rng.randrange(0, LAYERS + 1)) * qm)
+        blocks = [model.Block(bg, zc, ncb, fcount, rv, qm, e, klen) for e in lengths]
+        if all(b.legal() and not b.rmw for b in blocks):
+            count = rng.randrange(2, 5)
+            short = rng.randrange(1, count)
+            first = rng.randrange(1, 33)
+            return [[blocks[0]] * short + [blocks[1]] * (count - short)], first
+
+
+def aligned_pattern(first):
+    return lambda index: (1 << 32) - 1 if index else (1 << first) - 1
+
+
+def run_bound(seed):
+    groups, first = aligned_case(seed)
+    worst, where = least_wait(groups, aligned_pattern(first))
+    return dict(name="aligned %d" % seed, qm=groups[0][0].qm, groups=describe(groups), first=first, worst=worst,
+                where=where)
+
+
+def report_bound(results, runs=12):
+    print("bound: %d cases" % len(results))
+    for qm in sorted({r["qm"] for r in results}):
+        cases = [r for r in results if r["qm"] == qm]
+        print("  Qm %d: %d cases, by least wait: %s" % (qm, len(cases), dict(sorted(Counter(r["worst"] for r in cases).items()))))
+    failures = [r for r in results if r["worst"] > model.WAIT_LIMIT]
+    print("  cases whose least wait is over %d: %d" % (model.WAIT_LIMIT, len(failures)))
+    for r in failures[:runs]:
+        seed = int(r["name"].split()[1])
+        groups, first = aligned_case(seed)
+        result = model.run(groups, lane_pattern=aligned_pattern(first))
+        print("   ", r["name"], r["groups"], "first beat", r["first"], "least wait", r["worst"], "at beat, block, bank, words",
+              r["where"], "model wait", result.plain_wait, "latency", result.plain_latency)
+    return failures
+
+
 # LEGAL GROUPS
 
 LAYERS = 4                  # a group's two lengths lie at most LAYERS*Qm apart (TS 38.212 section 5.4.2.1)
@@ -586,11 +659,12 @@ def main():
     parser.add_argument("--mixed", type=int, default=2000)
     parser.add_argument("--windows", type=int, default=3000)
     parser.add_argument("--legal", type=int, default=4000)
+    parser.add_argument("--bound", type=int, default=40000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--skip-dense", action="store_true")
     parser.add_argument("--stride", type=int, default=1, help="take every n-th sweep and dense case")
     parser.add_argument("--sections", default="listed,sweep,dense,random,repetition,mixed",
-                        help="comma-separated, from listed, sequences, misses, windows, legal, sweep, dense, random, "
+                        help="comma-separated, from listed, sequences, misses, windows, legal, bound, sweep, dense, random, "
                              "repetition, mixed")
     parser.add_argument("--queue", action="store_true", help="run the queue variant in place of heads and spill stores")
     parser.add_argument("--depth", type=int, default=model.QUEUE_DEPTH, help="queue entries a stream (queue variant)")
@@ -637,6 +711,7 @@ def main():
         misses=(run_named, list(MISSES)),
         windows=(run_windows, range(base + 800000, base + 800000 + args.windows)),
         legal=(run_legal, range(base + 900000, base + 900000 + args.legal)),
+        bound=(run_bound, range(base + 600000, base + 600000 + args.bound)),
         sweep=(run_fixed, sweep_cases(args.seed)[::args.stride]),
         dense=(run_fixed, dense_cases()[::args.stride]) if "dense" in wanted else None,
         random=(run_random, range(base, base + args.random)),
@@ -658,6 +733,8 @@ def main():
                 failed += len(report_windows(results[title]))
             elif title == "legal":
                 failed += len(report_legal(results[title], entries, appends))
+            elif title == "bound":
+                failed += len(report_bound(results[title]))
             else:
                 failed += len(report(title, results[title], entries, appends))
             print("  elapsed %.0f s" % (time.time() - started), flush=True)

@@ -306,3 +306,11 @@ through the macro rest on its typical-only view and are estimates.
      - 120.15%
      - 3,564,035 router markers
      - 40,928 (79%) at global routing; 2.53% drop on VDD, 2.32% on VSS
+   * - `37 <37_repetition_cuts.rst>`_: repetition beats cut in the front end (design review S7), the write latency bound of aligned rows, and the flow on the new RTL (CI 49ff070)
+     - detailed routing, sign-off logic checks
+     - -960.2 placed, -1,421.0 at global routing
+     - -5,281 placed
+     - -211.6 at global routing (SS)
+     - 124.40%
+     - 3,409,486 router markers
+     - 40,588 (78%) at global routing; 2.52% drop on VDD, 2.47% on VSS

@@ -488,6 +488,14 @@ def test_filler_skip_in_aligned_block(make_schedule):
     assert result.plain_wait <= model.WAIT_LIMIT
 
 
+def test_filler_skip_in_aligned_block_needs_a_wait_of_eight():
+    # nine words of block 1 on one bank in one beat, row 0 on both sides of the filler skip and rows 1 to 7
+    groups, pattern, _, _ = search.random_case(1007752)
+    worst, where = search.least_wait(groups, pattern)
+    assert worst == 8
+    assert where[1] == 1 and where[3] == [2, 130, 162, 194, 226, 258, 290, 322, 354]
+
+
 @pytest.mark.parametrize("seed", [3900109, 3905422])
 def test_legal_repetition_beats_fit_the_windows(seed):
     groups, pattern, _ = search.legal_case(seed)

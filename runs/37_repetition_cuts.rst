@@ -1,0 +1,159 @@
+37: repetition beats cut in the front end, the write latency bound, and the flow on the new RTL
+================================================================================================
+
+Design review S7 was the last fault of run 36 that lost values. A beat of a
+repetition block could give a row more runs past its second than the
+decode's two windows, and the model's legal search found 65 such cases in
+9,000 groups within the length rule. Commit 49ff070 cuts those beats in the
+front end instead of widening the decode:
+
+- Stage 1 cuts a beat at a block's end where the open block or the next one
+  repeats, as it already did without a clean buffer, and the input stops
+  behind the first beat that can reach such an end. A repetition block then
+  never shares a beat.
+- Stage 0 cuts a beat of a repetition block with fillers at
+  ``Qm*max(J, 1)`` values, J the shorter jump length (``fs`` or
+  ``N' - fs``), where that is below 32. The rest stays in the input register
+  and enters again without waiting for a buffer. The input takes such a beat
+  only while stage 0 and stage 1 are empty, so stage 0 reads the block's own
+  state from stage 1.
+
+A row of a repetition beat then holds at most J values, or at most 16, so it
+crosses one jump at most and has no run past its second. The model's source
+cuts its beats the same way.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL of 27ce77a
+     - RTL of 49ff070
+   * - ``repetition`` run, three legal groups at its end (BG2 Zc 28 Ncb 1400
+       F 27 Qm 6, E 4122 and 4128; BG1 Zc 12 Ncb 792 F 239, Qm 2 with E 2200
+       and 2208, Qm 4 with E 2208)
+     - fails (position 721 of row 22 of buffer 1 reads -40 for -52)
+     - passes, 56,681 cycles
+   * - ``+test=extra_run`` (lengths outside the legal range)
+     - fails (row 7, position 240)
+     - passes
+   * - ``windows`` search section, 4,000 repetition cases
+     - 1,320 cases with a run past the second, up to seven in a beat
+     - none
+   * - ``legal`` search section, 9,000 cases, seed 3
+     - 65 cases past the windows
+     - none, worst plain latency 14, no failing case
+   * - model tests
+     - 332 passed, 21 expected failures
+     - 341 passed, 14 expected failures
+
+Every listed run and the cases of run 36 pass with seeds 1 and 2 in the
+simulator. A narrow repetition block is slow: the group of E 2200 and 2208 at
+Qm 2 (``fs`` 1) is taken two values a part, and the three legal groups alone
+(``+test=legal_repetition``) take 37,157 cycles. The interface sets no rate
+for repetition blocks, and it now states the cuts (Throughput and latency).
+The bench's RTL runs took 12.4 s in all (8.3 s before), against the 40 s
+that sign-off allows.
+
+Write latency
+-------------
+
+Random case 1007752 still waits 8 (a latency of 15). The beat at edge 4 in
+cycle 97 holds values of nine words of block 1 on one bank: row 0's words 2
+and 130 on both sides of its filler skip, 128 words apart, and the words at
+offset 24 of rows 1 to 7, whose rows of 256 values are aligned. A bank writes
+one word a cycle, so no schedule waits less than 8, and forcing each of the
+1,024 pairs of block rotations in the model gave 8, 11 or 13. The new
+``bound`` section of the search counts such words for 40,000 legal groups
+with aligned rows (``--sections bound --bound 40000 --seed 3``, 71 s):
+187 of 31,509 groups at Qm 8 need a wait of 8, and none needs more. Qm 2, 4
+and 6 need at most 3, 4 and 6. The model waited 8 on 11 of the first 12 and 9
+on one (aligned case 3601210). A wait of 7 in these groups needs another bank
+mapping or a write latency of 15, so ``write_latency_search`` stays open.
+
+Flow on the new RTL
+-------------------
+
+CI 49ff070 passed in 59 minutes on a clean clone with an empty HOME, while
+sign-off runs on the layout of run 36 shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - CI 521de8a
+     - CI 49ff070
+   * - cells at synthesis
+     - 180,734
+     - 183,605
+   * - setup slack placed, after the tree, at global routing
+     - -869.5, -896.0, -1,366.7 ps
+     - -960.2, -924.4, -1,421.0 ps
+   * - hold after the tree, at global routing
+     - +0.8, -16.5 ps (FF)
+     - +0.8, -211.6 ps (SS)
+   * - placed utilization, area at global routing
+     - 72.4%, 40,928 um2 (79%)
+     - 72.2%, 40,588 um2 (78%)
+   * - global routing usage on M2 to M7
+     - 120.15%
+     - 124.40%
+   * - router markers
+     - 3,564,035
+     - 3,409,486
+   * - static drop, VDD and VSS
+     - 2.53%, 2.32%
+     - 2.52%, 2.47%
+   * - idle power over full load
+     - 2.7%
+     - 2.8% (2.514 of 89.430 mW)
+   * - mutants, all and control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+.. image:: 37_routed.png
+   :width: 480
+   :alt: routed block (CI 49ff070)
+
+The front end grew by about 260 cells (block preparation 168, input 43,
+segment 24). The write streams, whose RTL did not change, came out 2,684
+cells larger, since synthesis maps them against the new slacks. The hold
+misses at global routing are scan inputs and write registers of banks 2, 6
+and 7, whose clock arrives up to 340 ps after that of the launching flops.
+After the tree they were met (+0.8 ps), so the late clock comes with the
+tree's global routes in the overflowed area. It was not looked at further.
+
+Sign-off
+--------
+
+Sign-off ran in groups with ``--only`` and ``-D stage=9_routed`` on the
+routes of CI 49ff070, each into its own folder.
+
+- size fails at 181,140 cells without buffers and ties against 123,000.
+  structure, equiv and crossings pass.
+
+On the routes of CI 521de8a (run 36), the checks not run there before
+(``--only routing,drc,lvs`` in 90 minutes, and ``--only gatesim``):
+
+- lvs: 1,033 shorts between nets and one open net (net37542, a scan enable
+  net of stream 1's heads).
+- drc: 10 rules broken, V6 spacing 14,984, M4 spacing 13,001, V4 9,974, V5
+  9,572, M5 8,107, M6 3,650, M7 1,666, M6 maximum width 566, M2 corner
+  spacing 289 and M3 corner spacing 40.
+- routing: 431,892 markers in 45 rules, and the same open net.
+- gatesim: 16 of 24 runs pass. ``modes``, ``boundaries``,
+  ``boundaries_mixed`` and ``random`` fail on both the synthesized and the
+  routed netlist, with a block started while four blocks held every buffer
+  (``modes`` at cycle 3707). The failure repeats with every register starting
+  at 0, while the four-state simulator passes the same run on the same
+  netlist and equivalence passes, so its cause was not found. The same runs
+  pass on the synthesized netlist of 49ff070 in the same simulation.
+
+Not run
+-------
+
+The ECO, its GDS and the whole sign-off in one run. Sign-off's timing of the
+routes of 49ff070 needs its extraction, which refused the routes of run 36
+for an open net after 110 minutes.
