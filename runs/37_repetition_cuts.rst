@@ -132,7 +132,9 @@ Sign-off ran in groups with ``--only`` and ``-D stage=9_routed`` on the
 routes of CI 49ff070, each into its own folder.
 
 - size fails at 181,140 cells without buffers and ties against 123,000.
-  structure, equiv and crossings pass.
+  structure, equiv, rtl and crossings pass (29 minutes).
+- gatesim passes 24 of 24 runs on the synthesized and the routed netlist
+  (33 minutes).
 
 On the routes of CI 521de8a (run 36), the checks not run there before
 (``--only routing,drc,lvs`` in 90 minutes, and ``--only gatesim``):
@@ -148,8 +150,8 @@ On the routes of CI 521de8a (run 36), the checks not run there before
   routed netlist, with a block started while four blocks held every buffer
   (``modes`` at cycle 3707). The failure repeats with every register starting
   at 0, while the four-state simulator passes the same run on the same
-  netlist and equivalence passes, so its cause was not found. The same runs
-  pass on the synthesized netlist of 49ff070 in the same simulation.
+  netlist and equivalence passes, so its cause was not found. The netlists of
+  49ff070 pass every run (above).
 
 Not run
 -------
