@@ -125,26 +125,72 @@ and 7, whose clock arrives up to 340 ps after that of the launching flops.
 After the tree they were met (+0.8 ps), so the late clock comes with the
 tree's global routes in the overflowed area. It was not looked at further.
 
-Sign-off
---------
+ECO and sign-off
+----------------
 
-Sign-off ran in groups with ``--only`` and ``-D stage=9_routed`` on the
-routes of CI 49ff070, each into its own folder.
+Sign-off ran in groups with ``--only``, each into its own folder, on the
+routes of CI 49ff070 (``-D stage=9_routed``) and on the layout after the ECO
+(``-D stage=10_eco``).
 
 - size fails at 181,140 cells without buffers and ties against 123,000.
   structure, equiv, rtl and crossings pass (29 minutes).
 - gatesim passes 24 of 24 runs on the synthesized and the routed netlist
   (33 minutes).
+- On the routes, DRC breaks 10 rules (M4 spacing 14,240, V6 12,550, V4
+  9,659, V5 8,456, M5 7,862, M6 3,365, M7 1,596, M6 maximum width 560, M2
+  corner spacing 313 and M3 corner spacing 43), LVS finds 904 shorts
+  between nets and no open net, and the router check 2,125,363 shorts,
+  428,673 other markers and two open nets in the database (net39958 and
+  net47321), all where the router left its markers (``--only
+  routing,drc,lvs``, 80 minutes).
+- The extraction of the routes (``--only parasitics``, 90 minutes) fails on
+  those two nets but still times every mode and corner.
+
+The ECO stage (``make build/flow/10_eco.odb build/flow/10_eco.gds`` with
+``ROUTED_PARASITICS`` set to that extraction, 8 minutes with the GDS) found 241 slew and 4 capacitance misses and 2,040 hold
+endpoints. It resized 223 cells and added 224 buffers, but placed no hold
+cell, since it found no room in the rows (RSZ-9913). The router then counted
+3,417,986 markers. Sign-off's extraction of the layout after the ECO
+annotates every net.
+
+.. list-table:: Sign-off timing, func mode
+   :header-rows: 1
+
+   * - figure
+     - routes, SS
+     - after the ECO, SS
+     - after the ECO, FF
+   * - worst setup slack
+     - -1,246.8 ps (16,320 of 50,396 endpoints)
+     - -1,241.4 ps (16,327)
+     - -376.8 ps (7,798)
+   * - worst hold slack
+     - -94.6 ps (123, scan inputs of bank 24)
+     - -94.6 ps (108)
+     - -89.6 ps (1,331, scan inputs)
+   * - output setup
+     - -289.9 ps at ``dec_cb_tag[3]``
+     - -290.2 ps
+     - +20.3 ps
+   * - pins over the slew and capacitance limits
+     - 405 and 4
+     - 75 and 3
+     - 26 and 3
+
+The worst setup path runs from bank 16's ``wr_ready`` into stream 4's spill
+store, the slot cycle of the write schedule. The queue entries' 714 ps
+crossing bound into block preparation, missed by 116.6 ps on the routes of
+run 36, is met by 222.6 ps.
 
 On the routes of CI 521de8a (run 36), the checks not run there before
 (``--only routing,drc,lvs`` in 90 minutes, and ``--only gatesim``):
 
 - lvs: 1,033 shorts between nets and one open net (net37542, a scan enable
   net of stream 1's heads).
-- drc: 10 rules broken, V6 spacing 14,984, M4 spacing 13,001, V4 9,974, V5
-  9,572, M5 8,107, M6 3,650, M7 1,666, M6 maximum width 566, M2 corner
+- drc: the same 10 rules, V6 spacing 14,984, M4 spacing 13,001, V4 9,974,
+  V5 9,572, M5 8,107, M6 3,650, M7 1,666, M6 maximum width 566, M2 corner
   spacing 289 and M3 corner spacing 40.
-- routing: 431,892 markers in 45 rules, and the same open net.
+- routing: 2,185,805 shorts, 431,892 other markers and the same open net.
 - gatesim: 16 of 24 runs pass. ``modes``, ``boundaries``,
   ``boundaries_mixed`` and ``random`` fail on both the synthesized and the
   routed netlist, with a block started while four blocks held every buffer
@@ -156,6 +202,6 @@ On the routes of CI 521de8a (run 36), the checks not run there before
 Not run
 -------
 
-The ECO, its GDS and the whole sign-off in one run. Sign-off's timing of the
-routes of 49ff070 needs its extraction, which refused the routes of run 36
-for an open net after 110 minutes.
+The whole sign-off in one run, and on the layout after the ECO only the
+timing and the layout checks. The shift mode's TT and FF timings had not
+ended when this was written.
