@@ -151,7 +151,10 @@ The ECO stage (``make build/flow/10_eco.odb build/flow/10_eco.gds`` with
 endpoints. It resized 223 cells and added 224 buffers, but placed no hold
 cell, since it found no room in the rows (RSZ-9913). The router then counted
 3,417,986 markers. Sign-off's extraction of the layout after the ECO
-annotates every net.
+annotates every net. On that layout DRC breaks the same 10 rules (M4 spacing
+14,557, V6 12,589, V4 9,802, V5 8,592, M5 8,096, M6 3,377, M7 1,594, M6
+maximum width 560, M2 corner spacing 315, M3 corner spacing 46) and LVS finds
+926 shorts and no open net.
 
 .. list-table:: Sign-off timing, func mode
    :header-rows: 1
