@@ -153,8 +153,11 @@ cell, since it found no room in the rows (RSZ-9913). The router then counted
 3,417,986 markers. Sign-off's extraction of the layout after the ECO
 annotates every net. On that layout DRC breaks the same 10 rules (M4 spacing
 14,557, V6 12,589, V4 9,802, V5 8,592, M5 8,096, M6 3,377, M7 1,594, M6
-maximum width 560, M2 corner spacing 315, M3 corner spacing 46) and LVS finds
-926 shorts and no open net.
+maximum width 560, M2 corner spacing 315, M3 corner spacing 46), LVS finds
+926 shorts and no open net, and the router check 2,129,687 shorts, 427,683
+other markers in 39 rules and no open net (83 minutes). The shift mode holds
+-94.6 ps at SS and -83.2 ps at TT there; its FF timing had not ended when
+this was written.
 
 .. list-table:: Sign-off timing, func mode
    :header-rows: 1
@@ -205,6 +208,6 @@ On the routes of CI 521de8a (run 36), the checks not run there before
 Not run
 -------
 
-The whole sign-off in one run, and on the layout after the ECO only the
-timing and the layout checks. The shift mode's TT and FF timings had not
-ended when this was written.
+The whole sign-off in one run. On the layout after the ECO only the timing
+and the layout checks ran, and the power, static drop and clock checks ran
+on no layout of the repaired RTL.
