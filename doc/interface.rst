@@ -442,9 +442,11 @@ still had values on their way, at most one beat is accepted in any seven
 consecutive cycles until the block's values have reached the banks. The parts
 of a cut beat count as beats here. A block before a repetition block keeps the
 full rate up to its last value where its beats carry ``LANES`` values, unless
-an earlier repetition block still holds the input. With fewer values a beat,
-the input can stop for a few cycles at a time once 96 or fewer of that
-block's values are left.
+an earlier repetition block still holds the input. Before a group whose first
+block is taken in parts, the input can stop for up to two cycles ahead of the
+last beat of the group before it, where that beat is not full. With fewer
+values a beat, the input can stop for a few cycles at a time once 96 or fewer
+of that block's values are left.
 
 - Write latency. A value accepted at edge t is committed to the memory by edge
   t+14. The values past a block's end that wait for a clean buffer (Buffers

@@ -1101,12 +1101,12 @@ placed, the heads of the last rows land on or just behind their own tails
 rv 2, 2, 2, 1 the wait of 9 came in the second block of the last group.
 
 Groups whose lengths lie more than ``4*Qm`` apart are outside TS 38.212, and
-the interface does not yet exclude them. Six groups of BG1, Zc 63, Ncb 4096,
-F 0, K 4222, rv3, Qm 8 with E 4096 and then 2024 waited 9 to 11 with the
-rotation from row 0 alone (latency 16 to 18 over 80 lane seeds), and 1688,
-1856 and 2016 in place of 2024 reached 15 to 17. From both end rows, 2024 and
-2016 stay at 14 over 16 lane seeds at rv0 and rv3, while 1688 and 1856 still
-reach 15.
+the interface (Values, groups and blocks) excludes them. Six groups of BG1,
+Zc 63, Ncb 4096, F 0, K 4222, rv3, Qm 8 with E 4096 and then 2024 waited 9 to
+11 with the rotation from row 0 alone (latency 16 to 18 over 80 lane seeds),
+and 1688, 1856 and 2016 in place of 2024 reached 15 to 17. From both end rows,
+2024 and 2016 stay at 14 over 16 lane seeds at rv0 and rv3, while 1688 and 1856
+still reach 15.
 
 Random case 1005055 is the one that needs three appends: a group of BG1, Zc
 26, Ncb 1716, rv1 (full buffer), Qm 2, E 614, followed by a group of BG2,
