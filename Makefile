@@ -157,7 +157,7 @@ $(FLOW_DIR)/6_placed.odb: $(FLOW_DIR)/5_chains.odb flow/detail_place.tcl flow/re
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_placed.odb flow/cts.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/cts.tcl,$(FLOW_DIR)/7_cts.log)
 
-$(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
+$(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SETTINGS) $(TIMING) $(CLOCK_TREE_EVEN)
 	$(call layout_stage,flow/global_route.tcl,$(FLOW_DIR)/8_groute.log)
 
 $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl $(SETTINGS) $(TIMING)

@@ -16,6 +16,15 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file $flow_dir/8_groute.congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 
+# CLOCK TREE ON THE GLOBAL ROUTES
+# Congestion takes the routes of the branches to the banks up to four times the length that the
+# tree was built for, so the banks' clock arrives up to 340 ps late. The tree is evened out on
+# these routes by the layout tool's own step, where the make include names one.
+if {[info exists ::env(CLOCK_TREE_EVEN)]} {
+    source $::env(CLOCK_TREE_EVEN)
+    estimate_parasitics -global_routing
+}
+
 # REPAIR ON THE GLOBAL ROUTES
 global_route -start_incremental
 repair_design
@@ -25,6 +34,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/8_groute.congestion.rpt -allow_congestion
 
 check_placement -verbose
+
+# The incremental routes of the repairs lengthen some branches again.
+if {[info exists ::env(CLOCK_TREE_EVEN)]} {
+    estimate_parasitics -global_routing
+    source $::env(CLOCK_TREE_EVEN)
+}
 
 # REPORTS
 estimate_parasitics -global_routing
