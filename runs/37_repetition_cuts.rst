@@ -205,9 +205,43 @@ On the routes of CI 521de8a (run 36), the checks not run there before
   netlist and equivalence passes, so its cause was not found. The netlists of
   49ff070 pass every run (above).
 
+Power, static drop, clocks and constraints
+------------------------------------------
+
+On the layout after the ECO, ``--only
+placement,macros,grid,antenna,power,ir`` (39 minutes, 4 threads) passes
+placement (78.4% of the core), macros, grid and power, and antenna has
+nothing to judge, since the kit has no antenna rules.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 2061 s
+   OPEN  ir           0 of 2 items passed, 2326 s
+           fail drop/VDD: 5.6243 % (at most 3), 39.4 mV at g_bank[15].u_bank.u_sram.u_macro (275.476, 16.08)
+           fail drop/VSS: 6.3041 % (at most 3), 44.1 mV at g_bank[16].u_bank.u_sram.u_macro (7.42, 173.76)
+
+The workload draws 334.4 mW at TT, 252.6 mW of it in the macros, where
+sign-off adds the limits' 1.5 mW to each macro view's own power. With each
+macro at 1.5 mW, as the requirements take it, ``make static-drop`` gives
+2.52% and 2.47% on the same routes (CI 49ff070). The drop is that of run 34
+within 0.04 points, and the worst points are the same two macros.
+
+``--only clocks,corners,sdc,constrained,exceptions`` on the same layout (187
+minutes, 4 threads) passes corners, sdc, constrained and exceptions. The
+clocks check fails in the port skew of ``clk`` and in clock slew.
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.098628 ns (at most 0.0357), g_bank[17].u_bank.clear_pending[4]$_DFF_P_/CLK at 0.4902, mean 0.3916; 20 of 679 port registers over
+   fail slew/func/TT: 277.28 ps (at most 60), u_write_sched.u_decode.mask_q[33]$_SDFF_PP0_/CLK; 8 of 21861 pins over
+   fail port_skew/func/FF/clk: 0.085594 ns (at most 0.0357), g_bank[17].u_bank.clear_pending[4]$_DFF_P_/CLK at 0.322, mean 0.2364; 18 of 679 port registers over
+
+The worst port register is one of bank 17's, whose clock comes late on the
+routes through the congested field (run 38). The other 19 were not read. On the
+routes of CI 5647a72 (run 26) the spread was 112 ps and the clock slew
+83.6 ps at 39 pins.
+
 Not run
 -------
 
-The whole sign-off in one run. On the layout after the ECO only the timing
-and the layout checks ran, and the power, static drop and clock checks ran
-on no layout of the repaired RTL.
+The whole sign-off in one run.
