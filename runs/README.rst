@@ -314,3 +314,11 @@ through the macro rest on its typical-only view and are estimates.
      - 124.40%
      - 3,409,486 router markers
      - 40,588 (78%) at global routing; 2.52% drop on VDD, 2.47% on VSS
+   * - `38 <38_clock_tree_on_global_routes.rst>`_: clock tree evened out on the global routes (CI 3147dc3), ECO and sign-off timing
+     - detailed routing, ECO, sign-off timing
+     - -960.2 placed, -1,231.1 at global routing, -1,124.1 after the ECO (sign-off, SS)
+     - -5,281 placed, -8,879 at global routing
+     - -159.5 at global routing (FF); +2.8 at SS and -6.2 at FF after the ECO (sign-off)
+     - 124.40%
+     - 3,526,459 router markers
+     - 41,519 (80%) at global routing; 2.34% drop on VDD, 2.48% on VSS
