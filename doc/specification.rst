@@ -763,6 +763,12 @@ leaves arrive about as late as the bank flops, so the tap is usually the root
 buffer of the bank branch. The lead is taken from the setup margin of the
 macro's write pins.
 
+The tree is built on placement estimates. Global routing takes the branch
+nets to the banks around the crowded field between the macro rows, so their
+wire can grow four times and the banks' clock comes late. The global routing
+stage therefore evens out the tree again on the global routes, once before
+the repairs and once after their incremental routes (run 38).
+
 Crossings
 ~~~~~~~~~
 
