@@ -114,9 +114,22 @@ ECO (``-D stage=10_eco``).
      - 92 and 2
 
 On the routes before the ECO, sign-off gives -1,120.3 ps of setup and
--38.7 ps of hold at SS, against -1,246.8 ps and -94.6 ps in run 37. The worst
+-38.7 ps of hold at SS, against -1,246.8 ps and -94.6 ps in run 37, with
+272 pins over the slew limit and 5 over the capacitance limit at SS (405
+and 4 in run 37). Its parasitics check fails on one net of stream 3
+(``_00982_``) with partial parasitics, an open that the ECO's reroute
+closes, since every net of the layout after it is annotated. The worst
 setup path now starts at the decode's ``mask_q`` and ends in stream 6's spill
 store, the decode cycle of the write schedule, where run 37's started at
 bank 16's ``wr_ready``. The output setup of ``dec_cb_tag`` got 85 ps worse,
 and the remaining hold miss at FF is a bank write register fed from stream
-2's heads.
+2's heads. Shift mode holds at SS (+2.8 ps) and TT (+5.9 ps) and misses by
+the same 6.2 ps at FF. Every net of the layout after the ECO carries
+parasitics (``parasitics`` passes).
+
+On the layout after the ECO (``--only routing,drc,lvs``), LVS finds 1,185
+shorts between nets and no open net (926 in run 37), and DRC breaks the same
+10 rules as in run 37, each within 14% of its count there: V6 spacing
+14,292, M4 spacing 14,211, V4 9,722, V5 9,235, M5 8,350, M6 3,343, M7 1,592,
+M6 maximum width 553, M2 corner spacing 303 and M3 corner spacing 51. The
+router check had not ended when this was written.
