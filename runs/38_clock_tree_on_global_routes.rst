@@ -28,8 +28,9 @@ global routes with the same script.
 
 The branch nets of the tree have their shortest routes over the crowded field
 between the macro rows. The global router routes them around it, so the
-wire of the branches to the banks grows up to four and a half times, while
-the front end's branches stay short. The banks' clock then arrives up to
+wire of the branches to the banks grows three to four and a half times on
+the two nets that we measured (``clknet_0__09819_`` went from 16.1 to
+58.1 fF). The banks' clock then arrives up to
 340 ps after that of the launching flops, which costs hold on the paths into
 the banks and setup on the paths out of them (the worst setup path starts at
 bank 16's ``wr_ready``).
@@ -117,8 +118,7 @@ On the routes before the ECO, sign-off gives -1,120.3 ps of setup and
 -38.7 ps of hold at SS, against -1,246.8 ps and -94.6 ps in run 37, with
 272 pins over the slew limit and 5 over the capacitance limit at SS (405
 and 4 in run 37). Its parasitics check fails on one net of stream 3
-(``_00982_``) with partial parasitics, an open that the ECO's reroute
-closes, since every net of the layout after it is annotated. The worst
+(``_00982_``) with partial parasitics. The worst
 setup path now starts at the decode's ``mask_q`` and ends in stream 6's spill
 store, the decode cycle of the write schedule, where run 37's started at
 bank 16's ``wr_ready``. The output setup of ``dec_cb_tag`` got 85 ps worse,
@@ -133,3 +133,10 @@ shorts between nets and no open net (926 in run 37), and DRC breaks the same
 14,292, M4 spacing 14,211, V4 9,722, V5 9,235, M5 8,350, M6 3,343, M7 1,592,
 M6 maximum width 553, M2 corner spacing 303 and M3 corner spacing 51. The
 router check had not ended when this was written.
+
+Not run
+-------
+
+The router check on the layout after the ECO, and sign-off's power, static
+drop, clocks and logic checks on this layout. The whole sign-off in one run.
+The remaining hold miss at FF was not taken up by a second ECO round.
