@@ -132,11 +132,11 @@ shorts between nets and no open net (926 in run 37), and DRC breaks the same
 10 rules as in run 37, each within 14% of its count there: V6 spacing
 14,292, M4 spacing 14,211, V4 9,722, V5 9,235, M5 8,350, M6 3,343, M7 1,592,
 M6 maximum width 553, M2 corner spacing 303 and M3 corner spacing 51. The
-router check had not ended when this was written.
+router check finds 2,230,190 shorts and 438,136 other markers in 39 rules,
+and no open net (2,129,687 and 427,683 in run 37), in 102 minutes.
 
 Not run
 -------
 
-The router check on the layout after the ECO, and sign-off's power, static
-drop, clocks and logic checks on this layout. The whole sign-off in one run.
+Sign-off's power, static drop, clocks and logic checks on this layout. The whole sign-off in one run.
 The remaining hold miss at FF was not taken up by a second ECO round.
