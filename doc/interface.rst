@@ -453,7 +453,9 @@ of that block's values are left.
   and announcements) wait for a free, so no bound applies to them.
   ``write_latency_max`` is measured from the edge that accepts a block's
   last value to the edge at which ``dec_cb_valid`` rises for it, with the
-  decoder taking every announcement at once, and is at most 14.
+  decoder taking every announcement at once, and is at most 14, or 15 where
+  ``dec_cb_valid`` rises one edge after the last commit (Buffers and
+  announcements).
 - Read latency. ``read_latency_max`` is exactly 4.
 - Throughput. ``values_per_kcycle`` is the number of values accepted per 1,000
   cycles while ``in_valid`` is held high in the sustained workload.

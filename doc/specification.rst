@@ -125,8 +125,9 @@ second).
 Buffer control marks a buffer full in the first cycle in which the block's
 last beat has passed edge 4 and no word of that buffer waits in a slot, a
 grant or a bank. The announcement then leaves on the edge that commits the
-last write, and ``write_latency_max`` is the time from the last value to that
-edge.
+last write, or one edge later after an add (interface specification, section
+Buffers and announcements), and ``write_latency_max`` is the time from the
+last value to that edge.
 
 ``in_ready`` is a register set one cycle ahead. It is low during reset, the
 reset clear and the flush, and it drops when any of these holds:
@@ -298,7 +299,7 @@ its dirty rows are cleared after the decoder's free. We use these terms.
      - ``E/32``
    * - ``L``
      - edges from the block's last value to ``dec_cb_valid``
-     - at most 14
+     - at most 14, or 15 after an add
    * - ``R``
      - read requests of the decoder for one block
      - ``ceil(Ncb/32)`` when it reads every row
@@ -333,9 +334,10 @@ with ``a_i`` and ``z_i`` counted in edges from the group's first beat
 it reduces to two cases.
 
 - ``R <= B``. The decoder keeps pace and the condition is
-  ``3*B >= L + R + D + 6`` for every block. With ``R = B``, ``L`` at its
-  bound of 14 and ``D`` at 40, the largest seen at full rate, this holds for
-  every ``B`` of 30 or more. It also holds in the ``Ncb = 512`` case below.
+  ``3*B >= L + R + D + 6`` for every block. With ``R = B``, ``L`` at 14,
+  its bound where no add follows, and ``D`` at 40, the largest seen at full
+  rate, this holds for every ``B`` of 30 or more. It also holds in the
+  ``Ncb = 512`` case below.
 - ``R > B``. The decoder falls behind by ``R - B`` cycles a block. The first
   ``4 + floor((2*B - L - D - 6)/(R - B))`` blocks from an idle start run at
   full rate (at least four, which find clean buffers). After that, one block
@@ -1228,7 +1230,9 @@ against the model, and each response four edges after its request.
      - edges from the one that accepts a block's last value to the one at
        which ``dec_cb_valid`` rises for it, with the decoder taking every
        announcement at once
-     - at most 14
+     - at most 14, or 15 where ``dec_cb_valid`` rises one edge after the
+       last commit (interface specification, section Buffers and
+       announcements)
    * - ``read_latency_max``
      - edges from an accepted request to ``dec_rsp_valid``
      - 4
