@@ -168,16 +168,27 @@ $(FLOW_DIR)/9_routed.summary.rpt: $(FLOW_DIR)/9_routed.odb flow/routed_reports.t
 
 # ECO on the routed database: repair of slew, capacitance and hold, placement of the new and
 # resized cells alone, and routing of their nets. The layout tool's extraction refuses these
-# routes, so the ECO reads sign-off's extraction of them.
+# routes, so each round reads sign-off's extraction of the routes before it. The second round
+# mends the misses that the first round's new routes bring, since those are drawn around the
+# congested field and differ from their estimates.
 ROUTED_PARASITICS := $(BUILD)/signoff/routed/parasitics
+ECO_PARASITICS := $(BUILD)/signoff/eco_1/parasitics
 # The extraction's check times each mode and corner, about 15 minutes each at this size.
 SIGNOFF_JOBS ?= 6
 
 $(ROUTED_PARASITICS)/SS.spef: $(FLOW_DIR)/9_routed.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D stage=9_routed --out $(BUILD)/signoff/routed
 
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_routed.odb $(ROUTED_PARASITICS)/SS.spef flow/eco.tcl $(SETTINGS) $(TIMING)
-	PARASITICS_DIR=$(ROUTED_PARASITICS) $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+$(FLOW_DIR)/10_eco_1.odb: $(FLOW_DIR)/9_routed.odb $(ROUTED_PARASITICS)/SS.spef flow/eco.tcl $(SETTINGS) $(TIMING)
+	ECO_INPUT=9_routed ECO_OUTPUT=10_eco_1 PARASITICS_DIR=$(ROUTED_PARASITICS) \
+	    $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco_1.log)
+
+$(ECO_PARASITICS)/SS.spef: $(FLOW_DIR)/10_eco_1.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D stage=10_eco_1 --out $(BUILD)/signoff/eco_1
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco_1.odb $(ECO_PARASITICS)/SS.spef flow/eco.tcl $(SETTINGS) $(TIMING)
+	ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco PARASITICS_DIR=$(ECO_PARASITICS) \
+	    $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
 
 # GDS
 # Standard cells come from the kit's layouts; the macro has no layout in the kit and stays an abstract.

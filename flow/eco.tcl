@@ -1,7 +1,9 @@
 source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/read_kit.tcl
-read_db $flow_dir/9_routed.odb
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_db $flow_dir/$eco_input.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
@@ -72,18 +74,18 @@ foreach inst $changed {
     }
 }
 puts "eco: wires of $rerouted nets taken off"
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/10_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/$eco_output.congestion.rpt
 
 puts "eco: after repair, placement parasitics on the changed nets"
 report_worst_slack -min -digits 1
 
 # ROUTE AND FILL
 set_thread_count $route_threads
-detailed_route -output_drc $flow_dir/10_eco.drc.rpt \
+detailed_route -output_drc $flow_dir/$eco_output.drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-write_db $flow_dir/10_eco.odb
-write_def $flow_dir/10_eco.def
+write_db $flow_dir/$eco_output.odb
+write_def $flow_dir/$eco_output.def
