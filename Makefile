@@ -73,8 +73,9 @@ check-slack: $(FLOW_DIR)/6_placed.odb scripts/check_slack.tcl
 # The routed pass: routing, its checks, the GDS and the proof of the last netlist.
 route-pass: route check-route gds equivalence-routed
 
-# The project's own checks, the layout after the ECO and its GDS, then the whole sign-off.
-signoff: test $(FLOW_DIR)/10_eco.gds
+# The project's own checks, the layout after the ECO, its GDS and scan shift, then the whole
+# sign-off.
+signoff: test $(FLOW_DIR)/10_eco.gds scan-check-eco
 	signoff run $(SIGNOFF_CONFIG) -D stage=10_eco --out $(BUILD)/signoff/full
 
 # Overflow, router markers and negative slack of the routed design pass only while signoff/pending

@@ -1,4 +1,4 @@
-.PHONY: scan-check scan-check-routed check-vt latency-check idle-power static-drop clock-tree
+.PHONY: scan-check scan-check-routed scan-check-eco check-vt latency-check idle-power static-drop clock-tree
 
 CHECK_DIR ?= $(BUILD)/checks
 
@@ -45,6 +45,10 @@ scan-check: $(SCAN_TABLE) $(VT_COPIES) tests/scan_shift_tb.sv
 # The same shift on the routed netlist, in a folder of its own.
 scan-check-routed: $(FLOW_DIR)/9_routed.odb
 	$(MAKE) scan-check SCAN_DB=$(FLOW_DIR)/9_routed.odb CHECK_DIR=$(CHECK_DIR)/routed
+
+# And on the layout after the ECO, whose hold buffers sit on shift paths too.
+scan-check-eco: $(FLOW_DIR)/10_eco.odb
+	$(MAKE) scan-check SCAN_DB=$(FLOW_DIR)/10_eco.odb CHECK_DIR=$(CHECK_DIR)/eco
 
 # SLVT SHARE
 VT_INPUT ?= $(FLOW_DIR)/6_placed.def
