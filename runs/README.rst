@@ -322,3 +322,11 @@ through the macro rest on its typical-only view and are estimates.
      - 124.40%
      - 3,526,459 router markers
      - 41,519 (80%) at global routing; 2.34% drop on VDD, 2.48% on VSS
+   * - `39 <39_second_eco_round.rst>`_: second ECO round on sign-off's extraction of the first round's layout (commit 6de2f05), and the whole sign-off on it
+     - ECO, whole sign-off
+     - -1,123.9 after the ECO (sign-off, SS)
+     - -7,720 after the ECO (sign-off, SS)
+     - +2.5 at SS and +0.8 at FF after the ECO (sign-off)
+     - 124.40%
+     - 3,526,459 router markers; 10 DRC rules, 1,192 shorts in LVS
+     - 41,519 (80%) at global routing
