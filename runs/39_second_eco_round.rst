@@ -87,8 +87,13 @@ chase the same effect on fewer nets, and was not run.
 
 The whole run passed lock, design, structure, equiv, bench, coverage,
 mutants (28 of 30 and 17 of 20, survivors 6, 27, 92, 103 and 108 as in run
-37), gatesim (24 of 24 runs), placement, grid, rtl, macros, power,
-parasitics and corners. DRC breaks the same 10 rules as in run 38, each
+37), gatesim (24 of 24 runs), placement, grid, rtl, crossings, macros, power,
+parasitics, corners, sdc, constrained and exceptions. The clocks check
+fails on the port registers' skew, 74.6 ps over the mean at SS (32 of 679
+registers over 35.7 ps, worst ``g_bank[22].u_bank.bank_add_seen``), 66.2 ps
+at TT and 59.2 ps at FF, and on clock slew, 90.4 ps at TT at 7 pins. On run
+37's layout, before the tree was evened out on the global routes, these
+were 98.6 ps and 277.3 ps. DRC breaks the same 10 rules as in run 38, each
 within 1% of its count there (V6 spacing 14,311, M4 spacing 14,249, V4
 9,750, V5 9,257, M5 8,388, M6 3,339, M7 1,590, M6 maximum width 553, M2
 corner spacing 304, M3 corner spacing 51). Static drop is 5.62% on VDD and
@@ -99,8 +104,14 @@ The scan shift check (``make scan-check`` on ``10_eco.odb``, now part of
 ``make signoff`` as ``scan-check-eco``) shifts all 16 chains of 21,861 flops
 of the layout after the second round without a wrong bit.
 
+The whole run gave every other verdict within four hours. Its router check
+splits each crowded tile of the layout into parts and checks them one at a
+time, and had not ended when this record was written, so the run wrote no
+report and no row of ``runs/signoff.csv``.
+
 Not run
 -------
 
 A third ECO round. The setup misses of the write schedule were not taken up
-by the ECO, as before.
+by the ECO, as before. The router check on the layout after the second round
+did not end within the session.
