@@ -86,9 +86,13 @@ group start and of the beat cut at a block's end. A "not yet" in the last column
    * - R10
      - Write latency was not observable at the ports.
      - serious
-     - ``dec_cb_valid`` rises on the edge of the block's last commit; the
-       figure is measured from the last value to that edge.
-     - ``write_latency_max`` figure; write-latency monitor (not yet)
+     - ``dec_cb_valid`` rises on the edge of the block's last commit, or one
+       edge later where an add was in a bank two cycles before (interface
+       specification, section Buffers and announcements); the figure is
+       measured from the last value to that edge.
+     - ``write_latency_max`` figure; write-latency monitor (``make
+       latency-check``); no bench run has a plain block whose announcement
+       comes one edge late, where the figure reads 15
    * - R11
      - The read-add-write path misses setup once the macro's 50 ps hold is
        padded on shared pins.
