@@ -104,14 +104,29 @@ The scan shift check (``make scan-check`` on ``10_eco.odb``, now part of
 ``make signoff`` as ``scan-check-eco``) shifts all 16 chains of 21,861 flops
 of the layout after the second round without a wrong bit.
 
-The whole run gave every other verdict within four hours. Its router check
-splits each crowded tile of the layout into parts and checks them one at a
-time, and had not ended when this record was written, so the run wrote no
-report and no row of ``runs/signoff.csv``.
+The router check finds 2,233,053 shorts and 438,313 other markers in 39
+rules, and no open net of 282,703 (run 38: 2,230,190 and 438,136). It splits
+each crowded tile of the layout into parts and checks them one at a time, so
+it ended last, after 4 hours 55 minutes. The run wrote its 23 main figures to
+``runs/signoff.csv`` (``--record``), among them 334.6 mW of power, of which
+252.6 mW in the macros, and ended in SIGNOFF FAIL only because the pending
+row for the missing record no longer applied. That row is gone.
+
+::
+
+    OPEN  slack        30 of 36 items passed, 9405 s
+            fail setup/func/SS: -1.1239 ns (at least 0), u_write_sched.u_decode.mask_q[227]$_SDFF_PP0_/QN
+            to u_write_sched.g_stream[6].u_stream.spill_data[83]$_DFFE_PP_/D; 16337 of 49840 endpoints miss
+    OPEN  clocks       11 of 16 items passed, 14564 s
+            fail port_skew/func/SS/clk: 0.074613 ns (at most 0.0357), g_bank[22].u_bank.bank_add_seen$_DFF_P_/CLK
+            at 0.5147, mean 0.4401; 32 of 679 port registers over
+    OPEN  routing      4 of 44 items passed, 17712 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL gadag_rdm (not signed off): 20 passed; failed: record; open: size, routing, ir, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not run
 -------
 
 A third ECO round. The setup misses of the write schedule were not taken up
-by the ECO, as before. The router check on the layout after the second round
-did not end within the session.
+by the ECO, as before.
