@@ -161,14 +161,14 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_placed.odb flow/cts.tcl flow/reports.tcl $(
 $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SETTINGS) $(TIMING) $(CLOCK_TREE_EVEN)
 	$(call layout_stage,flow/global_route.tcl,$(FLOW_DIR)/8_groute.log)
 
-$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl $(SETTINGS) $(TIMING)
+$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_groute.odb flow/detail_route.tcl flow/route_open_nets.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/detail_route.tcl,$(FLOW_DIR)/9_routed.log)
 
 $(FLOW_DIR)/9_routed.summary.rpt: $(FLOW_DIR)/9_routed.odb flow/routed_reports.tcl flow/reports.tcl $(SETTINGS) $(TIMING)
 	$(call layout_stage,flow/routed_reports.tcl,$(FLOW_DIR)/9_reports.log)
 
 # ECO on the routed database: repair of slew, capacitance and hold, placement of the new and
-# resized cells alone, and routing of their nets. The layout tool's extraction refuses these
+# resized cells alone, and routing of their nets. An open net in the router's report fails the round. The layout tool's extraction refuses these
 # routes, so each round reads sign-off's extraction of the routes before it. The second round
 # mends the misses that the first round's new routes bring, since those are drawn around the
 # congested field and differ from their estimates.
@@ -180,16 +180,20 @@ SIGNOFF_JOBS ?= 6
 $(ROUTED_PARASITICS)/SS.spef: $(FLOW_DIR)/9_routed.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D stage=9_routed --out $(BUILD)/signoff/routed
 
-$(FLOW_DIR)/10_eco_1.odb: $(FLOW_DIR)/9_routed.odb $(ROUTED_PARASITICS)/SS.spef flow/eco.tcl $(SETTINGS) $(TIMING)
+$(FLOW_DIR)/10_eco_1.odb: $(FLOW_DIR)/9_routed.odb $(ROUTED_PARASITICS)/SS.spef flow/eco.tcl flow/route_open_nets.tcl \
+                          scripts/check_route.tcl $(SETTINGS) $(TIMING)
 	ECO_INPUT=9_routed ECO_OUTPUT=10_eco_1 PARASITICS_DIR=$(ROUTED_PARASITICS) \
 	    $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco_1.log)
+	tclsh scripts/check_route.tcl router_drc $(FLOW_DIR)/10_eco_1.drc.rpt signoff/pending
 
 $(ECO_PARASITICS)/SS.spef: $(FLOW_DIR)/10_eco_1.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D stage=10_eco_1 --out $(BUILD)/signoff/eco_1
 
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco_1.odb $(ECO_PARASITICS)/SS.spef flow/eco.tcl $(SETTINGS) $(TIMING)
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco_1.odb $(ECO_PARASITICS)/SS.spef flow/eco.tcl flow/route_open_nets.tcl \
+                        scripts/check_route.tcl $(SETTINGS) $(TIMING)
 	ECO_INPUT=10_eco_1 ECO_OUTPUT=10_eco PARASITICS_DIR=$(ECO_PARASITICS) \
 	    $(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+	tclsh scripts/check_route.tcl router_drc $(FLOW_DIR)/10_eco.drc.rpt signoff/pending
 
 # GDS
 # Standard cells come from the kit's layouts; the macro has no layout in the kit and stays an abstract.

@@ -8,8 +8,10 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route -output_drc $flow_dir/9_route.drc.rpt \
+set route_report $flow_dir/9_route.drc.rpt
+detailed_route -output_drc $route_report \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+source flow/route_open_nets.tcl
 
 # The kit's LEF has no antenna rules, so the check only confirms that nothing needs a diode.
 check_antennas -report_file $flow_dir/9_route.antenna.rpt

@@ -81,8 +81,10 @@ report_worst_slack -min -digits 1
 
 # ROUTE AND FILL
 set_thread_count $route_threads
-detailed_route -output_drc $flow_dir/$eco_output.drc.rpt \
+set route_report $flow_dir/$eco_output.drc.rpt
+detailed_route -output_drc $route_report \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+source flow/route_open_nets.tcl
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
