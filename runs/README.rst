@@ -330,3 +330,11 @@ through the macro rest on its typical-only view and are estimates.
      - 124.40%
      - 3,526,459 router markers; 10 DRC rules, 1,192 shorts in LVS
      - 41,519 (80%) at global routing
+   * - `40 <40_open_net.rst>`_: open net left by the router routed again in the routing stage and each ECO round (CI 59d83ae)
+     - detailed routing, sign-off's extraction, ECO
+     - -960.2 placed, -1,231.1 at global routing
+     - -5,281 placed, -8,879 at global routing
+     - -159.5 at global routing (FF)
+     - 124.40%
+     - 3,526,428 router markers, no open net
+     - 41,519 (80%) at global routing
