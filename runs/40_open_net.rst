@@ -79,11 +79,25 @@ minutes::
 The first ECO round on that extraction read a worst hold slack of -39.7 ps
 and found 127 slew and 6 capacitance misses and 1,235 hold endpoints, as in
 run 38. It added 96 slew and 2,873 hold buffers, resized 124 and then 324
-cells, took the wires of 325 nets off and routed them again in 1.7 minutes. Its router
-report holds 3,581,489 markers and no Open marker, so the round's check
-passed::
+cells, took the wires of 325 nets off and routed them again in 1.7
+minutes. Its router report holds 3,581,489 markers and no Open marker, so
+the round's check passed::
 
     OPEN router_drc: 3581489 markers in build/flow/10_eco_1.drc.rpt, listed in signoff/pending
+
+Sign-off's extraction of the first round's layout passed its check too
+(``-D stage=10_eco_1``, 136 minutes)::
+
+    PASS  parasitics   3 of 3 items passed, 8148 s
+
+The second round read a worst hold slack of -7.7 ps, found 58 slew, 3
+capacitance misses and 108 hold endpoints, added 60 slew and 177 hold buffers, resized
+51 and then 32 cells, and routed the wires of 84 nets again. Its router
+report holds 3,587,098 markers and no Open marker, and the GDS of the
+layout after it was written. The scan shift of its netlist
+(``make scan-check-eco``) shifts all 16 chains of 21,861 flops without a
+wrong bit. So every step of ``make signoff`` before the whole sign-off run
+has now run without an error from the routes of a clean checkout.
 
 Not run
 -------
@@ -92,7 +106,8 @@ Not run
 ``make test`` take about 2 hours for each of the two extractions before the
 ECO rounds, most of it in timing six modes and corners one at a time, and
 the whole sign-off run took 4 hours 55 minutes in run 39, so the command
-takes about 11 hours from a clean checkout. Here sign-off's extraction
-of the first round's layout, the second round, its GDS, the scan shift of
-its netlist and the whole run have not ended, so this run has no sign-off
-figures of its own, and ``runs/signoff.csv`` still holds those of run 39.
+takes about 11 hours from a clean checkout (here 118 and 136 minutes for
+the two extractions, and 161 minutes from the first ECO round to the GDS
+of the second). Here the whole run on the layout after the second round
+was not started, so this run has no sign-off figures of that layout, and
+``runs/signoff.csv`` still holds those of run 39.

@@ -331,10 +331,10 @@ through the macro rest on its typical-only view and are estimates.
      - 3,526,459 router markers; 10 DRC rules, 1,192 shorts in LVS
      - 41,519 (80%) at global routing
    * - `40 <40_open_net.rst>`_: open net left by the router routed again in the routing stage and each ECO round (CI 59d83ae)
-     - detailed routing, sign-off's extraction, ECO
+     - detailed routing, both ECO rounds on sign-off's extraction, GDS
      - -960.2 placed, -1,231.1 at global routing
      - -5,281 placed, -8,879 at global routing
-     - -159.5 at global routing (FF)
+     - -159.5 at global routing (FF); +0.9 after the second ECO round, estimates on the changed nets
      - 124.40%
-     - 3,526,428 router markers, no open net
+     - 3,526,428 router markers, no open net; 3,587,098 after the second ECO round
      - 41,519 (80%) at global routing
