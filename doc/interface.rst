@@ -309,8 +309,8 @@ A core reset (``rst_n``) alone:
 
 An APB reset (``presetn``) alone:
 
-- resets the registers from ``NCB`` to ``LENGTH`` to 0, and leaves the
-  ``IGNORED`` count.
+- resets the registers from ``NCB`` to ``LENGTH`` to 0, and does not clear
+  the core's ``IGNORED`` count.
 - empties the descriptor queue on both sides. The group that the core is
   processing runs to its end, and its later blocks are announced as usual.
 - refuses with ``pslverr`` every write that completes from the fourth
@@ -389,10 +389,14 @@ first value arrives, so ``in_ready`` is low at a group start while the queue is
 empty. ``STATUS[2:0]`` is sampled across the clock boundary and lags the core
 by a few ``pclk`` cycles. It reads 0 while the queue is being emptied.
 ``IGNORED`` changes 3 ``pclk`` edges after the first edge that samples the
-core's new count, so 3 to 4 ``pclk`` cycles after the core. Across a core
-reset it keeps the count from before the reset until the cleared count has
-been sampled twice, and then reads 0, 3 or 4 edges after the first edge that
-samples it. It never reads a count that the core did not hold.
+core's new count, so 3 to 4 ``pclk`` cycles after the core. While the queue
+is being emptied after either reset, it takes only a count that two
+successive edges sample, so it can keep an earlier count of the core's, and
+it follows the core again with this lag once the emptying ends. Across a core
+reset it keeps the count from before the reset until a later count is taken.
+Where the core holds the cleared count for three ``pclk`` cycles, it reads 0,
+3 or 4 edges after the first edge that samples it. It never reads a count
+that the core did not hold.
 
 Descriptor fields must describe a legal group: ``Zc >= 1``, ``Ncb <= N``
 (``66*Zc`` for base graph 1, ``50*Zc`` for base graph 2), ``Ncb - F >= 512``,
@@ -408,9 +412,10 @@ block is not in repetition, a clean buffer is ready for each new block, the
 next group's descriptor is queued and prepared at each group start, and no
 earlier beat is held by the write schedule. The specification derives the
 decoder turnover and APB rate that keep buffers clean and the queue ahead.
-An APB reset alone does not lower ``in_ready`` within a group whose first
-beat has been taken. A group whose first beat has not been taken when the
-core side empties the queue does not start.
+An APB reset alone can hold ``in_ready`` low on the two edges after the one
+that takes a group's first beat, and does not lower it later in that group.
+A group whose first beat has not been taken when the core side empties the
+queue does not start.
 
 Each queued group is prepared in queue order, one at a time, from the cycle
 its descriptor reaches the core side of the queue, which is two or three
